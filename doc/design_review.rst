@@ -1,0 +1,218 @@
+===========================
+Jacaranda-RDG design review
+===========================
+
+Before design work the architecture was given, with the requirements, to
+reviewers who had no part in it. They worked concrete cases through it and
+reported only faults that they could show. Each fault was fixed in the
+architecture, and the fix is part of the Jacaranda-RDG specification. A
+covering test or run is planned until it has passed.
+
+1 Findings of the first review
+==============================
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 28 27 22 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - serious
+     - The local core reset pipelines were scan flops. A 0 shifted into a
+       second stage reset its whole block, so 20 of the 25 chains could not
+       shift.
+     - The pipeline is built of non-scan flops inside rdg_reset_pipe and
+       passes its input through in scan_mode (specification, sections 2.2
+       and 10).
+     - scan shift simulation through every chain, scan structure check
+     - planned
+   * - DR-2
+     - serious
+     - The shot start crossed as a toggle. A word reset alone gave a false
+       shot with a cleared base, or left the word side waiting for ever on a
+       stale acknowledge. A core reset alone gave a false shot just after it.
+     - Four-phase request and acknowledge with the base held. Only a rising
+       request is a shot (section 5.4).
+     - +test=stop_restart, +test=word_reset, +test=core_reset with a line
+       commanded in the first cycle after the reset
+     - planned
+   * - DR-3
+     - serious
+     - Long backpressure had no limit. With bf_ready low for 1,600 cycles a
+       reader fell 512 samples behind, where the lap and parity checks pass
+       again, so wrong samples left unflagged, and a read could meet a write.
+     - Reads only within 224 samples of the pair pointer, a sticky overrun
+       for the line, and error rows to its end (sections 5.5, 8 and 9.1).
+     - +test=backpressure with bf_ready low for 700 and for 1,600 cycles
+       mid-line, checking the error rows, the row count and the next line
+     - planned
+   * - DR-4
+     - serious
+     - The pointer step check marked running groups down. After a core reset
+       alone the reference was 0 against a live pointer, a sample count that
+       moves by two could be caught mid-change, and a restarted pointer jumped
+       to 0.
+     - The pointer counts pairs, the status is a level from the word domain,
+       and the reference is loaded without a check when the core reset ends
+       and when the status rises (section 5.5).
+     - +test=core_reset with all groups running and none marked down,
+       +test=stop_restart, +test=word_reset
+     - planned
+   * - DR-5
+     - moderate
+     - Each side of the ring handshake also cleared the other side's half,
+       with a reset released on the wrong clock. Recovery and removal could
+       not be met, and a ring reset could corrupt a descriptor write in
+       flight.
+     - Each side resets only its own half and waits for the other side to be
+       idle (sections 2.5 and 6.1).
+     - +test=ring_reset and +test=core_reset in mid-request, each with a ring
+       access in the first cycle after the reset, recovery and removal in
+       sign-off timing
+     - planned
+   * - DR-6
+     - serious
+     - The lap bit came from the running count. At every 256-sample boundary
+       the pairs of elements 8 to 15 were written after sample 256 had
+       arrived, so good data was flagged stale about eight times a line.
+     - The lap bit is bit 8 of the sample's own index, carried through the
+       write queue, and the pointer advances only when all four banks have
+       the pair (sections 4.2 and 5.3).
+     - +test=workload with no row error on clean data, +test=errors
+     - planned
+   * - DR-7
+     - moderate
+     - The two-beat row port made the grant-to-output latency 6 cycles for
+       elements 8 to 15, one more than the alignment buffer's credits assume.
+     - The lane check and sample select share the cycle of the alignment
+       buffer write, so beat 1 leaves at cycle 5 (section 5.8).
+     - the partition's DR-7 assertion, in every run and in +test=conflict
+     - planned
+   * - DR-8
+     - moderate
+     - Line latency was measured from the shot's first sample. Good lines
+       failed, and the delay limit that this implied was not stated.
+     - Latency runs from the first sample that the line reads, the largest
+       start spread is derived, and descriptors beyond it are flagged
+       (sections 6.3, 9.2 and 9.5).
+     - +test=workload FIGURE line_cycles, +test=errors with an out-of-range
+       descriptor
+     - planned
+   * - DR-9
+     - moderate
+     - Descriptor banks at the ends of the band covered the north pins of P0
+       and P3, and the 59 um left under a bank could not carry the
+       partition's and the bank's wires.
+     - The banks stand over the P0/P1 and P2/P3 channels, the partition's
+       north pins keep to the middle third, and the band is about 320 um with
+       100 um under each bank (sections 3 and 9.7).
+     - placement and global route of the top, with no overflow under the
+       banks
+     - planned
+   * - DR-10
+     - moderate
+     - The stream's 468 pins did not fit a 300 um stem at one free track each.
+     - The stem is about 450 um wide (section 9.6).
+     - pin placement, placement and global route of the top
+     - planned
+   * - DR-11
+     - moderate
+     - A short word clock branch for the capture flops broke the 0.5 ns skew
+       limit once the banks' A_CLK pins, 1,000 um away, were on longer
+       branches.
+     - One word tree with every sink between about 2.0 and 2.5 ns
+       (section 9.10).
+     - the partition clock tree report, hold at the fast corner on the word
+       inputs
+     - planned
+   * - DR-12
+     - moderate
+     - The bank clock-to-output was taken from the smallest table entry, and
+       the descriptor banks' outputs were to travel 2 mm unregistered.
+     - 6.97 ns derated is the planning figure, each B_CLK arrives no later
+       than its capture flops, and descriptor outputs are registered at the
+       pins (section 9.9).
+     - placement and global route of each level, with placed timing at the
+       slow corner on every bank read path
+     - planned
+   * - DR-13
+     - moderate
+     - With feed points only at the north and south edges, mid-die current
+       ran down the partitions' TopMetal1, a drop that neither level's limit
+       counted.
+     - The top is fed at both ends of every TopMetal2 strap, and the straps
+       cross the partitions closely (sections 3.3 and 9.11).
+     - the top's IR check, with the feed points named in its configuration
+     - planned
+   * - DR-14
+     - moderate
+     - Even and odd descriptor banks sent lanes 2k and 2k + 1, usually of one
+       partition, in the same cycle, while a partition takes one descriptor a
+       cycle.
+     - Bank A holds lanes 0 to 15 and bank B lanes 16 to 31, which always
+       belong to two partitions (sections 6.2 and 6.3).
+     - +test=workload with apertures on three partitions
+     - planned
+
+2 Cases of the second review
+============================
+
+A second review of the architecture worked five further cases through it. Each
+held for the architecture and is settled as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 32 20 16
+
+   * - Case
+     - Failing case
+     - Settled as
+     - Covered by
+     - Status
+   * - 1
+     - A register access pending across a core reset hung the ring crossing.
+       The core half waited for the request to fall, and the ring half for an
+       acknowledge.
+     - After its reset the core half acknowledges a request that is already
+       high with error 1 and no other effect. Only the ring half waits for
+       idle (section 6.1).
+     - +test=core_reset with an access pending during the reset
+     - settled in the specification
+   * - 2
+     - The last sample of an odd-length acquisition waited for a partner that
+       never came, so the line that needed it could not finish.
+     - The held sample is written with a filler partner when the shot ends or
+       at the next word_sof, and every shot starts on an even index
+       (section 5.3).
+     - +test=workload with a shot of odd length
+     - settled in the specification
+   * - 3
+     - The latency estimate left out the start spread, so lines that the
+       sequencer accepts could exceed 6,400 cycles.
+     - Latency runs from the earliest first sample read to the acceptance of
+       the last beat. The 6,400-cycle limit applies to a span of 2,048
+       samples, a wider span adds 3 cycles a sample, and spans up to 2,124
+       samples meet it (section 9.5).
+     - +test=workload FIGURE line_cycles
+     - settled in the specification
+   * - 4
+     - The bank's own clock edge was not counted, so a read took 6 cycles to
+       the row output.
+     - The bank's address latch is cycle 1, driven from registered
+       eligibility and addresses (sections 5.7 and 5.8).
+     - the partition's DR-7 assertion
+     - settled in the specification
+   * - 5
+     - A ring reset cleared the held command, address and data while the core
+       side could still sample them, so a write could land corrupted.
+     - The held registers are not reset and load only while the request and
+       the synchronized acknowledge are both low (sections 2.5 and 6.1).
+     - +test=ring_reset in mid-request
+     - settled in the specification

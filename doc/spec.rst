@@ -1,0 +1,965 @@
+===========================
+Jacaranda-RDG specification
+===========================
+
+1 Design
+========
+
+Jacaranda-RDG is the raw-data gather engine of a 64-element handheld
+ultrasound receive ASIC, built in IHP SG13G2 with a 120 MHz core clock. Four
+front-end groups of 16 elements deliver their samples on 112-bit word buses at
+80 MHz, which is 40 MS/s for every element. Each group is captured by its own
+partition. The partition stores the samples in rings of two-port SRAM and reads
+them back at per-element delay addresses, so that samples of one depth leave
+together as a row. The top steers the rows of the partitions that an aperture
+covers into 32 lanes and sends one row per beat to the beamformer on a 466-bit
+valid/ready stream. Aperture descriptors and line commands arrive over a
+register ring.
+
+1.1 Levels
+----------
+
+The design is hardened at two levels, named as in the following table.
+
+=========  ========  ===========================  ==============  ====================================
+Level      Module    Instances                    Planned cells   Macros
+=========  ========  ===========================  ==============  ====================================
+partition  rdg_part  u_part0 to u_part3           16,500 each     4 x RM_IHPSG13_2P_512x32_c2_bm_bist
+top        rdg_top   one                          17,000 own      2 x RM_IHPSG13_1P_512x64_c2_bm_bist
+=========  ========  ===========================  ==============  ====================================
+
+The whole design holds about 83,000 placed cells and 18 SRAMs. The partition
+has one parameter, ALIGN_DEPTH, the number of alignment buffer entries per
+element. It is 8 until the first synthesis sets it to bring the partition
+nearest 16,500 cells, and values from 4 to 12 are accepted. The top never
+overrides it. SRAMs, clock gates, synchronizers and reset synchronizers are
+used only through the wrappers rdg_sram_2p, rdg_sram_1p, rdg_clock_gate,
+rdg_sync, rdg_reset_sync and rdg_reset_pipe.
+
+1.2 Units
+---------
+
+The units and their clocks are listed below. Sections 5 and 6 give their cycle
+behaviour.
+
+=================================  =========  ===========
+Unit                               Level      Clock
+=================================  =========  ===========
+word capture                       partition  word
+pairing and write queue            partition  word
+write pointer, status and shot     partition  word
+pointer receiver                   partition  core
+address generators (16)            partition  core
+bank scheduler                     partition  core
+read return                        partition  core
+alignment buffer and row output    partition  core
+descriptor store                   top        core
+line sequencer                     top        core
+transpose crossbar                 top        core
+packetizer                         top        core
+ring slave                         top        ring, core
+=================================  =========  ===========
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+Every clock enters on its own port, has its own reset and is asynchronous to
+all others. The clocks are given in the following table. The beamformer's clock
+tree is balanced to the core clock, so the budgets of the core ports are taken
+at the mean register clock.
+
+===========================  =========  =========  ==========  ================  =========  =========
+Clock                        Level      Func (ns)  Shift (ns)  Setup / hold      Insertion  Skew
+                                                               uncertainty (ns)  max (ns)   max (ns)
+===========================  =========  =========  ==========  ================  =========  =========
+core_clk                     both       8.333      40          0.25 / 0.05       5.1        0.6
+word_clk                     partition  12.5       40          0.4 / 0.05        4.6        0.5
+g0_word_clk to g3_word_clk   top        12.5       40          0.4 / 0.05        4.6        0.5
+ring_clk                     top        40         40          1.0 / 0.05        none       none
+===========================  =========  =========  ==========  ================  =========  =========
+
+The word clock tree of a partition is one tree with every sink between 2.0 and
+2.5 ns of insertion (section 9.10). Setup is checked at the slow corner
+(1.08 V, 125 C) with OCV, and hold at the slow and fast corners.
+
+2.2 Resets
+----------
+
+Each reset port is active low, asserts asynchronously and is released on its
+own clock by a reset synchronizer. The depth S of every synchronizer, reset
+and signal alike, is taken from the MTBF table (doc/mtbf.rst) and held in
+rdg_pkg. The resets are listed below.
+
+=================  ===========================  ===============================  ==========================
+Reset port         Synchronizer                 Retiming                         Flops released
+=================  ===========================  ===============================  ==========================
+core_rst_n         rdg_reset_sync at the top    rdg_reset_pipe in each of the    every core flop
+                                                five blocks (2 stages)
+gN_word_rst_n      rdg_reset_sync in partition  none                             word flops of partition N
+                   N (port word_rst_n)
+ring_rst_n         rdg_reset_sync at the top    none                             ring flops
+=================  ===========================  ===============================  ==========================
+
+The core reset is synchronized once. Each partition and the top re-time the
+synchronized reset with their own two-stage pipeline, so all five blocks leave
+reset on the same core edge. The synchronized reset has a full cycle to reach
+the five pipelines, and each pipeline a full cycle to reach its own block,
+which is how recovery is met within 8.333 ns. Removal is checked at the fast
+corner. The pipeline flops are not scan flops, because a scan flop there would
+reset its whole block during shift.
+
+Counting the first rising edge after a reset port is released as edge 1, the
+flops of the domain leave reset after edge S, or after edge S + 2 in the core
+domain. The first transfer that a port takes is the one sampled at edge S + 1
+(S + 3 for the core). Every reset port is held asserted for the minimum time
+given in the interface specification, section 3, so that the far side of every
+handshake sees the reset side idle before it can restart. SRAM contents and
+the held registers of section 2.5 keep their values through any reset.
+
+2.3 Word clock stop and restart
+-------------------------------
+
+A word clock may stop only while its word reset is asserted. It restarts at any
+phase, and the release of the reset takes effect on the S-th edge of the
+restarted clock. A group that is reset is down for the core (section 8), so
+its reset must wait until the last line that reads its samples has ended.
+
+2.4 Shift mode
+--------------
+
+In shift mode scan_mode and scan_en are 1 and the tester drives every clock
+port at 40 ns under the same clock names. Reset synchronizers and reset
+pipelines then pass their input straight through, so each reset port controls
+its domain directly. Clock gates are enabled by scan_en and every SRAM is
+disabled (MEN 0). Chains are given in section 10.
+
+2.5 Crossings
+-------------
+
+Every crossing uses rdg_sync or a two-port bank. The crossings are listed
+below.
+
+=================  ==============  ==================================================  ===========================
+Crossing           From, to        Scheme                                              Held, not reset
+=================  ==============  ==================================================  ===========================
+sample data        word to core    two-port bank, port A written on the word clock,    none
+                                   port B read on the core clock (section 9.1)
+write pointer      word to core    12-bit Gray count of written pairs                  none
+group status       word to core    level set one word cycle after reset release        none
+shot               word to core    four-phase request and acknowledge                  shot base (12 bits)
+ring request       ring to core    four-phase request and acknowledge                  command, address, data
+ring response      core to ring    acknowledge of the same handshake                   error flag, read data
+resets             port to domain  rdg_reset_sync                                      none
+=================  ==============  ==================================================  ===========================
+
+The handshakes follow four rules.
+
+1. A held register never changes while the far side may sample it. The
+   requesting side loads its held registers while its request and the
+   synchronized acknowledge are both low. The acknowledging side loads its
+   response while the synchronized request is high and its acknowledge is
+   still low.
+2. A reset clears only its own side's request or acknowledge and its own
+   synchronizers. It never clears a held register.
+3. After its own reset a side ignores its incoming synchronizer until the
+   synchronizer has refilled (S cycles), and then starts from the value it
+   sees.
+4. The group status synchronizer is at least as deep as the pointer
+   synchronizer, so the status never rises in the core before the live pointer
+   has arrived.
+
+3 Floorplan
+===========
+
+3.1 Partition
+-------------
+
+The partition is a rectangle of about 1,090 by 1,850 um (1:1.7), set from the
+first synthesis at 52% utilization (section 9.8). Its four banks
+(685.5 by 219.8 um) are stacked in one column on the west side in two facing
+pairs. The lower bank of each pair is flipped (MX) so that its pins face north
+towards the upper bank (R0), whose pins face south, and the pair shares one pin
+channel. The word-domain logic sits in a band along the south edge under the
+word pins. The core-domain logic fills the east column and the area above the
+banks. Every port is registered within 150 um of its pin.
+
+The pins are placed as follows.
+
+======  ==============================  ====  ========================================
+Edge    Ports                           Pins  Placement
+======  ==============================  ====  ========================================
+south   word\_                          116   directly above the top's group pins,
+                                              LSB west
+north   row\_, desc\_, line\_, core\_,  236   middle third of the edge
+        scan\_
+======  ==============================  ====  ========================================
+
+The north pins keep to the middle third because the descriptor banks of the top
+stand over the outer thirds of the partitions' north edges.
+
+3.2 Top
+-------
+
+The top is a T. The four partitions stand side by side in R0, P0 and P1 west
+of a central stem and P2 and P3 east of it, with 30 um channels between P0 and
+P1 and between P2 and P3. A band about 320 um high runs along the north edge
+and holds the ring slave, line sequencer and crossbar at its centre.
+Descriptor bank A stands in the band over the P0/P1 channel and bank B over the
+P2/P3 channel, both in R0 with their pins facing south. The band keeps about
+100 um under each bank for the east-west routes of the outer partitions and the
+bank's own pins. The stem, about 450 um wide, runs from the band to the south
+edge and carries the stream to the packetizer's output stage at the pins.
+The estimated outline is about 5,100 by 2,300 um (section 9.7).
+
+Every wide interface is on the south edge in the following order from west to
+east, LSB west: group 0, group 1, the output stream, group 2, group 3. The
+ring, core clock, core and ring resets and the scan ports are on the north
+edge.
+
+3.3 Layers and power grid
+-------------------------
+
+The routing and power layers of each level are given below.
+
+=========  ======================  ===================================================
+Level      Signals                 Power
+=========  ======================  ===================================================
+partition  Metal2 to Metal5        Metal1 rails, Metal5 and TopMetal1 straps,
+                                   TopMetal1 pins
+top        Metal2 to TopMetal1     TopMetal1 and TopMetal2, joined to each partition's
+                                   TopMetal1 pins from TopMetal2
+=========  ======================  ===================================================
+
+The top is fed at both ends of every TopMetal2 strap, at the west and east
+edges where the straps join the chip grid. The TopMetal2 straps cross the
+partitions at a pitch that keeps the drop along a partition's TopMetal1 pins
+small. The static IR-drop limit of 3% per rail is shared out as 2.0% inside
+the partition and 1.0% at the top (section 9.11).
+
+4 Data formats
+==============
+
+4.1 Sample index and pair
+-------------------------
+
+Each partition numbers the samples of its group with a global index g, 13 bits,
+counted from the word reset and wrapping at 8,192. Two samples 2p and 2p + 1
+form pair p (12 bits). The write pointer wp is the number of pairs that all
+four banks have written since the word reset, 12 bits, wrapping at 4,096. The
+shot base is the pair index of a shot's first sample.
+
+4.2 Sample slot
+---------------
+
+A stored sample takes a 16-bit slot, given below.
+
+=======  ========================================================
+Bits     Content
+=======  ========================================================
+13:0     sample, as received
+14       even parity of bits 13:0, so the XOR of bits 14:0 is 0
+15       lap bit, bit 8 of the sample's own index g
+=======  ========================================================
+
+The lap bit is taken from the sample's own index and carried with the pair
+through the write queue. It must not be taken from the running count, which
+has moved on by the time a queued pair is written.
+
+4.3 Bank word and address
+-------------------------
+
+A bank word is 32 bits and holds pair p of one element: bits 15:0 the slot of
+sample 2p, bits 31:16 the slot of sample 2p + 1. Bank b (0 to 3) holds
+elements b, b + 4, b + 8 and b + 12. Element e has slot s = e >> 2 in bank
+e & 3, and its pair p is stored at the 9-bit address {s[1:0], p[6:0]}, which
+is {s[1:0], g[7:1]}. Each element therefore has a ring of 128 words, or 256
+samples, in its bank.
+
+4.4 Descriptor
+--------------
+
+A descriptor is one 64-bit entry for one element of one line, with the fields
+below.
+
+=======  =============  =======================================================
+Bits     Field          Format
+=======  =============  =======================================================
+19:0     start          unsigned 12.8, samples after the shot's first sample
+39:20    rate           unsigned 2.18, samples per depth (1.0 is 0x40000)
+59:40    accel          signed, LSB 2^-26 sample per depth per depth
+60       reserved       stored, ignored
+61       lap_inject     the lap check of this element is inverted (test)
+62       parity_inject  the parity check of this element is inverted (test)
+63       active         the element takes part in the line
+=======  =============  =======================================================
+
+The address generator steps an exact modular recurrence once per depth. The
+position P has 39 bits (13.26), the rate R 28 bits (2.26), and A is accel
+sign-extended to 28 bits.
+
+.. code-block:: text
+
+   P(0)   = start << 18
+   R(0)   = rate << 8
+   P(d+1) = (P(d) + R(d)) mod 2^39
+   R(d+1) = (R(d) + A) mod 2^28
+   t(d)   = P(d) >> 26                          13 bits
+   g(d)   = (2 * shot_base + t(d)) mod 8192
+
+Depth d of the element reads sample g(d), which is half g(d)[0] of pair
+p = g(d) >> 1 at address {s, g(d)[7:1]}, and expects lap bit g(d)[8].
+Descriptors whose rate leaves the range 0 to 4 during the line are outside the
+intended use. The hardware then follows the modular result.
+
+4.5 Stream beat
+---------------
+
+One beat of the output stream carries one depth row of one line, in the
+layout below. Lane i carries global element a0 + i, where a0 (0 to 32) is the
+line's first element.
+
+=========  ======  ==============================================
+Bits       Field   Content
+=========  ======  ==============================================
+447:0      lanes   32 lanes of 14 bits, lane i in bits 14i+13:14i
+458:448    depth   depth d of the row
+462:459    tag     tag of the line's command
+463        first   d is 0
+464        last    d is rows - 1
+465        error   OR of the 32 lanes' error flags
+=========  ======  ==============================================
+
+The stream is 448 + 11 + 4 + 3 = 466 bits wide.
+
+4.6 Ring messages
+-----------------
+
+Ring messages are made of 16-bit flits, in the order below.
+
+======  ============================================================
+Flit    Content
+======  ============================================================
+0       header: [15:12] node, [11] response, [10] write, [9] error,
+        [8:0] zero
+1       register address [15:0]
+2 to 5  64-bit data, bits 15:0 first (write requests and read
+        responses only)
+======  ============================================================
+
+A read request and a write response have 2 flits, and a write request and a
+read response have 6. This node's id is 4'h5.
+
+5 Partition
+===========
+
+5.1 Ports
+---------
+
+The ports of rdg_part are listed below. Every output is driven by a flop, and
+every input other than a clock or reset is registered first.
+
+=================  ===  =====  ======  =========================================================
+Port               Dir  Width  Domain  Function
+=================  ===  =====  ======  =========================================================
+word_clk           in   1              word clock of the group
+word_rst_n         in   1              word reset of the group, synchronized inside
+word_data          in   112    word    eight 14-bit samples, element k of the beat in bits
+                                       14k+13:14k
+word_valid         in   1      word    beat valid
+word_sof           in   1      word    with word_valid, beat 0 of the first sample of a shot
+core_clk           in   1              core clock
+core_rst_n         in   1              the top's synchronized core reset
+scan_en            in   1
+scan_mode          in   1
+scan_in            in   5              bit 0 word chain, bits 1 to 4 core chains
+scan_out           out  5              tied 0 in RTL, stitched by the flow
+desc_data          in   64     core    descriptor (section 4.4)
+desc_elem          in   4      core    local element 0 to 15
+desc_valid         in   1      core    load desc_data into desc_elem, at most one a cycle
+line_start         in   1      core    pulse, start the loaded line with the latest shot base
+line_rows          in   12     core    rows of the line (1 to 2,048), valid with line_start
+line_abort         in   1      core    pulse, end the running line as error rows
+line_end           in   1      core    pulse after the last row was taken, clears every descriptor
+line_group_up      out  1      core    synchronized status high and no pointer fault
+line_shot          out  1      core    one-cycle pulse, a new shot base was captured
+line_busy          out  1      core    high from line_start until the last row is taken
+line_overrun       out  1      core    one-cycle pulse, an overrun turned the running line to
+                                       error rows
+line_parity_error  out  1      core    one-cycle pulse, a sample of the running line failed
+                                       its parity check
+line_lap_error     out  1      core    one-cycle pulse, a sample of the running line failed
+                                       its lap check
+row_data           out  112    core    eight 14-bit lanes, lane k in bits 14k+13:14k
+row_err            out  8      core    error flag per lane
+row_beat           out  1      core    0 for elements 0 to 7, 1 for elements 8 to 15
+row_depth          out  11     core    depth d of the row
+row_last           out  1      core    d is the line's last row
+row_valid          out  1      core    beat valid
+row_ready          in   1      core    a beat moves on an edge where row_valid and row_ready
+                                       are both high
+=================  ===  =====  ======  =========================================================
+
+The core ports of the partition are budgeted at 5.0 ns input delay and 6.0 ns
+output delay. The word ports take the top's word budget, because their pins sit
+directly above the top's pins.
+
+5.2 Word capture
+----------------
+
+The word capture registers word_data, word_valid and word_sof at the pins. The
+beats of one sample alternate between beat 0 (elements 0 to 7) and beat 1
+(elements 8 to 15), starting with beat 0 after the word reset. word_sof with
+word_valid marks beat 0 of the first sample of a shot and restarts the beat
+order, so a half-received sample is dropped. During a shot the word bus
+delivers a beat on every word cycle, and word_valid low ends the shot.
+
+5.3 Pairing and write queue
+---------------------------
+
+An even sample g of all 16 elements is held with its parity and lap bits until
+its odd partner arrives. Beat 0 of the odd sample completes the pairs of
+elements 0 to 7, which gives two words to every bank (elements b and b + 4).
+Beat 1 completes elements 8 to 15 and gives two more (elements b + 8 and
+b + 12). Each bank has a two-entry queue, and port A writes one word a word
+cycle, taken from the queue or straight from the arriving pair. wp advances
+when all four banks have written every element's word of the pair.
+
+The first sample of a shot always lands on an even index. The held sample is
+written with a filler partner (sample 0, parity 0, lap bit of the filler's
+own index g) in two cases:
+
+* at word_sof while an even sample is held (g odd), and
+* when word_valid is low in the cycle after a beat 1 while an even sample is
+  held, which ends an acquisition with an odd sample count.
+
+The filler pairs are formed on two word cycles, elements 0 to 7 in the first
+and 8 to 15 in the second, exactly as an odd sample would arrive. g then
+advances to the next even index. The flush makes the last sample of an
+odd-length acquisition readable without waiting for the next shot. It takes
+the two bank write slots that the missing partner would have used, which is
+why the word bus leaves two idle cycles between shots (interface
+specification, section 4, and section 9.3 below).
+
+5.4 Write pointer, status and shot
+----------------------------------
+
+wp is kept in Gray code in a register and crosses to the core through rdg_sync.
+The group status is a flop cleared by the word reset and set one word cycle
+after the reset is released, and crosses through rdg_sync.
+
+The shot start crosses on a four-phase handshake. At word_sof, when the word
+half's request and its synchronized acknowledge are both low, the shot base
+is loaded and the request is raised. Otherwise the shot is not reported. The
+request falls when the synchronized acknowledge is high. The shot base
+register is not reset, and after a word reset no shot is reported until the
+acknowledge synchronizer has refilled. The core half raises its acknowledge
+when it sees the synchronized request high and lowers it when it sees the
+request low. Only a rising request is a shot. It pulses line_shot for one
+cycle and stores the base for the next line_start. The core half's previous
+request flop resets to 1 and is held during the refill, so a request that is
+already high after a core reset gives no shot. A round trip takes 2(S + 1)
+word cycles and 2(S + 1) core cycles, about 125 ns when S is 2, and a shot
+that starts before the previous round trip has completed is not reported.
+
+5.5 Pointer receiver
+--------------------
+
+The receiver converts the synchronized Gray pointer to binary and keeps a
+reference ref. The reference is loaded without a check in the first cycle after
+the core reset ends and in every cycle in which the synchronized status rises.
+While the synchronized status is high in this cycle and the one before, each
+step of the pointer must be 0 or 1 pair. Any other step sets the pointer
+fault, which marks the group down until the status falls. line_group_up is the
+synchronized status with no pointer fault.
+
+After a core reset alone the status and pointer synchronizers refill together,
+so the status rises, and the reference is loaded again, in the cycle in which
+the live pointer first appears. A running group is therefore never marked down
+by a core reset.
+
+The next pair p of every active element that still has depths to read is
+classified against wp (the received pointer) as follows. An element that has
+read its last depth is not checked, because its next pair stops moving while
+the other elements finish.
+
+====================  =====================================
+(wp - p) mod 4096     Meaning
+====================  =====================================
+1 to 112              readable
+113 to 2,047          behind: the element is overrun
+0, or 2,048 and more  not yet written: wait
+====================  =====================================
+
+5.6 Address generators
+----------------------
+
+Each of the 16 elements has an address generator. desc_valid loads desc_data
+into element desc_elem. At line_start every active element starts at depth 0
+with the base of the latest captured shot, and its generator steps the
+recurrence of section 4.4 each time a depth is served. line_end clears every
+descriptor, so all elements are inactive between lines.
+
+5.7 Bank scheduler
+------------------
+
+Each bank makes at most one read a cycle for its four elements. An element is
+eligible when it is active, the line is running, its next pair is readable and
+two alignment buffer entries (credits) are free. Among the eligible elements
+the one with the oldest next depth is granted, and a tie goes to the lower
+element. A read of pair q serves depth d, and also depth d + 1 when t(d + 1)
+lies in the same pair. A further depth in the same pair gets a read of its own.
+
+Eligibility and addresses are registered, and the grant drives B_ADDR, B_MEN
+and B_REN of the bank directly, so the bank's own address latch is the first
+register of the read.
+
+5.8 Read return and alignment buffer
+------------------------------------
+
+A granted read reaches the row output in at most 5 core cycles without
+contention, through the registers listed below. Cycle 1 is the edge at which the
+bank latches the address.
+
+=====  ==================================================================
+Cycle  Register
+=====  ==================================================================
+1      bank address latch, driven from the registered grant
+2      B_DOUT captured in flops at the macro pins
+3      alignment buffer entry, after the lane check and sample select
+4      row register, beat 0
+5      row register, beat 1
+=====  ==================================================================
+
+The bound holds when the read completes the head row, row_ready is high and
+the row register is free. The alignment buffer's credits assume it. An
+assertion in the partition RTL checks the uncontended grant-to-row latency.
+
+In cycle 3 the half g[0] of the word is selected and checked. The lane has a
+parity error when the XOR of slot bits 14:0 is 1, inverted by parity_inject,
+and a lap error when slot bit 15 differs from g[8], inverted by lap_inject. An
+erroneous lane is stored with error 1 and data 0.
+
+The alignment buffer holds ALIGN_DEPTH entries per element. Credits are taken
+at the grant and returned when the head row leaves, a loop of about 6 cycles.
+With 4 entries an element has two reads in flight, which serve up to four
+depths in that loop, more than the row port's one row in 2 cycles. The entries
+beyond 4 absorb the delay spread (section 9.2).
+
+5.9 Row output
+--------------
+
+The head row leaves when every active element has its entry for the head
+depth. It is sent as beat 0 (elements 0 to 7), then beat 1 (elements 8 to 15),
+with row_depth and row_last. Every row of the line is sent, in order of depth
+from 0 to rows - 1. Lanes of inactive elements carry data 0 and error 0.
+
+5.10 Line control
+-----------------
+
+line_start starts the loaded line with line_rows rows, bound to the latest
+captured shot base, and raises line_busy until the last row has been taken.
+line_abort and the error rules of section 8 end the line as error rows.
+line_end clears every descriptor.
+
+6 Top
+=====
+
+6.1 Ring slave
+--------------
+
+The ring half registers ring_in at the pins. A message whose node is not 5, or
+whose response bit is 1, passes to ring_out one ring cycle later, unchanged.
+A request to node 5 is consumed. Its command, address and write data are
+loaded into held registers while the request and the synchronized
+acknowledge are both low, and the request is then raised. The core half makes
+the access, loads its held response (error flag and read data) and raises the
+acknowledge. On the synchronized acknowledge the ring half sends the response
+and lowers the request, and the core half then lowers the acknowledge.
+
+The response has node 5, response 1, the request's write bit and address,
+and for a read the data. The cases answered with error 1 are listed in the
+interface specification, section 6.
+
+The resets of the two halves are handled as follows.
+
+* Neither half's held registers are reset. A request whose 1 the core
+  synchronizer has already captured is therefore carried out as sent, even if
+  a ring reset clears the ring half at once.
+* After a ring reset the ring half waits for its acknowledge synchronizer to
+  refill and show the acknowledge low before it raises a new request.
+* After a core reset the core half does not wait. It ignores its request
+  synchronizer until it has refilled. A request that is then high, not having
+  been seen low since the reset, is acknowledged with error 1 and no other
+  effect. A request raised later is served normally.
+
+The core half's synchronizer first samples the request S + 3 core cycles
+after core_rst_n is released (about 42 ns when S is 2). A request cannot be
+raised earlier than two ring cycles (80 ns) after its first flit, so a request
+whose first flit arrives after the release is always served normally.
+
+6.2 Descriptor store
+--------------------
+
+Bank A holds aperture lanes 0 to 15 and bank B lanes 16 to 31 of 32 line
+slots. Lane l of slot n is stored at word {n[4:0], l[3:0]} of bank A when l is
+below 16 and of bank B otherwise. The bank outputs are registered at their pins
+and reach the line sequencer a cycle later. A line sequencer read has priority
+over a ring access, which waits for at most the 16 cycles of a load.
+
+6.3 Line sequencer
+------------------
+
+Line commands are queued four deep and run one at a time in command order.
+A command leaves the queue when its load starts. For each line the sequencer:
+
+1. Loads the 32 descriptors in 16 cycles. Cycle k reads word {slot, k} of
+   both banks. Lane k goes to partition (a0 + k) >> 4, element (a0 + k) & 15,
+   and lane k + 16 to partition (a0 + k + 16) >> 4, which is always the next
+   partition, so each partition takes at most one descriptor a cycle.
+2. Finds the participating partitions, those with at least one active lane,
+   and checks the spread of the start integer parts (start[19:8]) over the
+   active lanes. A spread above 224 - ALIGN_DEPTH (216 at the default) is out
+   of range (section 8).
+3. Waits until every participating partition that is up has pulsed line_shot
+   since the load finished. With no participating partition up, or for an
+   out-of-range line, it does not wait.
+4. Sends line_start with the rows to every participating partition, and
+   collects the rows through the crossbar.
+5. Sends line_end to the participating partitions after the packetizer has
+   taken the last row, and starts the next line.
+
+An ABORT while the line is loading or waiting for its shot lets the load
+finish, then starts the line at once and aborts it in the next cycle, as for
+an out-of-range line. An ABORT while it runs is passed on as line_abort.
+
+6.4 Transpose crossbar
+----------------------
+
+The crossbar registers the row beats of the partitions, gathers both beats of
+depth d from every participating partition, and then forms the 32 lanes. Lane
+i is element a0 + i of the 64, from partition (a0 + i) >> 4, element
+(a0 + i) & 15. Lanes from partitions that do not take part are 0. The error bit
+of the row is the OR of the 32 lanes' error flags.
+
+6.5 Packetizer
+--------------
+
+The packetizer adds depth, tag, first and last to the lanes and writes the beat
+into a two-entry output buffer at the pins. bf_ready goes only into a flop at
+the pin, so the buffer needs the second entry for the beat sent while the
+registered ready was still high.
+
+7 Reset of one domain
+=====================
+
+Each reset can be asserted alone in mid-traffic. Its effects are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Reset
+     - Inside
+     - Seen at the ports
+   * - core
+     - Every core flop of the five blocks is cleared: address generators,
+       alignment buffers, row outputs, line state, line queue, STATUS,
+       ERRORS, crossbar and output buffer. Descriptors in the partitions become
+       inactive. The descriptor banks keep their contents. The word halves keep
+       writing the rings, the pointer receivers reload their reference
+       (section 5.5), and a shot request already high gives no shot.
+     - bf_valid is low and the running line ends without its remaining rows.
+       A ring request waiting at the core half, or arriving during the reset,
+       is answered with error 1 once the reset ends. Pass-through on the ring
+       continues. Groups are reported up again within S + 2 cycles after the
+       reset ends.
+   * - word N
+     - Word capture, pairing, queues, g, wp, status and the shot request of
+       partition N are cleared. The core side sees the status fall, so
+       the group is down, its pointer fault is cleared, and a line that reads
+       it ends as error rows. When the status rises again the reference is
+       loaded at the restarted pointer.
+     - Beats on the group's bus are ignored until edge S + 1. Other groups and
+       the ring are not affected. The first line bound to a shot after the
+       restart is intact.
+   * - ring
+     - The ring half is cleared: input and output registers, message state,
+       request and acknowledge synchronizer. The core half completes a request
+       it has already seen, with the held command, address and data.
+     - ring_out_valid is low, flits are ignored until edge S + 1, and a
+       response that was pending is lost. The stream and the groups are not
+       affected.
+
+8 Line errors
+=============
+
+A line can end as error rows for any of the reasons below. The state is sticky
+for the line. The partition makes no further reads for it, and every remaining
+row, from the first row not yet sent, goes out with every lane's error flag at
+1 and data 0, inactive lanes included. The row count of the line does not
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 12
+
+   * - Condition
+     - Rule
+     - ERRORS bit
+   * - overrun
+     - the next pair of an active element with depths left to read is 113 to
+       2,047 pairs behind wp
+     - 1
+   * - group down
+     - the group goes down while the line runs, or is down at line_start
+     - 2
+   * - abort
+     - ABORT is written while the line is loading, waiting or running
+     - 5
+   * - out of range
+     - start spread above 224 - ALIGN_DEPTH (the line is started at once and
+       aborted in the next cycle)
+     - 0
+
+A line with no active lane has no participating partition. It starts at once,
+and the top sends its rows with every lane 0 and the error bit set only if the
+line is aborted. Lane parity and lap
+errors do not end the line. They set ERRORS bits 3 and 4 and the error bit of
+their row.
+
+9 Sizes and margins
+===================
+
+9.1 Ring and read window
+------------------------
+
+A bank holds 512 words for four elements, which is 128 pairs or 256 samples
+of ring for each element. A read is allowed for pairs 1 to 112 behind wp, a
+window of 224 samples. The write side can run ahead of the core's copy of wp
+by at most 3 pairs: the pair in the write queue, the pair being written, and
+the pointer crossing, which takes about 5 core cycles against 6 core cycles a
+pair. The window therefore keeps 13 pairs between the oldest pair read and the
+pair being written, so a read never meets a write on one address, and a pair
+that passes the check cannot be overwritten before the bank reads it.
+
+9.2 Largest start spread
+------------------------
+
+While the rows wait for the element with the largest delay, the element with
+the smallest delay stops reading once its ALIGN_DEPTH entries are full. Its
+next read is then older than the newest written sample by the spread, less the
+R x ALIGN_DEPTH samples that it already holds (R is its rate), plus the time
+the rows take to move on. That time is about 7 samples: one at each end for the
+pair rounding, about 2 for the pointer crossing, and about 3 (8 core cycles)
+for the latest element's read, the row and the credit's return. The read is
+allowed while this age is at most 224 samples, so the spread may reach
+217 + R x ALIGN_DEPTH samples. The line sequencer takes 224 - ALIGN_DEPTH
+(216 at the default) as the limit. It holds at every rate for ALIGN_DEPTH of 7
+or more, and for smaller values at rates near 1. Growth of the spread during a
+line is caught by the overrun rule.
+
+9.3 Write queue depth
+---------------------
+
+A pair gives each bank four words in the four word cycles that its two samples
+take on the bus, so port A is busy on every cycle of a shot. The words arrive
+two at a time with beat 0 and beat 1 of the odd sample. Writing one a cycle,
+one word waits after beat 0 and two after beat 1, and they drain during the
+beats of the next even sample. Two entries are therefore enough. A flush adds
+four words per bank, which fit only into the two idle cycles that the word
+bus leaves between shots (interface specification, section 4).
+
+9.4 Bank bandwidth
+------------------
+
+Each bank reads one word of two samples a cycle, so a partition reads 8 and an
+aperture on two partitions 16 samples a core cycle. Acquisition supplies
+32 x 40 MS/s / 120 MHz = 10.7 samples a cycle to a 32-lane line. The row port
+of a partition (16 lanes in 2 cycles) matches its banks. At rates near 1 one
+read serves two depths, so each row costs 2 cycles against the 3 cycles in
+which its samples arrive. Below a rate of 2/3 the row port sets the pace at 2
+cycles a row.
+
+9.5 Line latency
+----------------
+
+Line latency runs from the arrival at the pins of the earliest first sample
+that the line reads to the acceptance of the line's last beat, with bf_ready
+held high. The line's span is the number of samples from that earliest first
+sample to the latest last sample that any element reads. Samples arrive every
+3 core cycles, so the latest last sample arrives 3 x (span - 1) cycles after
+the earliest first one, and the last row leaves after the tail estimated
+below.
+
+=========================================================  ============
+Step                                                       Core cycles
+=========================================================  ============
+partner of the last sample, when that sample is even       3
+capture, pairing and write queue (up to 4 word cycles)     6
+pointer register and crossing                              5
+readable check and eligibility                             1
+grant to partition row output                              5
+crossbar and packetizer                                    4
+output buffer to acceptance                                1
+contention and clock phase                                 5
+total                                                      about 30
+=========================================================  ============
+
+The latency is therefore about 3 x (span - 1) + 30 cycles, or 2 x rows + 30
+when a rate below 2/3 makes the row port the limit. The requirement's 2,048-sample
+line is a line whose span is 2,048 samples, which gives
+3 x 2,047 + 30 = 6,171 cycles, 229 inside the 6,400 limit. A wider span, from
+a start spread or a spread that grows during the line, adds 3 cycles for each
+extra sample, and spans up to 2,124 samples still meet 6,400 cycles. The
+workload run prints the longest line as FIGURE line_cycles.
+
+9.6 Output stream and stem
+--------------------------
+
+The stream has 466 data pins (section 4.5), and with bf_valid and bf_ready
+468 pins in the stem. At one free track each on Metal2 (0.48 um pitch in the
+technology LEF) they take 468 x 2 x 0.48 = 449 um, which sets the stem at
+about 450 um. The flow's Metal2 tracks are at 0.42 um, which would need only
+393 um.
+
+9.7 Pins and outline
+--------------------
+
+The partition's 236 north pins need 236 x 2 x 0.48 = 227 um at one free track
+each. A descriptor bank is 784.5 um wide and, centred on a 30 um channel,
+reaches 377 um into each neighbouring partition, 14 um past the outer third.
+The middle 336 um of the north edge stays clear for the pins. The 100 um under
+each bank gives 2 x 100 / 0.42 = 476 horizontal tracks on Metal3 and Metal5
+for the 236 signals of the outer partition and the bank's 141 signal pins. The
+band is the bank's 191 um, the 100 um under it and about 30 um for the north
+pins, about 320 um.
+
+The top's width is 4 x 1,090 + 2 x 30 + 450 = 4,870 um of partitions,
+channels and stem, and its height 1,850 + 320 = 2,170 um. The estimated outline
+of 5,100 by 2,300 um leaves about 115 um at the west and east edges and about
+130 um at the south edge for the pin rows and the grid feed.
+
+9.8 Cells and area
+------------------
+
+The partition's flops are estimated from the formats as follows, at the
+default ALIGN_DEPTH.
+
+===============================================  =======
+Unit                                             Flops
+===============================================  =======
+word capture                                     114
+pairing (held sample and index)                  253
+write queues (4 x 2 x 41 bits)                   328
+pointer, status and shot (word half)             40
+core inputs and synchronizers                    115
+address generators (16 x 101 bits)               1,616
+scheduler and read return                        490
+alignment buffer (16 x 8 x 15 bits, pointers)    2,110
+row output and line control                      165
+total                                            5,231
+===============================================  =======
+
+At about 64 um² a scan flop the flops take 0.335 mm², and the other 11,300
+cells at about 10 um² take 0.113 mm², about 0.45 mm² in all. With the four
+banks (0.603 mm²), 52% utilization gives (0.603 + 0.45) / 0.52 = 2.03 mm², or
+about 1,090 by 1,850 um at 1:1.7. Each ALIGN_DEPTH step adds 240 flops and
+about as many select cells, so the accepted range moves the partition by about
+1,900 cells either side of the default. The top's 17,000 cells are mostly its 4,100 flops
+(partition interfaces, crossbar and output buffer), the lane select of the
+crossbar and the buffers of its long routes. The estimate rests on the
+typical cell areas and will be replaced by the first synthesis.
+
+9.9 Bank read path
+------------------
+
+The bank read path binds the core clock. Its budget is shown below.
+
+===============================================================================  ======
+Item                                                                             ns
+===============================================================================  ======
+core period                                                                      8.333
+setup uncertainty                                                                -0.25
+B_CLK to B_DOUT at the slow corner, 0.19 ns slew and 10 fF (6.63), 5% derate     -6.97
+capture flop setup, scan flop at the slow corner                                 -0.32
+left for the wire to the flop and any lateness of B_CLK                          0.79
+===============================================================================  ======
+
+The output is therefore captured by a flop at the macro pins with no logic in
+between, and each bank's B_CLK must arrive no later than its capture flops.
+The descriptor banks' outputs are registered at their pins in the same way.
+
+9.10 Word clock tree
+--------------------
+
+Word bus data can arrive 3.0 ns after its clock at the pin. A capture flop
+clocked at 2.5 ns keeps 0.45 ns for the hold uncertainty and the flop's own
+hold time. The 0.5 ns skew limit then puts every other sink, the banks' A_CLK
+pins included, at 2.0 ns or later, so the word domain has one tree with every
+sink between 2.0 and 2.5 ns. Setup leaves 12.5 + 2.0 - 5.5 - 0.4 - 0.32 =
+8.3 ns from the pin to the capture flop.
+
+9.11 IR drop
+------------
+
+The drops of the two levels add, so the 3% limit per rail (36 mV at 1.2 V) is
+shared out as 2.0% (24 mV) inside the partition and 1.0% (12 mV) at the top.
+The partition takes the larger share because its current flows in Metal1 rails
+and through the via stack to Metal5 and TopMetal1. The top's share covers its
+TopMetal1 and TopMetal2 grid, which is thick and fed at both ends of every
+strap.
+
+10 Scan
+=======
+
+Scan flops replace every flop except the first stage of each synchronizer
+(sync_q[0]) and the reset pipeline flops. Chains stay within one clock domain,
+so no lockup latches are needed, and each chain runs from its own top port to
+its own top port. The chains are listed below.
+
+==================  ==============  ======  ================
+scan_in, scan_out   Block           Domain  Flops (estimate)
+==================  ==============  ======  ================
+5N                  partition N     word    730
+5N+1 to 5N+4        partition N     core    1,120 each
+20 to 23            top             core    950 each
+24                  top             ring    290
+==================  ==============  ======  ================
+
+In RTL the partitions' scan_out and the top's bits 20 to 24 are tied 0, and the
+flow stitches the chains. The longest chain shifts in about 45 us at 40 ns.
+
+11 Verification
+===============
+
+A Python reference model of the top is written from this specification, and
+the self-checking top-level testbench is written from it by a different author
+than the RTL. The partition is tested where it stands, as dut.u_part0 to
+dut.u_part3. The testbench runs are listed below.
+
+=====================  =====================================================
+Run                    Content
+=====================  =====================================================
++test=workload         full 2,048-deep lines back to back with spans of at
+                       most 2,048 samples, apertures on two and on three
+                       partitions, a shot of odd length, no row error on
+                       clean data, FIGURE line_cycles and the power activity
++test=stop_restart     each word clock stopped and restarted three times
+                       during acquisition, at any phase
++test=core_reset       core reset alone in mid-traffic, a ring access pending
+                       during it and one in the first cycle after it
++test=word_reset       each word reset alone in mid-traffic, a shot in the
+                       first cycle after it
++test=ring_reset       ring reset alone in mid-request, a ring access in the
+                       first cycle after it
++test=backpressure     bf_ready low for 700 and for 1,600 cycles mid-line
++test=conflict         bank-conflict stress, four elements of a bank at once
++test=errors           parity and lap injection, out-of-range descriptors,
+                       invalid and rejected commands, ring errors
+=====================  =====================================================
+
+Besides the testbench, a scan shift simulation runs through every chain, and a
+four-state simulation checks that no control output is unknown after reset.

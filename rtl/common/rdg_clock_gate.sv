@@ -1,0 +1,18 @@
+// ----------------------------------------------------------------------------
+// rdg_clock_gate.sv: latch-based clock gate with test enable
+// ----------------------------------------------------------------------------
+module rdg_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_en),
+    .GCLK (gclk)
+  );
+
+endmodule

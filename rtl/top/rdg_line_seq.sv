@@ -1,0 +1,417 @@
+// ----------------------------------------------------------------------------
+// rdg_line_seq.sv: line queue, descriptor load and line control
+// ----------------------------------------------------------------------------
+module rdg_line_seq (
+  input  logic             core_clk,
+  input  logic             core_rst_n,
+
+  input  logic             line_push,
+  input  logic [26:0]      line_command,
+  output logic             queue_full,
+  output logic [2:0]       queue_count,
+  input  logic             abort_request,
+  output logic             line_active,
+  output logic [3:0]       line_tag,
+
+  output logic             load_read,
+  output logic [8:0]       load_addr,
+  input  logic [63:0]      bank_a_data,
+  input  logic [63:0]      bank_b_data,
+
+  output logic [3:0][63:0] desc_data,
+  output logic [3:0]       desc_elem,
+  output logic [3:0]       desc_valid,
+  output logic [3:0]       line_start,
+  output logic [11:0]      line_rows,
+  output logic [3:0]       line_abort,
+  output logic [3:0]       line_end,
+  input  logic [3:0]       group_up,
+  input  logic [3:0]       line_shot,
+
+  output logic             run,
+  output logic [3:0]       part_mask,
+  output logic [5:0]       a0,
+  output logic [10:0]      last_depth,
+  output logic             forced_error,
+  input  logic             last_issued,
+
+  output logic             out_of_range_event,
+  output logic             group_down_event,
+  output logic             aborted_event
+);
+
+  // Must match the partition's ALIGN_DEPTH
+  localparam int ALIGN_DEPTH  = 8;
+  localparam int SPREAD_LIMIT = 224 - ALIGN_DEPTH;
+
+  // Reads take 16 cycles; the last spread result is ready five cycles later
+  localparam logic [4:0] LOAD_LAST = 5'd21;
+
+  typedef enum logic [2:0] {
+    STATE_IDLE = 3'd0,
+    STATE_LOAD = 3'd1,
+    STATE_WAIT = 3'd2,
+    STATE_RUN  = 3'd3,
+    STATE_END  = 3'd4
+  } state_t;
+
+  state_t            state_q;
+  logic [26:0]       queue_q [4];
+  logic [1:0]        queue_write_q;
+  logic [1:0]        queue_read_q;
+  logic [2:0]        queue_count_q;
+
+  logic [4:0]        slot_q;
+  logic [5:0]        a0_q;
+  logic [11:0]       rows_q;
+  logic [3:0]        tag_q;
+  logic [10:0]       last_depth_q;
+  logic [4:0]        load_count_q;
+
+  logic              read_valid_q1;
+  logic              read_valid_q2;
+  logic [3:0]        read_lane_q1;
+  logic [3:0]        read_lane_q2;
+
+  logic              pair_any_q;
+  logic [11:0]       pair_min_q;
+  logic [11:0]       pair_max_q;
+  logic              spread_any_q;
+  logic [11:0]       spread_min_q;
+  logic [11:0]       spread_max_q;
+  logic              out_of_range_q;
+
+  logic [3:0]        part_mask_q;
+  logic [3:0]        shot_seen_q;
+  logic              abort_pending_q;
+  logic              abort_after_start_q;
+  logic              aborted_q;
+  logic              group_down_q;
+
+  logic [63:0]       desc_data_q [4];
+  logic [3:0]        desc_elem_q;
+  logic [3:0]        desc_valid_q;
+  logic [3:0]        line_start_q;
+  logic [11:0]       line_rows_q;
+  logic [3:0]        line_abort_q;
+  logic [3:0]        line_end_q;
+
+  logic              pop;
+  logic [26:0]       head;
+  logic [5:0]        target;
+  logic [1:0]        target_part;
+  logic [3:0]        hit_a;
+  logic [3:0]        hit_b;
+  logic              active_a;
+  logic              active_b;
+  logic [11:0]       start_a;
+  logic [11:0]       start_b;
+  logic              a_below_b;
+  logic [11:0]       spread;
+  logic              line_live;
+  logic              start_ready;
+  logic              starting;
+  logic              group_down_now;
+
+  // --------------------------------------------------------------------------
+  // Line queue
+  // --------------------------------------------------------------------------
+
+  assign pop  = (state_q == STATE_IDLE) & (queue_count_q != 3'd0);
+  assign head = queue_q[queue_read_q];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      queue_write_q <= '0;
+      queue_read_q  <= '0;
+      queue_count_q <= '0;
+    end else begin
+      if (line_push) begin
+        queue_write_q <= queue_write_q + 2'd1;
+      end
+      if (pop) begin
+        queue_read_q <= queue_read_q + 2'd1;
+      end
+      queue_count_q <= queue_count_q + {2'd0, line_push} - {2'd0, pop};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (line_push) begin
+      queue_q[queue_write_q] <= line_command;
+    end
+  end
+
+  assign queue_full  = (queue_count_q == 3'd4);
+  assign queue_count = queue_count_q;
+
+  // Current line
+  always_ff @(posedge core_clk) begin
+    if (pop) begin
+      slot_q       <= head[4:0];
+      a0_q         <= head[10:5];
+      rows_q       <= head[22:11];
+      tag_q        <= head[26:23];
+      last_depth_q <= 11'(head[22:11] - 12'd1);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Line control
+  // --------------------------------------------------------------------------
+
+  assign line_live      = (state_q == STATE_LOAD) | (state_q == STATE_WAIT) | (state_q == STATE_RUN);
+  assign start_ready    = out_of_range_q | abort_pending_q | (&(~part_mask_q | ~group_up | shot_seen_q));
+  assign starting       = (state_q == STATE_WAIT) & start_ready;
+  assign group_down_now = |(part_mask_q & ~group_up);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      state_q      <= STATE_IDLE;
+      load_count_q <= '0;
+    end else begin
+      case (state_q)
+        STATE_IDLE: begin
+          load_count_q <= '0;
+          if (pop) begin
+            state_q <= STATE_LOAD;
+          end
+        end
+
+        STATE_LOAD: begin
+          load_count_q <= load_count_q + 5'd1;
+          if (load_count_q == LOAD_LAST) begin
+            state_q <= STATE_WAIT;
+          end
+        end
+
+        STATE_WAIT: begin
+          if (start_ready) begin
+            state_q <= STATE_RUN;
+          end
+        end
+
+        STATE_RUN: begin
+          if (last_issued) begin
+            state_q <= STATE_END;
+          end
+        end
+
+        default: begin
+          state_q <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Shots count only once the descriptors are in
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      shot_seen_q <= '0;
+    end else if (state_q == STATE_LOAD) begin
+      shot_seen_q <= '0;
+    end else begin
+      shot_seen_q <= shot_seen_q | line_shot;
+    end
+  end
+
+  // Abort and line error flags
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      abort_pending_q     <= 1'b0;
+      abort_after_start_q <= 1'b0;
+      aborted_q           <= 1'b0;
+      group_down_q        <= 1'b0;
+    end else begin
+      if (pop) begin
+        abort_pending_q <= 1'b0;
+        aborted_q       <= 1'b0;
+        group_down_q    <= 1'b0;
+      end else begin
+        if (abort_request & line_live) begin
+          aborted_q <= 1'b1;
+        end
+        if (abort_request & ((state_q == STATE_LOAD) | (state_q == STATE_WAIT))) begin
+          abort_pending_q <= 1'b1;
+        end
+        if ((starting | (state_q == STATE_RUN)) & group_down_now) begin
+          group_down_q <= 1'b1;
+        end
+      end
+      abort_after_start_q <= starting & (out_of_range_q | abort_pending_q);
+    end
+  end
+
+  assign out_of_range_event = starting & out_of_range_q;
+  assign group_down_event   = (starting | (state_q == STATE_RUN)) & group_down_now & ~group_down_q;
+  assign aborted_event      = abort_request & line_live;
+
+  // --------------------------------------------------------------------------
+  // Partition commands
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      line_start_q <= '0;
+      line_abort_q <= '0;
+      line_end_q   <= '0;
+    end else begin
+      line_start_q <= starting ? part_mask_q : 4'd0;
+      line_abort_q <= ((state_q == STATE_RUN) & (abort_after_start_q | abort_request)) ? part_mask_q : 4'd0;
+      line_end_q   <= (state_q == STATE_END) ? part_mask_q : 4'd0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (starting) begin
+      line_rows_q <= rows_q;
+    end
+  end
+
+  assign line_start = line_start_q;
+  assign line_rows  = line_rows_q;
+  assign line_abort = line_abort_q;
+  assign line_end   = line_end_q;
+
+  // --------------------------------------------------------------------------
+  // Descriptor load
+  // --------------------------------------------------------------------------
+
+  assign load_read = (state_q == STATE_LOAD) & ~load_count_q[4];
+  assign load_addr = {slot_q, load_count_q[3:0]};
+
+  // Bank read latency: macro, then the capture flops at its pins
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_valid_q1 <= 1'b0;
+      read_valid_q2 <= 1'b0;
+    end else begin
+      read_valid_q1 <= load_read;
+      read_valid_q2 <= read_valid_q1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    read_lane_q1 <= load_count_q[3:0];
+    read_lane_q2 <= read_lane_q1;
+  end
+
+  // Lane k goes to element a0+k, lane k+16 to the next partition's same element
+  assign target      = a0_q + {2'd0, read_lane_q2};
+  assign target_part = target[5:4];
+  assign active_a    = bank_a_data[63];
+  assign active_b    = bank_b_data[63];
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      hit_a[part] = (target_part == 2'(part));
+      hit_b[part] = (target_part == 2'(part - 1));
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      desc_valid_q <= '0;
+      part_mask_q  <= '0;
+    end else begin
+      desc_valid_q <= {4{read_valid_q2}} & (hit_a | hit_b);
+      if (pop | (state_q == STATE_END)) begin
+        part_mask_q <= '0;
+      end else if (read_valid_q2) begin
+        part_mask_q <= part_mask_q | (hit_a & {4{active_a}}) | (hit_b & {4{active_b}});
+      end
+    end
+  end
+
+  // Partition 0 only ever takes bank A and partition 3 only bank B
+  always_ff @(posedge core_clk) begin
+    desc_elem_q    <= target[3:0];
+    desc_data_q[0] <= bank_a_data;
+    desc_data_q[1] <= hit_a[1] ? bank_a_data : bank_b_data;
+    desc_data_q[2] <= hit_a[2] ? bank_a_data : bank_b_data;
+    desc_data_q[3] <= bank_b_data;
+  end
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      desc_data[part] = desc_data_q[part];
+    end
+  end
+
+  assign desc_elem  = desc_elem_q;
+  assign desc_valid = desc_valid_q;
+
+  // --------------------------------------------------------------------------
+  // Start spread check
+  // --------------------------------------------------------------------------
+
+  assign start_a   = bank_a_data[19:8];
+  assign start_b   = bank_b_data[19:8];
+  assign a_below_b = (start_a < start_b);
+
+  // Pair of the cycle
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pair_any_q <= 1'b0;
+    end else begin
+      pair_any_q <= read_valid_q2 & (active_a | active_b);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (active_a & active_b) begin
+      pair_min_q <= a_below_b ? start_a : start_b;
+      pair_max_q <= a_below_b ? start_b : start_a;
+    end else if (active_a) begin
+      pair_min_q <= start_a;
+      pair_max_q <= start_a;
+    end else begin
+      pair_min_q <= start_b;
+      pair_max_q <= start_b;
+    end
+  end
+
+  // Running extremes over the line
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      spread_any_q <= 1'b0;
+      spread_min_q <= '1;
+      spread_max_q <= '0;
+    end else if (pop) begin
+      spread_any_q <= 1'b0;
+      spread_min_q <= '1;
+      spread_max_q <= '0;
+    end else if (pair_any_q) begin
+      spread_any_q <= 1'b1;
+      if (pair_min_q < spread_min_q) begin
+        spread_min_q <= pair_min_q;
+      end
+      if (pair_max_q > spread_max_q) begin
+        spread_max_q <= pair_max_q;
+      end
+    end
+  end
+
+  assign spread = spread_max_q - spread_min_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      out_of_range_q <= 1'b0;
+    end else begin
+      out_of_range_q <= spread_any_q & (spread > 12'(SPREAD_LIMIT));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Crossbar and status
+  // --------------------------------------------------------------------------
+
+  assign run          = (state_q == STATE_RUN);
+  assign part_mask    = part_mask_q;
+  assign a0           = a0_q;
+  assign last_depth   = last_depth_q;
+  assign forced_error = aborted_q & (part_mask_q == 4'd0);
+  assign line_active  = (state_q != STATE_IDLE);
+  assign line_tag     = line_active ? tag_q : 4'd0;
+
+endmodule
