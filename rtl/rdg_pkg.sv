@@ -14,6 +14,9 @@ package rdg_pkg;
   localparam int PAIR_BITS    = 12;
   localparam int READ_WINDOW  = 112;
 
+  // Alignment buffer entries per element, set from the first synthesis (4 to 12)
+  localparam int ALIGN_DEPTH  = 4;
+
   // Line geometry
   localparam int DEPTH_BITS   = 11;
   localparam int ROWS_BITS    = 12;

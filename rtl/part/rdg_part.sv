@@ -2,7 +2,7 @@
 // rdg_part.sv: one 16-element gather partition
 // ----------------------------------------------------------------------------
 module rdg_part #(
-  parameter int ALIGN_DEPTH = 8
+  parameter int ALIGN_DEPTH = rdg_pkg::ALIGN_DEPTH
 ) (
   input  logic         word_clk,
   input  logic         word_rst_n,

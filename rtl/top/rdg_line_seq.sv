@@ -40,9 +40,7 @@ module rdg_line_seq (
   output logic             aborted_event
 );
 
-  // Must match the partition's ALIGN_DEPTH
-  localparam int ALIGN_DEPTH  = 8;
-  localparam int SPREAD_LIMIT = 224 - ALIGN_DEPTH;
+  localparam int SPREAD_LIMIT = 224 - rdg_pkg::ALIGN_DEPTH;
 
   // Reads take 16 cycles; the last spread result is ready five cycles later
   localparam logic [4:0] LOAD_LAST = 5'd21;
