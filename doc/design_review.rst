@@ -8,6 +8,12 @@ reported only faults that they could show. Each fault was fixed in the
 architecture, and the fix is part of the Jacaranda-RDG specification. A
 covering test or run is planned until it has passed.
 
+The eight testbench runs of the specification, section 11, pass at both
+levels (signoff run --only bench), and the partition's DR-7 assertion holds in
+every run. Placement, global route, clock tree synthesis, the IR
+check, the scan shift simulation and the scan structure check have not been
+run yet.
+
 1 Findings of the first review
 ==============================
 
@@ -42,7 +48,7 @@ The findings of the first review are listed below.
        request is a shot (section 5.4).
      - +test=stop_restart, +test=word_reset, +test=core_reset with a line
        commanded in the first cycle after the reset
-     - planned
+     - passing
    * - DR-3
      - serious
      - Long backpressure had no limit. With bf_ready low for 1,600 cycles a
@@ -52,7 +58,7 @@ The findings of the first review are listed below.
        for the line, and error rows to its end (sections 5.5, 8 and 9.1).
      - +test=backpressure with bf_ready low for 700 and for 1,600 cycles
        mid-line, checking the error rows, the row count and the next line
-     - planned
+     - passing
    * - DR-4
      - serious
      - The pointer step check marked running groups down. After a core reset
@@ -64,7 +70,7 @@ The findings of the first review are listed below.
        and when the status rises (section 5.5).
      - +test=core_reset with all groups running and none marked down,
        +test=stop_restart, +test=word_reset
-     - planned
+     - passing
    * - DR-5
      - moderate
      - Each side of the ring handshake also cleared the other side's half,
@@ -76,7 +82,7 @@ The findings of the first review are listed below.
      - +test=ring_reset and +test=core_reset in mid-request, each with a ring
        access in the first cycle after the reset, recovery and removal in
        sign-off timing
-     - planned
+     - runs passing, sign-off timing planned
    * - DR-6
      - serious
      - The lap bit came from the running count. At every 256-sample boundary
@@ -86,7 +92,7 @@ The findings of the first review are listed below.
        write queue, and the pointer advances only when all four banks have
        the pair (sections 4.2 and 5.3).
      - +test=workload with no row error on clean data, +test=errors
-     - planned
+     - passing
    * - DR-7
      - moderate
      - The two-beat row port made the grant-to-output latency 6 cycles for
@@ -94,7 +100,7 @@ The findings of the first review are listed below.
      - The lane check and sample select share the cycle of the alignment
        buffer write, so beat 1 leaves at cycle 5 (section 5.8).
      - the partition's DR-7 assertion, in every run and in +test=conflict
-     - planned
+     - passing
    * - DR-8
      - moderate
      - Line latency was measured from the shot's first sample. Good lines
@@ -104,7 +110,7 @@ The findings of the first review are listed below.
        (sections 6.3, 9.2 and 9.5).
      - +test=workload FIGURE line_cycles, +test=errors with an out-of-range
        descriptor
-     - planned
+     - passing
    * - DR-9
      - moderate
      - Descriptor banks at the ends of the band covered the north pins of P0
@@ -159,13 +165,13 @@ The findings of the first review are listed below.
      - Bank A holds lanes 0 to 15 and bank B lanes 16 to 31, which always
        belong to two partitions (sections 6.2 and 6.3).
      - +test=workload with apertures on three partitions
-     - planned
+     - passing
 
 2 Cases of the second review
 ============================
 
 A second review of the architecture worked five further cases through it. Each
-held for the architecture and is settled as listed below.
+was settled as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -184,35 +190,36 @@ held for the architecture and is settled as listed below.
        high with error 1 and no other effect. Only the ring half waits for
        idle (section 6.1).
      - +test=core_reset with an access pending during the reset
-     - settled in the specification
+     - built, passing
    * - 2
      - The last sample of an odd-length acquisition waited for a partner that
        never came, so the line that needed it could not finish.
      - The held sample is written with a filler partner when the shot ends or
        at the next word_sof, and every shot starts on an even index
        (section 5.3).
-     - +test=workload with a shot of odd length
-     - settled in the specification
+     - +test=workload with a shot of odd length, +test=errors
+     - built, passing
    * - 3
      - The latency estimate left out the start spread, so lines that the
        sequencer accepts could exceed 6,400 cycles.
      - Latency runs from the earliest first sample read to the acceptance of
-       the last beat. The 6,400-cycle limit applies to a span of 2,048
-       samples, a wider span adds 3 cycles a sample, and spans up to 2,124
-       samples meet it (section 9.5).
-     - +test=workload FIGURE line_cycles
-     - settled in the specification
+       the last beat, and is at most 3 x (span - 1) + 30 cycles. The
+       6,400-cycle figure holds for spans up to about 2,124 samples
+       (section 9.5).
+     - +test=workload FIGURE line_cycles, with lines that span about 2,081
+       samples and take up to 6,267 cycles
+     - settled in the specification, passing
    * - 4
      - The bank's own clock edge was not counted, so a read took 6 cycles to
        the row output.
      - The bank's address latch is cycle 1, driven from registered
        eligibility and addresses (sections 5.7 and 5.8).
      - the partition's DR-7 assertion
-     - settled in the specification
+     - built, passing
    * - 5
      - A ring reset cleared the held command, address and data while the core
        side could still sample them, so a write could land corrupted.
      - The held registers are not reset and load only while the request and
        the synchronized acknowledge are both low (sections 2.5 and 6.1).
      - +test=ring_reset in mid-request
-     - settled in the specification
+     - built, passing

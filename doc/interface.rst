@@ -221,17 +221,24 @@ Bits     Field   Content
 =======  ======  ==============================================================
 
 After a core reset the up bits of running groups return within S + 2 core
-cycles, where S is the synchronizer depth (specification, section 2.2). The ERRORS bits are set by the events below and cleared by writing 1.
+cycles, where S is the synchronizer depth (specification, section 2.2).
+
+The ERRORS bits are set by the events below and cleared by writing 1. Bits 1,
+3 and 4 count only the partitions that take part in the active line
+(specification, section 8).
 
 ===  ===================  =================================================================
 Bit  Name                 Set when
 ===  ===================  =================================================================
 0    out-of-range line    a loaded line has a start spread above 224 - ALIGN_DEPTH
-1    overrun line         an element of the active line is overrun
+                          (220 samples)
+1    overrun line         an overrun turns the active line to error rows
 2    group-down line      a group of the active line is down at its start or goes down
                           while it runs
-3    lane parity error    a lane of a sent row failed the parity check
-4    lane lap error       a lane of a sent row failed the lap check
+3    lane parity error    a sample read for the active line fails the parity check
+                          while the line still sends data rows
+4    lane lap error       a sample read for the active line fails the lap check while
+                          the line still sends data rows
 5    line aborted         ABORT is written while a line is active
 6    rejected command     a LINE_CMD write is invalid or finds the queue full
 ===  ===================  =================================================================

@@ -28,13 +28,15 @@ partition  rdg_part  u_part0 to u_part3           16,500 each     4 x RM_IHPSG13
 top        rdg_top   one                          17,000 own      2 x RM_IHPSG13_1P_512x64_c2_bm_bist
 =========  ========  ===========================  ==============  ====================================
 
-The whole design holds about 83,000 placed cells and 18 SRAMs. The partition
-has one parameter, ALIGN_DEPTH, the number of alignment buffer entries per
-element. It is 8 until the first synthesis sets it to bring the partition
-nearest 16,500 cells, and values from 4 to 12 are accepted. The top never
-overrides it. SRAMs, clock gates, synchronizers and reset synchronizers are
-used only through the wrappers rdg_sram_2p, rdg_sram_1p, rdg_clock_gate,
-rdg_sync, rdg_reset_sync and rdg_reset_pipe.
+The plan puts the whole design at about 83,000 placed cells and 18 SRAMs. The
+partition has one parameter, ALIGN_DEPTH, the number of alignment buffer
+entries per element, and values from 4 to 12 are accepted. Its default is
+rdg_pkg::ALIGN_DEPTH, which was set to 4 from the first synthesis because that
+value brings the partition nearest 16,500 cells (section 9.8). The top never
+overrides it and takes its start spread limit from the same constant. SRAMs,
+clock gates, synchronizers and reset synchronizers are used only through the
+wrappers rdg_sram_2p, rdg_sram_1p, rdg_clock_gate, rdg_sync, rdg_reset_sync
+and rdg_reset_pipe.
 
 1.2 Units
 ---------
@@ -90,8 +92,8 @@ The word clock tree of a partition is one tree with every sink between 2.0 and
 
 Each reset port is active low, asserts asynchronously and is released on its
 own clock by a reset synchronizer. The depth S of every synchronizer, reset
-and signal alike, is taken from the MTBF table (doc/mtbf.rst) and held in
-rdg_pkg. The resets are listed below.
+and signal alike, is taken from the MTBF table (Synchronizer MTBF, section 4)
+and held in rdg_pkg. The resets are listed below.
 
 =================  ===========================  ===============================  ==========================
 Reset port         Synchronizer                 Retiming                         Flops released
@@ -177,8 +179,8 @@ The handshakes follow four rules.
 3.1 Partition
 -------------
 
-The partition is a rectangle of about 1,090 by 1,850 um (1:1.7), set from the
-first synthesis at 52% utilization (section 9.8). Its four banks
+The partition is a rectangle of about 1,075 by 1,827 um (1:1.7), derived from
+the first synthesis at 52% utilization (section 9.8). Its four banks
 (685.5 by 219.8 um) are stacked in one column on the west side in two facing
 pairs. The lower bank of each pair is flipped (MX) so that its pins face north
 towards the upper bank (R0), whose pins face south, and the pair shares one pin
@@ -458,11 +460,12 @@ register is not reset, and after a word reset no shot is reported until the
 acknowledge synchronizer has refilled. The core half raises its acknowledge
 when it sees the synchronized request high and lowers it when it sees the
 request low. Only a rising request is a shot. It pulses line_shot for one
-cycle and stores the base for the next line_start. The core half's previous
-request flop resets to 1 and is held during the refill, so a request that is
-already high after a core reset gives no shot. A round trip takes 2(S + 1)
-word cycles and 2(S + 1) core cycles, about 125 ns when S is 2, and a shot
-that starts before the previous round trip has completed is not reported.
+cycle and stores the base for the next line_start. After a core reset the core
+half ignores its request synchronizer until the synchronizer has refilled
+(S cycles), so a request that is high across a core reset is no shot. A round
+trip takes 2(S + 1) word cycles and 2(S + 1) core cycles, about 125 ns when S
+is 2, and a shot that starts before the previous round trip has completed is
+not reported.
 
 5.5 Pointer receiver
 --------------------
@@ -544,9 +547,10 @@ erroneous lane is stored with error 1 and data 0.
 
 The alignment buffer holds ALIGN_DEPTH entries per element. Credits are taken
 at the grant and returned when the head row leaves, a loop of about 6 cycles.
-With 4 entries an element has two reads in flight, which serve up to four
-depths in that loop, more than the row port's one row in 2 cycles. The entries
-beyond 4 absorb the delay spread (section 9.2).
+With 4 entries, the value set in rdg_pkg, an element has two reads in flight,
+which serve up to four depths in that loop, more than the row port's one row
+in 2 cycles. Entries beyond 4, if a larger value is chosen, hold part of the
+start spread (section 9.2).
 
 5.9 Row output
 --------------
@@ -563,6 +567,12 @@ line_start starts the loaded line with line_rows rows, bound to the latest
 captured shot base, and raises line_busy until the last row has been taken.
 line_abort and the error rules of section 8 end the line as error rows.
 line_end clears every descriptor.
+
+Line control also reports the error causes of the running line to the top.
+line_overrun is pulsed when an overrun turns the line to error rows. An abort
+or a group that goes down is not reported as an overrun. line_parity_error
+and line_lap_error are pulsed when a sample read for the line fails its check
+while the line still sends data rows.
 
 6 Top
 =====
@@ -621,8 +631,8 @@ A command leaves the queue when its load starts. For each line the sequencer:
    partition, so each partition takes at most one descriptor a cycle.
 2. Finds the participating partitions, those with at least one active lane,
    and checks the spread of the start integer parts (start[19:8]) over the
-   active lanes. A spread above 224 - ALIGN_DEPTH (216 at the default) is out
-   of range (section 8).
+   active lanes. A spread above 224 - ALIGN_DEPTH (220 samples) is out of
+   range (section 8).
 3. Waits until every participating partition that is up has pulsed line_shot
    since the load finished. With no participating partition up, or for an
    out-of-range line, it does not wait.
@@ -724,11 +734,16 @@ change.
        aborted in the next cycle)
      - 0
 
+Lane parity and lap errors do not end the line. They set the error flag of
+their lane and the error bit of their row.
+
+The line sequencer sets ERRORS bits 0, 2 and 5 itself. Bits 1, 3 and 4 are set
+from the line_overrun, line_parity_error and line_lap_error pulses of the
+partitions that take part in the running line (section 5.10).
+
 A line with no active lane has no participating partition. It starts at once,
 and the top sends its rows with every lane 0 and the error bit set only if the
-line is aborted. Lane parity and lap
-errors do not end the line. They set ERRORS bits 3 and 4 and the error bit of
-their row.
+line is aborted.
 
 9 Sizes and margins
 ===================
@@ -756,10 +771,12 @@ the rows take to move on. That time is about 7 samples: one at each end for the
 pair rounding, about 2 for the pointer crossing, and about 3 (8 core cycles)
 for the latest element's read, the row and the credit's return. The read is
 allowed while this age is at most 224 samples, so the spread may reach
-217 + R x ALIGN_DEPTH samples. The line sequencer takes 224 - ALIGN_DEPTH
-(216 at the default) as the limit. It holds at every rate for ALIGN_DEPTH of 7
-or more, and for smaller values at rates near 1. Growth of the spread during a
-line is caught by the overrun rule.
+217 + R x ALIGN_DEPTH samples. The line sequencer takes 224 - ALIGN_DEPTH as
+the limit, which is 220 samples with ALIGN_DEPTH 4. This limit holds for rates
+of 0.75 and above, with one sample to spare at a rate of 1. A line with a
+lower rate and a spread near the limit can overrun, and growth of the spread
+during a line is caught in the same way. Both end the line as error rows
+(section 8).
 
 9.3 Write queue depth
 ---------------------
@@ -830,48 +847,50 @@ about 450 um. The flow's Metal2 tracks are at 0.42 um, which would need only
 
 The partition's 236 north pins need 236 x 2 x 0.48 = 227 um at one free track
 each. A descriptor bank is 784.5 um wide and, centred on a 30 um channel,
-reaches 377 um into each neighbouring partition, 14 um past the outer third.
-The middle 336 um of the north edge stays clear for the pins. The 100 um under
-each bank gives 2 x 100 / 0.42 = 476 horizontal tracks on Metal3 and Metal5
-for the 236 signals of the outer partition and the bank's 141 signal pins. The
-band is the bank's 191 um, the 100 um under it and about 30 um for the north
-pins, about 320 um.
+reaches 377 um into each neighbouring partition, 19 um past the outer third
+of a 1,075 um edge. The middle 320 um of the north edge stays clear for the
+pins. The 100 um under each bank gives 2 x 100 / 0.42 = 476 horizontal tracks
+on Metal3 and Metal5 for the 236 signals of the outer partition and the bank's
+141 signal pins. The band is the bank's 191 um, the 100 um under it and about
+30 um for the north pins, about 320 um.
 
-The top's width is 4 x 1,090 + 2 x 30 + 450 = 4,870 um of partitions,
-channels and stem, and its height 1,850 + 320 = 2,170 um. The estimated outline
-of 5,100 by 2,300 um leaves about 115 um at the west and east edges and about
-130 um at the south edge for the pin rows and the grid feed.
+The top's width is 4 x 1,075 + 2 x 30 + 450 = 4,810 um of partitions,
+channels and stem, and its height 1,827 + 320 = 2,147 um. The estimated outline
+of 5,100 by 2,300 um leaves about 145 um at the west and east edges and about
+150 um at the south edge for the pin rows and the grid feed. With the
+partition grown by scan to about 1,110 by 1,888 um (section 9.8), these
+margins shrink to about 75 um and 90 um, so the outline still holds.
 
 9.8 Cells and area
 ------------------
 
-The partition's flops are estimated from the formats as follows, at the
-default ALIGN_DEPTH.
+The partition was synthesized by the flow (Yosys with ABC_AREA=1, SG13G2
+typical library) at two values of ALIGN_DEPTH, with the results below. The cell count
+includes the four banks, and logic cells are counted without buffers and ties.
 
-===============================================  =======
-Unit                                             Flops
-===============================================  =======
-word capture                                     114
-pairing (held sample and index)                  253
-write queues (4 x 2 x 41 bits)                   328
-pointer, status and shot (word half)             40
-core inputs and synchronizers                    115
-address generators (16 x 101 bits)               1,616
-scheduler and read return                        490
-alignment buffer (16 x 8 x 15 bits, pointers)    2,110
-row output and line control                      165
-total                                            5,231
-===============================================  =======
+===========  ======  ===========  =====  ===========  ===================
+ALIGN_DEPTH  Cells   Logic cells  Flops  Clock gates  Std-cell area (um²)
+===========  ======  ===========  =====  ===========  ===================
+8            29,403  27,237       5,639  166          485,300
+4            26,326  24,313       4,626  102          417,700
+===========  ======  ===========  =====  ===========  ===================
 
-At about 64 um² a scan flop the flops take 0.335 mm², and the other 11,300
-cells at about 10 um² take 0.113 mm², about 0.45 mm² in all. With the four
-banks (0.603 mm²), 52% utilization gives (0.603 + 0.45) / 0.52 = 2.03 mm², or
-about 1,090 by 1,850 um at 1:1.7. Each ALIGN_DEPTH step adds 240 flops and
-about as many select cells, so the accepted range moves the partition by about
-1,900 cells either side of the default. The top's 17,000 cells are mostly its 4,100 flops
-(partition interfaces, crossbar and output buffer), the lane select of the
-crossbar and the buffers of its long routes. The estimate rests on the
-typical cell areas and will be replaced by the first synthesis.
+Depth 4 lies nearest the planned 16,500 cells and is held in rdg_pkg. The plan
+estimated the partition too low because the 16 delay recurrences, with their
+39-bit position and 28-bit rate adders, take about 11,000 cells. Each step of
+ALIGN_DEPTH moves about 730 logic cells and 16,900 um², so the largest
+accepted value, 12, would add about 5,800 logic cells to depth 4.
+
+The four banks take 602,600 um² (150,650 um² each). At 52% utilization the
+synthesized area at depth 4 gives (417,700 + 602,600) / 0.52 = 1.96 mm² of
+core, or about 1,075 by 1,827 um at 1:1.7. Scan replacement adds about 15 um²
+a flop, or 69,000 um² for 4,626 flops, which raises the core to about 2.10 mm²
+(about 1,110 by 1,888 um) before placement buffers. The final outline is set
+from the placed area once scan flops and buffers are in.
+
+The top's 17,000 cells are still the plan's estimate. They are mostly its
+4,100 flops (partition interfaces, crossbar and output buffer), the lane select
+of the crossbar and the buffers of its long routes.
 
 9.9 Bank read path
 ------------------
@@ -923,22 +942,23 @@ its own top port. The chains are listed below.
 ==================  ==============  ======  ================
 scan_in, scan_out   Block           Domain  Flops (estimate)
 ==================  ==============  ======  ================
-5N                  partition N     word    730
-5N+1 to 5N+4        partition N     core    1,120 each
+5N                  partition N     word    870
+5N+1 to 5N+4        partition N     core    930 each
 20 to 23            top             core    950 each
 24                  top             ring    290
 ==================  ==============  ======  ================
 
 In RTL the partitions' scan_out and the top's bits 20 to 24 are tied 0, and the
-flow stitches the chains. The longest chain shifts in about 45 us at 40 ns.
+flow stitches the chains. The partition figures divide the 4,626 flops of the
+first synthesis, less the first synchronizer stages and the reset pipelines.
+The longest chain shifts in about 38 us at 40 ns.
 
 11 Verification
 ===============
 
-A Python reference model of the top is written from this specification, and
-the self-checking top-level testbench is written from it by a different author
-than the RTL. The partition is tested where it stands, as dut.u_part0 to
-dut.u_part3. The testbench runs are listed below.
+A Python reference model of the top and the self-checking top-level testbench
+are written from this specification, independently of the RTL. The partition
+is tested where it stands, as dut.u_part0 to dut.u_part3. The testbench runs are listed below.
 
 =====================  =====================================================
 Run                    Content
