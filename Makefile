@@ -4,14 +4,18 @@
 
 SIGNOFF ?= signoff
 JOBS    ?= 4
-LEVELS  := rdg_part rdg_top
 
-.PHONY: test model-test designs function mtbf
+include flow/flow.mk
+
+PART_TOP_SYNTH = $(TOP_WORK)/results/ihp-sg13g2/rdg_top/base/1_2_yosys.v
+
+.PHONY: test model-test designs function-part function-top early-part early-top ci-flow mtbf
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-test: model-test function
+# Run with make -j so that the bench, the mutants and the flow share the machine
+test: model-test function-part function-top early-part early-top part-check part-check-fails
 
 model-test:
 	python3 -m unittest discover -s model
@@ -20,11 +24,21 @@ designs:
 	python3 designs/gen_designs.py
 	git diff --exit-code designs/
 
-function:
-	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(JOBS) \
-	        --out build/signoff/$$level.function || exit 1; \
-	done
+function-part:
+	$(SIGNOFF) run signoff/rdg_part.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/rdg_part.function
+
+function-top:
+	$(SIGNOFF) run signoff/rdg_top.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/rdg_top.function
+
+early-part: part-place
+	$(SIGNOFF) run signoff/rdg_part.toml --early $(PART_PLACED) -j $(JOBS) --out build/signoff/rdg_part.early
+
+# The top has no placed partition in CI, so its early check reads its own
+# synthesized netlist over views of the placed partition
+early-top: part-place
+	$(MAKE) part-views ABSTRACT_SOURCE=3_place
+	$(MAKE) top-synth
+	$(SIGNOFF) run signoff/rdg_top.toml --early $(PART_TOP_SYNTH) -j $(JOBS) --out build/signoff/rdg_top.early
 
 # ----------------------------------------------------------------------------
 # Synchronizer MTBF table

@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------------
+# flow.sdc: partition constraints for implementation
+# ----------------------------------------------------------------------------
+
+source constraints/rdg_part_func.sdc
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The flow times the chains too, so that hold repair covers the SI paths. The
+# scan ports get zero delay at the functional period, which is stricter than
+# the 16 ns in a 40 ns shift cycle that shift mode allows them.
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+unset_path_exceptions -to [get_ports {scan_out[*]}]
+
+set scan_core_edge [at_mean_arrival core_clk]
+set scan_word_edge [at_mean_arrival word_clk]
+
+set_input_delay  {*}$scan_core_edge 0.0 [get_ports {scan_en scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set_input_delay  {*}$scan_word_edge 0.0 [get_ports {scan_in[0]}]
+set_input_delay  {*}$scan_word_edge 0.0 -add_delay [get_ports scan_en]
+set_output_delay {*}$scan_core_edge 0.0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_output_delay {*}$scan_word_edge 0.0 [get_ports {scan_out[0]}]

@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------------------
+# config.mk: ORFS settings of the top rdg_top
+# ----------------------------------------------------------------------------
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BANK    := RM_IHPSG13_1P_512x64_c2_bm_bist
+PART    := $(PROJECT)/build/flow_part/results/ihp-sg13g2/rdg_part/base
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export DESIGN_NAME     = rdg_top
+export DESIGN_NICKNAME = rdg_top
+export PLATFORM        = ihp-sg13g2
+
+# The partition is read from its Liberty view, not its RTL
+export VERILOG_FILES   = $(PROJECT)/rtl/rdg_pkg.sv \
+                         $(sort $(wildcard $(PROJECT)/rtl/common/*.sv)) \
+                         $(sort $(wildcard $(PROJECT)/rtl/top/*.sv))
+export SDC_FILE        = $(PROJECT)/flow/rdg_top/flow.sdc
+
+# The partition enters as its hardened views, one timing view per corner. The
+# ring bank's view serves only to read rdg_sram_2p, which the top leaves unused.
+export ADDITIONAL_LEFS = $(SRAM)/lef/$(BANK).lef \
+                         $(PART)/rdg_part.lef
+export ADDITIONAL_LIBS = $(SRAM)/lib/$(BANK)_typ_1p20V_25C.lib \
+                         $(SRAM)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+                         $(PART)/rdg_part_typ.lib
+export ADDITIONAL_GDS  = $(SRAM)/gds/$(BANK).gds \
+                         $(PART)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+export LIB_FILES       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                         $(ADDITIONAL_LIBS)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(SRAM)/lib/$(BANK)_slow_1p08V_125C.lib \
+                         $(PART)/rdg_part_slow.lib
+export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(SRAM)/lib/$(BANK)_fast_1p32V_m55C.lib \
+                         $(PART)/rdg_part_fast.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export PRE_FLOORPLAN_TCL      = $(PROJECT)/flow/scripts/floorplan_top.tcl
+export CORE_MARGIN            = 10
+export PARTITION_CHANNEL      = 30
+export STEM_WIDTH             = 450
+export BAND_HEIGHT            = 320
+
+export MACRO_PLACEMENT_TCL    = $(PROJECT)/flow/scripts/macro_place_top.tcl
+export PDN_TCL                = $(PROJECT)/flow/scripts/pdn_top.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS                   = core_clk {20 21 22 23} ring_clk 24
+export PRE_IO_PLACEMENT_TCL          = $(PROJECT)/flow/scripts/pins_top.tcl
+export PLACE_DENSITY                 = 0.60
+export GPL_TIMING_DRIVEN             = 0
+export POST_DETAIL_PLACE_TCL         = $(PROJECT)/flow/scripts/connect_supplies.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT)/flow/scripts/post_cts.tcl
+export FLOW_SDC               = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = TopMetal1

@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------------
+# flow.sdc: top constraints for implementation
+# ----------------------------------------------------------------------------
+
+source constraints/rdg_top_func.sdc
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The flow times the chains too, so that hold repair covers the SI paths. The
+# scan ports get zero delay at the functional period, which is stricter than
+# the 16 ns in a 40 ns shift cycle that shift mode allows them.
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+unset_path_exceptions -to [get_ports {scan_out[*]}]
+
+# Chain 5N is the word chain of partition N, chain 24 the ring chain, and
+# every other chain is in the core domain
+set chain_clocks {}
+for {set chain 0} {$chain < 25} {incr chain} {
+    if {$chain == 24} {
+        dict set chain_clocks $chain ring_clk
+    } elseif {$chain < 20 && $chain % 5 == 0} {
+        dict set chain_clocks $chain g[expr {$chain / 5}]_word_clk
+    } else {
+        dict set chain_clocks $chain core_clk
+    }
+}
+
+set scan_clocks [lsort -unique [dict values $chain_clocks]]
+set add_delay   {}
+foreach clock $scan_clocks {
+    set edge($clock) [at_mean_arrival $clock]
+    set_input_delay {*}$edge($clock) 0.0 {*}$add_delay [get_ports scan_en]
+    set add_delay -add_delay
+}
+dict for {chain clock} $chain_clocks {
+    set_input_delay  {*}$edge($clock) 0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$edge($clock) 0.0 [get_ports "scan_out\[$chain\]"]
+}

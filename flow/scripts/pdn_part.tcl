@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# pdn_part.tcl: partition grid with TopMetal1 pins
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}      -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}      -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
+
+# With the Metal5 straps at an offset of 13.6 um pdngen could not join some rails
+# to TopMetal1 (PDN-0179); half a row from the core edge it joins them all
+add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe -grid core_grid -layer Metal5    -width 2.20 -pitch 75.60 -offset  1.89
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.00 -pitch 75.60 -offset 37.80
+
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
+
+# ----------------------------------------------------------------------------
+# Ring banks
+# ----------------------------------------------------------------------------
+# VDD!, VDDARRAY! and VSS! run upright on Metal4 across the whole bank, so
+# Metal5 stripes cross them and join the TopMetal1 straps above
+define_pdn_grid -name bank_grid -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist \
+    -halo 2.0 -grid_over_boundary
+
+add_pdn_stripe -grid bank_grid -layer Metal5 -width 2.20 -pitch 20.00 -offset 5.00
+
+add_pdn_connect -grid bank_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid bank_grid -layers {Metal5 TopMetal1}
