@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 JOBS    ?= 4
 
 include flow/flow.mk
+include checks/checks.mk
 
 PART_TOP_SYNTH = $(TOP_WORK)/results/ihp-sg13g2/rdg_top/base/1_2_yosys.v
 
@@ -15,7 +16,8 @@ PART_TOP_SYNTH = $(TOP_WORK)/results/ihp-sg13g2/rdg_top/base/1_2_yosys.v
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Run with make -j so that the bench, the mutants and the flow share the machine
-test: model-test function-part function-top early-part early-top part-check part-check-fails
+test: model-test function-part function-top early-part early-top part-check part-check-fails \
+      checks-xprop checks-xprop-fails checks-scan-fails
 
 model-test:
 	python3 -m unittest discover -s model

@@ -1,0 +1,132 @@
+# ----------------------------------------------------------------------------
+# checks.mk: the project's own sign-off checks
+# ----------------------------------------------------------------------------
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_WORK  = $(CHECKS_ROOT)/build/checks
+
+CHECK_PART_RESULTS ?= $(CHECKS_ROOT)/build/flow_part/results/ihp-sg13g2/rdg_part/base
+CHECK_TOP_RESULTS  ?= $(CHECKS_ROOT)/build/flow_top/results/ihp-sg13g2/rdg_top/base
+CHECK_PART_STAGE   ?= 6_final
+CHECK_TOP_STAGE    ?= 6_final
+
+# signoff's parasitics, one SPEF a corner
+SIGNOFF_PART_OUT ?= $(CHECKS_ROOT)/build/signoff/rdg_part
+SIGNOFF_TOP_OUT  ?= $(CHECKS_ROOT)/build/signoff/rdg_top
+FLAT_PART_SPEF   ?= $(SIGNOFF_PART_OUT)/parasitics/{corner}.spef
+FLAT_TOP_SPEF    ?= $(SIGNOFF_TOP_OUT)/parasitics/{corner}.spef
+
+FLOW_HOME     ?= /opt/orfs/flow
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 3600
+
+CHECK_PART_ODB     = $(CHECKS_WORK)/rdg_part_$(CHECK_PART_STAGE).odb
+CHECK_TOP_ODB      = $(CHECKS_WORK)/rdg_top_$(CHECK_TOP_STAGE).odb
+CHECK_PART_NETLIST = $(CHECKS_WORK)/rdg_part_$(CHECK_PART_STAGE).v
+CHECK_TOP_NETLIST  = $(CHECKS_WORK)/rdg_top_$(CHECK_TOP_STAGE).v
+CHECK_PART_VIEW    = $(CHECKS_WORK)/rdg_part_slow.lib
+
+FLAT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+FLAT_MODES   = func shift
+
+STA_RUN      = timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+OPENROAD_RUN = timeout $(CHECK_TIMEOUT) openroad -no_init -threads $(CHECK_THREADS) -exit
+
+.PHONY: checks checks-inputs checks-scan checks-xprop checks-flat checks-targets
+.PHONY: checks-fails checks-scan-fails checks-xprop-fails checks-flat-fails checks-targets-fails
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# The back-end runs keep writing their results, so each check reads copies
+checks-inputs:
+	mkdir -p $(CHECKS_WORK)
+	cp -p $(CHECK_PART_RESULTS)/$(CHECK_PART_STAGE).odb $(CHECK_PART_ODB)
+	cp -p $(CHECK_TOP_RESULTS)/$(CHECK_TOP_STAGE).odb $(CHECK_TOP_ODB)
+	cp -p $(CHECK_PART_RESULTS)/rdg_part_slow.lib $(CHECK_PART_VIEW)
+	NETLIST_ODB=$(CHECK_PART_ODB) NETLIST_FILE=$(CHECK_PART_NETLIST) \
+	    openroad -no_init -exit $(CHECKS_ROOT)/checks/write_netlist.tcl > $(CHECKS_WORK)/netlist_part.log
+	NETLIST_ODB=$(CHECK_TOP_ODB) NETLIST_FILE=$(CHECK_TOP_NETLIST) \
+	    openroad -no_init -exit $(CHECKS_ROOT)/checks/write_netlist.tcl > $(CHECKS_WORK)/netlist_top.log
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+checks: checks-scan checks-xprop checks-flat checks-targets
+
+# Partition alone, top over stand-in partitions, then the whole top
+checks-scan: checks-inputs
+	status=0; \
+	for level in part top whole; do \
+	    python3 $(CHECKS_ROOT)/checks/scan_shift.py $$level --part $(CHECK_PART_NETLIST) \
+	        --top $(CHECK_TOP_NETLIST) --work $(CHECKS_WORK)/scan_$$level \
+	        --timeout $(CHECK_TIMEOUT) > $(CHECKS_WORK)/scan_$$level.log 2>&1 || status=1; \
+	    cat $(CHECKS_WORK)/scan_$$level.log; \
+	    grep -q "^scan_shift $$level: all passed" $(CHECKS_WORK)/scan_$$level.log || status=1; \
+	done; \
+	exit $$status
+
+checks-xprop:
+	mkdir -p $(CHECKS_WORK)
+	python3 $(CHECKS_ROOT)/checks/xprop.py --work $(CHECKS_WORK)/xprop > $(CHECKS_WORK)/xprop.log 2>&1; \
+	status=$$?; \
+	cat $(CHECKS_WORK)/xprop.log; \
+	grep -q "^xprop: all passed" $(CHECKS_WORK)/xprop.log && exit $$status
+
+checks-flat: checks-inputs
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        log=$(CHECKS_WORK)/flat_$${mode}_$$corner.log; \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(CHECKS_ROOT)/constraints/rdg_top_$$mode.sdc \
+	            FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) \
+	            FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" FLAT_PART_SPEF="$(FLAT_PART_SPEF)" \
+	            $(STA_RUN) $(CHECKS_ROOT)/checks/flat_timing.tcl > $$log 2>&1 || status=1; \
+	        grep -E "^(PASS|FAIL|note|flat_timing)" $$log; \
+	        grep -q "^flat_timing $$mode $$corner: all passed" $$log || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+checks-targets: checks-inputs
+	TARGETS_PART_ODB=$(CHECK_PART_ODB) TARGETS_TOP_ODB=$(CHECK_TOP_ODB) TARGETS_PART_VIEW=$(CHECK_PART_VIEW) \
+	    TARGETS_TOP_SDC=$(CHECKS_ROOT)/constraints/rdg_top_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	    TARGETS_TOP_SPEF=$(SIGNOFF_TOP_OUT)/parasitics/slow_1p08V_125C.spef \
+	    $(OPENROAD_RUN) $(CHECKS_ROOT)/checks/targets.tcl > $(CHECKS_WORK)/targets.log 2>&1; \
+	status=$$?; \
+	grep -E "^(PASS|FAIL|note|targets)" $(CHECKS_WORK)/targets.log; \
+	grep -q "^targets: all passed" $(CHECKS_WORK)/targets.log && exit $$status
+
+# ----------------------------------------------------------------------------
+# Failing cases
+# ----------------------------------------------------------------------------
+# Each check must fail on its bad input in tests/cases, and for the reason
+# that the case was written for
+checks-fails: checks-scan-fails checks-xprop-fails checks-flat-fails checks-targets-fails
+
+checks-scan-fails:
+	mkdir -p $(CHECKS_WORK)
+	! python3 $(CHECKS_ROOT)/checks/scan_shift.py part --part $(CHECKS_ROOT)/tests/cases/rdg_part_broken_chain.v \
+	    --work $(CHECKS_WORK)/scan_fails > $(CHECKS_WORK)/scan_fails.log 2>&1
+	grep -q "^FAIL  chain 3 on clock 0: length 1" $(CHECKS_WORK)/scan_fails.log
+	grep -q "^PASS  chain 4 on clock 0: length 2, 256 of 256" $(CHECKS_WORK)/scan_fails.log
+
+checks-xprop-fails:
+	mkdir -p $(CHECKS_WORK)
+	! python3 $(CHECKS_ROOT)/checks/xprop.py --replace $(CHECKS_ROOT)/tests/cases/rdg_reset_sync_unreset.sv \
+	    --work $(CHECKS_WORK)/xprop_fails > $(CHECKS_WORK)/xprop_fails.log 2>&1
+	grep -q "^FAIL  bf_valid: unknown" $(CHECKS_WORK)/xprop_fails.log
+
+checks-flat-fails: checks-inputs
+	! FLAT_MODE=func FLAT_CORNER=slow_1p08V_125C FLAT_SDC=$(CHECKS_ROOT)/tests/cases/rdg_top_func_late_core.sdc \
+	    FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) \
+	    FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" FLAT_PART_SPEF="$(FLAT_PART_SPEF)" \
+	    $(STA_RUN) $(CHECKS_ROOT)/checks/flat_timing.tcl > $(CHECKS_WORK)/flat_fails.log 2>&1
+	grep -q "^FAIL  core_clk     setup worst slack" $(CHECKS_WORK)/flat_fails.log
+
+checks-targets-fails: checks-inputs
+	! TARGETS_PART_ODB=$(CHECK_PART_ODB) TARGETS_TOP_ODB=$(CHECK_TOP_ODB) TARGETS_PART_VIEW=$(CHECK_PART_VIEW) \
+	    TARGETS_TOP_SDC=$(CHECKS_ROOT)/constraints/rdg_top_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	    TARGETS_EDIT=$(CHECKS_ROOT)/tests/cases/top_wide_channel.tcl \
+	    $(OPENROAD_RUN) $(CHECKS_ROOT)/checks/targets.tcl > $(CHECKS_WORK)/targets_fails.log 2>&1
+	grep -q "^FAIL  channel u_part0 to u_part1 5[0-9]\.[0-9] um, plain" $(CHECKS_WORK)/targets_fails.log

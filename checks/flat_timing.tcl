@@ -1,0 +1,162 @@
+# ----------------------------------------------------------------------------
+# flat_timing.tcl: top and partitions timed flat in one mode
+# ----------------------------------------------------------------------------
+
+set failures 0
+
+proc judge {ok what} {
+    global failures
+    if {$ok} {
+        puts "PASS  $what"
+    } else {
+        puts "FAIL  $what"
+        incr failures
+    }
+}
+
+proc finish {} {
+    global failures mode corner
+    if {$failures} {
+        puts "flat_timing $mode $corner: $failures failed"
+        exit 1
+    }
+    puts "flat_timing $mode $corner: all passed"
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+set mode         $env(FLAT_MODE)
+set corner       $env(FLAT_CORNER)
+set top_netlist  $env(FLAT_TOP_NETLIST)
+set part_netlist $env(FLAT_PART_NETLIST)
+set sdc          $env(FLAT_SDC)
+
+foreach file [list $top_netlist $part_netlist $sdc] {
+    judge [file isfile $file] "input $file"
+}
+
+set libraries {}
+set stdcell   $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set sram      $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+switch $corner {
+    slow_1p08V_125C {
+        lappend libraries $stdcell/sg13g2_stdcell_slow_1p08V_125C.lib \
+                          $sram/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                          $sram/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+    }
+    fast_1p32V_m40C {
+        lappend libraries $stdcell/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                          $sram/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                          $sram/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+    }
+    default {
+        judge 0 "no libraries for corner $corner"
+    }
+}
+if {$failures} {
+    finish
+}
+
+# ----------------------------------------------------------------------------
+# Flat design
+# ----------------------------------------------------------------------------
+foreach library $libraries {
+    read_liberty $library
+}
+
+# The partition's netlist defines rdg_part, so no timing view of it is read
+# and every partition register is timed where it stands
+read_verilog $part_netlist
+read_verilog $top_netlist
+link_design rdg_top
+
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == rdg_part" u_part*] {get_full_name $cell}]]
+judge [expr {$partitions eq {u_part0 u_part1 u_part2 u_part3}}] "partitions linked flat: $partitions"
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Each SPEF path names one corner's file, with {corner} standing for the
+# corner's name (slow_1p08V_125C or fast_1p32V_m40C)
+set top_spef  [string map [list "{corner}" $corner] [expr {[info exists env(FLAT_TOP_SPEF)] ? $env(FLAT_TOP_SPEF) : ""}]]
+set part_spef [string map [list "{corner}" $corner] [expr {[info exists env(FLAT_PART_SPEF)] ? $env(FLAT_PART_SPEF) : ""}]]
+
+set extracted [expr {$top_spef ne "" && [file isfile $top_spef] && $part_spef ne "" && [file isfile $part_spef]}]
+if {$extracted} {
+    read_spef $top_spef
+    foreach partition $partitions {
+        read_spef -path $partition $part_spef
+    }
+} else {
+    puts "note: parasitics missing (top '$top_spef', partition '$part_spef'); wires count as zero,"
+    puts "note: so the slacks below are no sign-off figure"
+}
+judge $extracted "extracted parasitics read for the top and all four partitions"
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The top's SDC places its port budgets at the mean register arrival, which
+# needs propagated clocks while it is read
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Word and core crossings inside each partition. The top's SDC sees the
+# partitions as views and leaves these out, so the partition's own exceptions
+# are repeated here for each group's clock: the crossings run through
+# synchronizers with a held shot base, bounded below one core period and
+# with no hold check.
+foreach group {0 1 2 3} {
+    set word [get_clocks g${group}_word_clk]
+    set core [get_clocks core_clk]
+    set_max_delay 8.0 -ignore_clock_latency -from $word -to $core
+    set_false_path -hold -from $word -to $core
+    set_max_delay 8.0 -ignore_clock_latency -from $core -to $word
+    set_false_path -hold -from $core -to $word
+}
+
+set sta_recovery_removal_checks_enabled 1
+
+# Those exceptions cover every word and core pair, so the warning that the
+# periods share no multiple says nothing here
+suppress_msg 1010
+
+# ----------------------------------------------------------------------------
+# Annotation
+# ----------------------------------------------------------------------------
+if {$extracted} {
+    with_output_to_variable annotation { report_parasitic_annotation }
+    if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        judge [expr {$unannotated == 0 && $partial == 0}] \
+            "$unannotated nets without parasitics, $partial partly annotated"
+    } else {
+        judge 0 "annotation report not understood: [lindex [split $annotation \n] 0]"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Worst slack per clock
+# ----------------------------------------------------------------------------
+set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+judge [expr {[llength $clocks] > 0}] "[llength $clocks] clocks in $mode: $clocks"
+
+foreach clock $clocks {
+    foreach {check delay} {setup max hold min} {
+        set paths [find_timing_paths -path_delay $delay -to [get_clocks $clock] -group_path_count 1 \
+                       -endpoint_path_count 1]
+        if {![llength $paths]} {
+            judge 0 [format "%-12s %-5s no constrained path" $clock $check]
+            continue
+        }
+        set path     [lindex $paths 0]
+        set slack    [get_property $path slack]
+        set endpoint [get_full_name [get_property $path endpoint]]
+        judge [expr {$slack >= 0.0}] [format "%-12s %-5s worst slack %8.3f ns at %s" $clock $check $slack $endpoint]
+    }
+}
+
+finish
