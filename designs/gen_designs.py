@@ -45,7 +45,7 @@ levels = {
                        + [{"port": "ring_rst_n", "active": "low", "sync": False}],
         "bench": {"top": "rdg_tb", "files": bench, "inc": [], "seconds": 40,
                   "plusargs": runs, "timescale": "1ns/1ps"},
-        "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+        "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "rdg_part"],
         "goal": {"figure": "bench_line_cycles", "claimed": None},
         "flow": {"config": "flow/rdg_top/config.mk",
                  "sdc": ["constraints/rdg_top_func.sdc", "constraints/rdg_top_shift.sdc"]},
