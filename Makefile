@@ -27,10 +27,10 @@ designs:
 	git diff --exit-code designs/
 
 function-part:
-	$(SIGNOFF) run signoff/rdg_part.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/rdg_part.function
+	$(SIGNOFF) run signoff/rdg_part.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/rdg_part.function
 
 function-top:
-	$(SIGNOFF) run signoff/rdg_top.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/rdg_top.function
+	$(SIGNOFF) run signoff/rdg_top.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/rdg_top.function
 
 early-part: part-place
 	$(SIGNOFF) run signoff/rdg_part.toml --early $(PART_PLACED) -j $(JOBS) --out build/signoff/rdg_part.early

@@ -12,18 +12,29 @@ PART_REPORTS = $(PART_WORK)/reports/ihp-sg13g2/rdg_part/base
 PART_PLACED  = $(PART_RESULTS)/3_place.odb
 
 TOP_WORK     = $(ROOT)/build/flow_top
+TOP_VIEWS   ?= $(PART_RESULTS)
+TOP_CORES    = 4
+TOP_VARIANT ?= base
 
 # ORFS runs from the project root, where the constraints name their pieces
-ORFS_PART = $(MAKE) -C $(ROOT) -f $(FLOW_HOME)/Makefile \
+# The partition's runs share the machine with the top's, so their thread
+# count is pinned
+PART_CORES = 8
+
+# ORFS's stages depend on each other through files that its rules do not
+# all name, so it always runs serially, also under make -j
+ORFS_PART = $(MAKE) -j1 -C $(ROOT) -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(ROOT)/flow/rdg_part/config.mk \
-            WORK_HOME=$(PART_WORK) NUM_CORES=$(NUM_CORES)
-ORFS_TOP  = $(MAKE) -C $(ROOT) -f $(FLOW_HOME)/Makefile \
+            WORK_HOME=$(PART_WORK) NUM_CORES=$(PART_CORES)
+ORFS_TOP  = $(MAKE) -j1 -C $(ROOT) -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(ROOT)/flow/rdg_top/config.mk \
-            WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES)
+            WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) PART_VIEWS=$(TOP_VIEWS) \
+            FLOW_VARIANT=$(TOP_VARIANT)
 
 CHECK_FLOORPLAN = openroad -no_init -exit $(ROOT)/flow/check_floorplan.tcl
 
-.PHONY: part-synth part-place part-picture part-check part-check-fails part-views top-synth top-place
+.PHONY: part-synth part-place part-picture part-check part-check-fails part-views
+.PHONY: top-synth top-place top-cts top-grt top-route top-final top-gds top-reports top-feeds
 
 # ORFS follows only the flow's own SDC, so a change to the constraints that it
 # sources must touch it
@@ -41,6 +52,17 @@ part-synth: $(ROOT)/flow/rdg_part/flow.sdc
 
 part-place: $(ROOT)/flow/rdg_part/flow.sdc
 	$(ORFS_PART) place
+
+# Judge congestion here before the detailed route is started
+part-grt: $(ROOT)/flow/rdg_part/flow.sdc
+	$(ORFS_PART) grt
+
+part-route: $(ROOT)/flow/rdg_part/flow.sdc
+	$(ORFS_PART) route
+
+# Fill, parasitics, the final report, 6_final.odb and 6_final.gds
+part-final: $(ROOT)/flow/rdg_part/flow.sdc
+	$(ORFS_PART) finish
 
 part-picture: part-place
 	cd $(ROOT) && PICTURE_ODB=$(PART_PLACED) PICTURE_PNG=$(PART_REPORTS)/placed.png \
@@ -62,8 +84,8 @@ part-check-fails: part-place
 ABSTRACT_SOURCE ?= 6_final
 
 part-views:
-	$(ORFS_PART) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=
 	$(ORFS_PART) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast
+	$(ORFS_PART) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=
 	$(ORFS_PART) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow
 	for corner in typ fast slow; do \
 	    sed -i "1s/^library (rdg_part)/library (rdg_part_$$corner)/" $(PART_RESULTS)/rdg_part_$$corner.lib; \
@@ -72,9 +94,54 @@ part-views:
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
-top-place: $(ROOT)/flow/rdg_top/flow.sdc
-	$(ORFS_TOP) place
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/rdg_top/$(TOP_VARIANT)
+TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/rdg_top/$(TOP_VARIANT)
+
+TOP_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                $(TOP_VIEWS)/rdg_part_slow.lib
 
 # The top's synthesis reads the partition's views
 top-synth: $(ROOT)/flow/rdg_top/flow.sdc
 	$(ORFS_TOP) synth
+
+top-place: $(ROOT)/flow/rdg_top/flow.sdc
+	$(ORFS_TOP) place
+
+top-cts: $(ROOT)/flow/rdg_top/flow.sdc
+	$(ORFS_TOP) cts
+
+# Congestion is judged here, under the banks and in the stem, before the
+# detailed route is started
+top-grt: $(ROOT)/flow/rdg_top/flow.sdc
+	$(ORFS_TOP) grt
+
+top-route: $(ROOT)/flow/rdg_top/flow.sdc
+	$(ORFS_TOP) route
+
+# Fill, parasitics and the final report, which need no partition layout
+top-final: $(ROOT)/flow/rdg_top/flow.sdc
+	$(ORFS_TOP) $(TOP_WORK)/logs/ihp-sg13g2/rdg_top/$(TOP_VARIANT)/6_report.log
+
+# The GDS merges the banks' and the routed partition's own
+top-gds: $(ROOT)/flow/rdg_top/flow.sdc
+	$(ORFS_TOP) finish
+
+# Worst paths at the slow corner and the picture of a stage's database,
+# placement unless TOP_STAGE names another
+TOP_STAGE      ?= 3_place
+TOP_PARASITICS ?= placement
+TOP_TREE       ?= 0
+
+top-reports:
+	cd $(ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" \
+	    REPORT_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb REPORT_SDC=$(ROOT)/flow/rdg_top/flow.sdc \
+	    REPORT_PARASITICS=$(TOP_PARASITICS) REPORT_TREE=$(TOP_TREE) REPORT_FILE=$(TOP_REPORTS)/$(TOP_STAGE)_paths.rpt \
+	    openroad -no_init -threads $(TOP_CORES) -exit flow/scripts/report_top.tcl
+	cd $(ROOT) && PICTURE_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb PICTURE_PNG=$(TOP_REPORTS)/$(TOP_STAGE).png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture_top.tcl
+
+# Feed points of the sign-off drop analysis, one at each end of every TopMetal2 strap
+top-feeds:
+	cd $(ROOT) && FEED_ODB=$(TOP_RESULTS)/2_floorplan.odb FEED_TOML=$(TOP_WORK)/signoff_draft.toml \
+	    openroad -no_init -exit flow/scripts/feed_points_top.tcl

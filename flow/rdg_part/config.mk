@@ -48,6 +48,11 @@ export PRE_FLOORPLAN_TCL      = $(PROJECT)/flow/scripts/floorplan.tcl
 export FLOORPLAN_UTILIZATION  = 52
 export FLOORPLAN_ASPECT       = 1.7
 export CORE_MARGIN            = 10
+export MAKE_TRACKS            = $(PROJECT)/flow/scripts/make_tracks.tcl
+
+# ABC strings its buffers in chains that the fanout repair then lengthens, so
+# they are removed here and repair_design builds the trees from the placement
+export REMOVE_ABC_BUFFERS     = 1
 
 export MACRO_PLACEMENT_TCL    = $(PROJECT)/flow/scripts/macro_place.tcl
 export POST_TAPCELL_TCL       = $(PROJECT)/flow/scripts/capture_flops.tcl
@@ -61,20 +66,40 @@ export SCAN_CHAINS                   = word_clk 0 core_clk {1 2 3 4}
 export PRE_IO_PLACEMENT_TCL          = $(PROJECT)/flow/scripts/pins_part.tcl
 export PLACE_DENSITY                 = 0.60
 export GPL_TIMING_DRIVEN             = 0
+export PRE_DETAIL_PLACE_TCL          = $(PROJECT)/flow/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL         = $(PROJECT)/flow/scripts/connect_supplies.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+export PRE_CTS_TCL            = $(PROJECT)/flow/scripts/pre_cts.tcl
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT)/flow/scripts/post_cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.05
+export CLOCK_SKEW_TARGETS     = core_clk 0.55 word_clk 0.45
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/scripts/global_route_setup.tcl
+
+# The banks block Metal1 to Metal3 and nearly all of Metal4, and the global
+# router cannot take every net between the south band, the pin channels and
+# the east column round them. It is allowed to end with that overflow, and
+# the detailed router takes those nets round.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 10 \
+                                -allow_congestion -verbose
+
+# Each incremental route after a repair ran over 12 minutes on that
+# congestion, so the repairs at global route are left out, and antennas are
+# repaired after the detailed route only
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR     = 1
+
+# Decap cells break M1.b beside some cells, so the rows get plain fill
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

@@ -2,10 +2,12 @@
 # config.mk: ORFS settings of the top rdg_top
 # ----------------------------------------------------------------------------
 
-PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-BANK    := RM_IHPSG13_1P_512x64_c2_bm_bist
-PART    := $(PROJECT)/build/flow_part/results/ihp-sg13g2/rdg_part/base
+PROJECT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SRAM       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BANK       := RM_IHPSG13_1P_512x64_c2_bm_bist
+# A copy of the partition's views can stand in while the partition is rebuilt
+PART_VIEWS ?= $(PROJECT)/build/flow_part/results/ihp-sg13g2/rdg_part/base
+PART       := $(PART_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Design
@@ -55,10 +57,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 # Floorplan
 # ----------------------------------------------------------------------------
 export PRE_FLOORPLAN_TCL      = $(PROJECT)/flow/scripts/floorplan_top.tcl
+export MAKE_TRACKS            = $(PROJECT)/flow/scripts/tracks_top.tcl
 export CORE_MARGIN            = 10
 export PARTITION_CHANNEL      = 30
 export STEM_WIDTH             = 450
 export BAND_HEIGHT            = 320
+export WORD_STRIP             = 22.68
 
 export MACRO_PLACEMENT_TCL    = $(PROJECT)/flow/scripts/macro_place_top.tcl
 export PDN_TCL                = $(PROJECT)/flow/scripts/pdn_top.tcl
@@ -70,21 +74,39 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS                   = core_clk {20 21 22 23} ring_clk 24
 export PRE_IO_PLACEMENT_TCL          = $(PROJECT)/flow/scripts/pins_top.tcl
 export PLACE_DENSITY                 = 0.60
-export GPL_TIMING_DRIVEN             = 0
-export POST_DETAIL_PLACE_TCL         = $(PROJECT)/flow/scripts/connect_supplies.tcl
+export GPL_TIMING_DRIVEN             = 1
+export POST_DETAIL_PLACE_TCL         = $(PROJECT)/flow/scripts/place_repair_top.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# The trunks to the outer partitions run over 2 mm. Buffers every 100 um there
+# cost delay that the insertion limit can't spare, since the partitions' own
+# trees take up to 3.1 ns of the 5.1 ns.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 200
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PROJECT)/flow/scripts/post_cts.tcl
+export POST_CTS_TCL           = $(PROJECT)/flow/scripts/clock_balance_top.tcl
 export FLOW_SDC               = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 0.05
+# Hold into the partitions' descriptor and scan pins lost 0.09 ns from global
+# route to extraction
+export HOLD_SLACK_MARGIN      = 0.10
+
+# Routed parasitics put 22 long nets over their capacitance limit and 9 over
+# the slew limit after repair at global route
+export CAP_MARGIN             = 20
+export SLEW_MARGIN            = 20
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = TopMetal1
+export FASTROUTE_TCL          = $(PROJECT)/flow/scripts/fastroute_top.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/scripts/antenna_top.tcl
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# Decap cells break M1.b next to some cells, so only plain fill is used
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

@@ -35,7 +35,30 @@ foreach clock $scan_clocks {
     set_input_delay {*}$edge($clock) 0.0 {*}$add_delay [get_ports scan_en]
     set add_delay -add_delay
 }
+
+# scan_en carries one delay for each chain clock, and only the copy of the
+# endpoint's own clock is a real path. The asynchronous pairings are cut. Its
+# setup is bounded like that of scan_in in the functional constraints, since it
+# changes only at the end of a shift cycle and fans out to every scan flop of
+# all five blocks.
+set_max_delay 24.0 -ignore_clock_latency -from [get_ports scan_en]
+foreach launch $scan_clocks {
+    foreach capture $scan_clocks {
+        if {$launch ne $capture} {
+            set_false_path -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+        }
+    }
+}
+
 dict for {chain clock} $chain_clocks {
     set_input_delay  {*}$edge($clock) 0.0 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$edge($clock) 0.0 [get_ports "scan_out\[$chain\]"]
 }
+
+# ----------------------------------------------------------------------------
+# Core reset
+# ----------------------------------------------------------------------------
+# Shift mode times core_rst_n from the core edge, so its removal at the reset
+# synchronizer is repaired here too
+unset_path_exceptions -hold -from [get_ports core_rst_n]
+set_input_delay {*}$edge(core_clk) -min 0.0 [get_ports core_rst_n]

@@ -25,6 +25,7 @@ set left    [ord::dbu_to_microns [$core xMin]]
 set bottom  [ord::dbu_to_microns [$core yMin]]
 set channel $::env(PARTITION_CHANNEL)
 set stem    $::env(STEM_WIDTH)
+set strip   $::env(WORD_STRIP)
 
 set part_master [[$block findInst [lindex $partitions 0]] getMaster]
 set part_width  [ord::dbu_to_microns [$part_master getWidth]]
@@ -36,7 +37,7 @@ set part_height [ord::dbu_to_microns [$part_master getHeight]]
 set gaps [list $channel $stem $channel 0]
 set x    $left
 foreach name $partitions gap $gaps {
-    place_macro -macro_name $name -location [list $x $bottom] -orientation R0
+    place_macro -macro_name $name -location [list $x [expr {$bottom + $strip}]] -orientation R0
     set x [expr {$x + $part_width + $gap}]
 }
 
@@ -52,7 +53,7 @@ set centres     [list [expr {$left + $part_width + $channel / 2.0}] \
                       [expr {$left + 3 * $part_width + 1.5 * $channel + $stem}]]
 foreach name $banks centre $centres {
     place_macro -macro_name $name -orientation R0 \
-        -location [list [expr {$centre - $bank_width / 2}] [expr {$bottom + $part_height + $under}]]
+        -location [list [expr {$centre - $bank_width / 2}] [expr {$bottom + $strip + $part_height + $under}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -66,5 +67,7 @@ foreach name [concat $partitions $banks] {
         [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
 
-# Half a channel on each side keeps the partition channels free of cells
-cut_rows -halo_width_x [expr {$channel / 2.0}] -halo_width_y 10
+# Half a channel on each side keeps the partition channels free of cells. Two
+# rows of the word strip go to the halo, so that cells keep clear of the
+# partitions' pins.
+cut_rows -halo_width_x [expr {$channel / 2.0}] -halo_width_y 7.56

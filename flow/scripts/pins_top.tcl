@@ -54,10 +54,17 @@ foreach pin $stream {
 # ----------------------------------------------------------------------------
 # Ring, clocks, resets and scan
 # ----------------------------------------------------------------------------
+# The core clock enters mid-edge, so that its trunks to the outer partitions'
+# clock pins are equal and short enough for the 5.1 ns insertion limit
+set die_top [ord::dbu_to_microns [$die yMax]]
+place_pin -pin_name core_clk -layer Metal2 -location [list $centre $die_top] \
+    -pin_size {0.30 1.00} -force_to_die_boundary
+
 set north {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[$bterm getSigType] ni {POWER GROUND} && ![string match g?_word_* $name] && ![string match bf_* $name]} {
+    if {[$bterm getSigType] ni {POWER GROUND} && $name ne "core_clk"
+        && ![string match g?_word_* $name] && ![string match bf_* $name]} {
         lappend north $name
     }
 }

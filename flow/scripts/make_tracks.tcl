@@ -1,0 +1,12 @@
+# ----------------------------------------------------------------------------
+# make_tracks.tcl: routing tracks on the cell grid
+# ----------------------------------------------------------------------------
+
+# The platform's tracks miss the 0.48 um site and the 0.42 um row grid, which
+# leaves pins between tracks and triples the detailed route. Every signal
+# layer gets the cell grid both ways; the top metals keep the platform's.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
