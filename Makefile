@@ -47,3 +47,24 @@ early-top: part-place
 # ----------------------------------------------------------------------------
 mtbf:
 	python3 mtbf/mtbf.py
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Both levels from a clean checkout to GDS, signoff at each level and the
+# project's own checks on the final netlists. It takes hours: run it as
+# make -k signoff, so that every level and check reports.
+.PHONY: signoff signoff-part signoff-top
+
+signoff: signoff-part signoff-top checks
+
+signoff-part: part-final
+	$(SIGNOFF) run signoff/rdg_part.toml -j 8 --out build/signoff/rdg_part
+
+# The top is built on views written from the routed partition, one corner a session
+signoff-top: part-final
+	$(MAKE) part-views ABSTRACT_SOURCE=6_final
+	$(MAKE) top-gds
+	$(SIGNOFF) run signoff/rdg_top.toml -j 8 --out build/signoff/rdg_top
+
+checks: part-final top-gds

@@ -143,5 +143,5 @@ top-reports:
 
 # Feed points of the sign-off drop analysis, one at each end of every TopMetal2 strap
 top-feeds:
-	cd $(ROOT) && FEED_ODB=$(TOP_RESULTS)/2_floorplan.odb FEED_TOML=$(TOP_WORK)/signoff_draft.toml \
+	cd $(ROOT) && FEED_ODB=$(TOP_RESULTS)/2_floorplan.odb FEED_TOML=$(ROOT)/signoff/rdg_top_feeds.toml \
 	    openroad -no_init -exit flow/scripts/feed_points_top.tcl

@@ -64,10 +64,55 @@ in nanoseconds. Area is the standard-cell area without the banks.
      - 619,091
    * - part_04_detailed_route
      - rdg_part
-     - detailed route, stopped in round 4
+     - detailed route, 10 rounds
      -
      -
      -
      - 2,508
-     - 9,767
+     - 2,854 (round 8)
      - 619,091
+   * - top_01_placement
+     - rdg_top
+     - placement (early partition views)
+     - +0.29 / +1.04
+     - 0.00
+     -
+     -
+     -
+     -
+   * - top_02_word_strip_clock_tree
+     - rdg_top
+     - clock tree
+     - +0.04 / +6.36
+     -
+     - +0.23
+     -
+     -
+     -
+   * - top_03_clock_balance
+     - rdg_top
+     - clock tree, balanced to the partitions
+     - +0.014
+     -
+     -
+     -
+     -
+     -
+   * - top_04_global_route
+     - rdg_top
+     - global route
+     - -0.002
+     -
+     -
+     - 0
+     -
+     -
+   * - top_05_route_final
+     - rdg_top
+     - final report (no GDS); partial sign-off -0.392 setup
+     - +0.019
+     - 0.00
+     - -0.037
+     - 0
+     - 0
+     - 591,485

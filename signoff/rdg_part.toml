@@ -54,6 +54,58 @@ driver  = "sg13g2_buf_4"
 load_ff = 10.0
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_word_pointer.pointer_gray", "u_word_pointer.group_status", "u_word_pointer.shot_req"]
+reason = "Gray count of written pairs, group status level and four-phase shot request, each through a two-stage synchronizer of the core receiver"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_receiver.shot_ack"]
+reason = "four-phase shot acknowledge, through a two-stage synchronizer of the word pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_word_pointer.shot_base_hold"]
+to     = ["u_core_receiver.shot_base"]
+reason = "shot-start address, held by the word side from the request until the acknowledge and loaded on the rise of the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["word_rst_n"]
+to     = ["u_word_reset.sync_q"]
+modes  = ["func"]
+reason = "word reset port, asserted asynchronously and released by its synchronizer on word_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.pipe_q"]
+modes  = ["func"]
+reason = "core reset from the top's synchronizer, asserted asynchronously and re-timed by the two-stage local pipeline"
+
+[[crossing]]
+scheme = "other"
+from   = ["word_rst_n", "core_rst_n"]
+modes  = ["shift"]
+reason = "in scan_mode the reset synchronizer and the local pipeline pass their reset port straight through, and the tester holds the resets released during shift"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[60]"]
+reason = "reserved bit of the descriptor format, read by no field"
+
+[[allow]]
+what   = "unread_input"
+names  = ["line_rows[11]"]
+reason = "a line has 1 to 2,048 rows and only rows - 1 is kept, which fits in 11 bits"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

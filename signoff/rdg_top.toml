@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # rdg_top.toml: sign-off configuration of the top
 # ----------------------------------------------------------------------------
-include = "signoff/rdg_top.limits.toml"
+include = ["signoff/rdg_top.limits.toml", "signoff/rdg_top_feeds.toml"]
 design  = "designs/rdg_top.json"
 
 [files]
@@ -19,6 +19,41 @@ sdc  = ["constraints/rdg_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/rdg_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_slave.request_q"]
+reason = "four-phase ring request, through a two-stage synchronizer of the core register block"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.acknowledge_q"]
+reason = "four-phase ring acknowledge, through a two-stage synchronizer of the ring slave"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_slave.request_write_q", "u_ring_slave.request_addr_q", "u_ring_slave.request_data_q"]
+reason = "held command, address and data of a ring request, loaded only while request and acknowledge are low and read once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.response_error_q", "u_registers.response_data_q"]
+reason = "held response, stable from the acknowledge until the request falls, read once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "core and ring reset ports, asserted asynchronously and released by their synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in scan_mode the reset synchronizers pass their reset port straight through, and the tester holds the resets released during shift"
 
 # ----------------------------------------------------------------------------
 # Scan

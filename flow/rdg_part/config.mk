@@ -101,5 +101,11 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_ite
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR     = 1
 
+# The detailed route does not converge on that guide (about 2,850 violations
+# from its sixth round on), so it is bounded to ten rounds and one round of
+# antenna repair, which gives the first pass its layout and views
+export DETAILED_ROUTE_END_ITERATION = 10
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
 # Decap cells break M1.b beside some cells, so the rows get plain fill
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
