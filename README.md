@@ -6,34 +6,61 @@ front-end group each into per-element sample rings and read them back at per-ele
 (rdg_top, two 512x64 single-port descriptor SRAMs) steers the samples into 32 aperture lanes and sends one depth row
 per beat to the beamformer on a 466-bit valid/ready stream. Descriptors and control arrive over a register ring.
 
+![Top level after detailed route, on early partition views (top run 05)](runs/pictures/top_run05_routed.png)
+
 The specification is doc/spec.rst, the port and register view doc/interface.rst, the synchronizer MTBF table
-doc/mtbf.rst, and the design review table doc/design_review.rst.
+doc/mtbf.rst, and the design review table doc/design_review.rst. Implementation runs are recorded in runs/.
 
 ## Status
 
-No layout has been made yet. The RTL of both levels is complete at full size, and the top-level testbench passes
-all eight runs at both levels.
+**Not signed off.** The RTL, testbench, model and constraints are complete at full size, and both levels have been
+taken through placement and clock tree with their targets met. The top has been routed with no router marker on
+views of the partition's clock-tree database. The partition's global route overflows over its banks, so its routed
+layout is not clean, and no whole `signoff run` has passed at either level.
 
-| Target                                  | Limit            | Measured | Run, commit |
-|-----------------------------------------|------------------|----------|-------------|
-| Longest 2,048-deep line (bench)         | 6,400 core cycles | 6,267   | bench test=workload, this commit |
-| Synchronizer MTBF, every crossing       | 100 years        | 1.1e14 years for all 24 together | mtbf/mtbf.py, this commit |
-| Setup, hold, insertion delay, skew      | requirements     | not measured | |
-| Partition utilization and outline       | 52%, 1:1.7       | not measured | |
-| Static IR drop                          | 2.0% part, 1.0% top | not measured | |
+The table gives each target with its measured figure, the run that made it and the commit of the sources.
 
-Open: constraints, floorplan and flow, placement of both levels, scan, clock trees, routing and every layout check.
-Nothing is signed off.
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Longest 2,048-deep line | 6,400 core cycles | 6,267 | bench test=workload, c2a3a47 |
+| Synchronizer MTBF, each crossing | 100 years | 7.0e14 years or more; 1.1e14 for all 24 | mtbf/mtbf.py, c2a3a47 |
+| Line and branch coverage | 90% | 100% and 100% at both levels | signoff --only coverage, c2a3a47 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 27 / 20, top 29 / 18 | signoff --only mutants, c2a3a47 |
+| Partition placed setup, core / word (slow) | -0.42 / -0.63 ns | -0.10 / +3.19 ns | part_01_placed_repair, 329fb5c |
+| Partition core insertion / skew | 5.1 / 0.6 ns | 2.81 / 0.55 ns (placement parasitics) | part_02_clock_trees, 329fb5c |
+| Partition word insertion / skew, every sink 2.0 to 2.5 ns | 4.6 / 0.5 ns | 2.47 / 0.45 ns, sinks 2.02 to 2.47 ns | part_02_clock_trees, 329fb5c |
+| Each bank's B_CLK no later than its capture flops | 0 ns or earlier | 0.011 to 0.187 ns earlier | part_02_clock_trees, 329fb5c |
+| Partition outline and utilization | 1:1.7, 52% | 1,127.5 x 1,912.7 um core (1:1.70), 52.5% placed | part_01_placed_repair, 329fb5c |
+| Partition global route overflow | 0 | 2,508 edges | part_03_global_route, 329fb5c |
+| Top placed setup, core (slow) | -0.42 ns | +0.26 ns | top run 05, runs/excerpts/top_run05_placed_paths.txt, 329fb5c |
+| Top core insertion, flat estimate | 5.1 ns | 4.70 ns | top_03_clock_balance, 329fb5c |
+| Top global route overflow / router markers | 0 / 0 | 0 / 0 | top_04, top_05, 329fb5c |
+| Top setup / hold at sign-off (partial run) | 0 ns | -0.392 ns / -2.27 ns (shift, word inputs) | top_05_route_final, 329fb5c |
+| Top plain channels | 30 um | 30.4 um (P0/P1), 29.9 um (P2/P3) | make checks-targets on placed top |
+| Static IR drop, partition / top | 2.0% / 1.0% | not measured by signoff yet | |
+
+## Open
+
+- The partition routes with about 2,850 detailed-route violations over its banks (part_04_detailed_route). The cure
+  is a floorplan change that keeps word logic off the far side of the bank column.
+- The top's partial sign-off fails setup into a descriptor bank's address (-0.392 ns), shift-mode hold on the word
+  inputs of the partitions (their timing views are written in functional mode), slew on the unbuffered `scan_mode`,
+  capacitance and one clock fanout (top_05_route_final). The top has 34,932 standard cells against its ceiling of
+  34,000.
+- No whole `signoff run`, GDS of the top, DRC, LVS, power or IR figure exists yet. Flat timing and the clock targets
+  of the project's own checks fail until routed parasitics exist.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is signed off. It also
-uses OpenROAD-flow-scripts, Yosys with read_slang, Verilator, ngspice and Python 3 with the IHP SG13G2 PDK in
-$PDK_ROOT.
+uses OpenROAD-flow-scripts ($FLOW_HOME), Yosys with read_slang, Verilator, Icarus Verilog, OpenSTA, ngspice and
+Python 3, with the IHP SG13G2 PDK in $PDK_ROOT.
 
-## Test
+## Use
 
     make test
 
-runs the reference model's tests and `signoff run --only lock,design,bench` at both levels. `make mtbf` repeats the
-synchronizer measurement (about two minutes).
+runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+partition's flow through placement with its floorplan and scan check, `signoff run --early` at both levels, and the
+failing cases of the project's own checks. `make -k signoff` rebuilds both levels to GDS, runs `signoff run` at each
+level and the project's own checks (hours). `make mtbf` repeats the synchronizer measurement (about two minutes).
