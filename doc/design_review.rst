@@ -6,13 +6,16 @@ Before design work the architecture was given, with the requirements, to
 reviewers who had no part in it. They worked concrete cases through it and
 reported only faults that they could show. Each fault was fixed in the
 architecture, and the fix is part of the Jacaranda-RDG specification. A
-covering test or run is planned until it has passed.
+covering test or run is marked not yet run until it has run, and a failing one
+is given with its figure.
 
 The eight testbench runs of the specification, section 11, pass at both
 levels (signoff run --only bench), and the partition's DR-7 assertion holds in
-every run. Placement, global route, clock tree synthesis, the IR
-check, the scan shift simulation and the scan structure check have not been
-run yet.
+every run. The first implementation pass placed both levels, built their
+clock trees and routed them globally. The top, built on early views of the
+partition, was also routed in detail. Each figure from this pass names the
+run that gave it (Implementation runs). The sign-off IR check has not been
+run.
 
 1 Findings of the first review
 ==============================
@@ -37,8 +40,11 @@ The findings of the first review are listed below.
      - The pipeline is built of non-scan flops inside rdg_reset_pipe and
        passes its input through in scan_mode (specification, sections 2.2
        and 10).
-     - scan shift simulation through every chain, scan structure check
-     - planned
+     - scan shift simulation through every chain on the placed netlists of
+       both levels (make checks-scan), and the partition's floorplan check,
+       which finds no reset pipeline flop and no first synchronizer stage on
+       a chain (make part-check)
+     - passing
    * - DR-2
      - serious
      - The shot start crossed as a toggle. A word reset alone gave a false
@@ -120,14 +126,17 @@ The findings of the first review are listed below.
        north pins keep to the middle third, and the band is about 320 um with
        100 um under each bank (sections 3 and 9.7).
      - placement and global route of the top, with no overflow under the
-       banks
-     - planned
+       banks. The global route ends with no overflow, and no cell under
+       either bank is congested (top_04_global_route).
+     - passing
    * - DR-10
      - moderate
      - The stream's 468 pins did not fit a 300 um stem at one free track each.
      - The stem is about 450 um wide (section 9.6).
-     - pin placement, placement and global route of the top
-     - planned
+     - pin placement, placement and global route of the top. The 13 cells
+       over by one track in the upper stem are cleared in extra iterations,
+       and the route ends with no overflow (top_04_global_route).
+     - passing
    * - DR-11
      - moderate
      - A short word clock branch for the capture flops broke the 0.5 ns skew
@@ -136,8 +145,9 @@ The findings of the first review are listed below.
      - One word tree with every sink between about 2.0 and 2.5 ns
        (section 9.10).
      - the partition clock tree report, hold at the fast corner on the word
-       inputs
-     - planned
+       inputs. With placement parasitics every word sink lies between 2.02
+       and 2.47 ns, a skew of 0.45 ns (part_02_clock_trees).
+     - passing with placement parasitics, not yet run on routed parasitics
    * - DR-12
      - moderate
      - The bank clock-to-output was taken from the smallest table entry, and
@@ -145,9 +155,13 @@ The findings of the first review are listed below.
      - 6.97 ns derated is the planning figure, each B_CLK arrives no later
        than its capture flops, and descriptor outputs are registered at the
        pins (section 9.9).
-     - placement and global route of each level, with placed timing at the
-       slow corner on every bank read path
-     - planned
+     - placement and global route of each level, with timing at the slow
+       corner on every bank read and address path. Each B_CLK of the
+       partition arrives 0.01 to 0.19 ns before its earliest capture flop
+       (part_02_clock_trees), and the descriptor banks are clocked before
+       their capture flops at the top (top_03_clock_balance).
+     - failing, -0.392 ns to A_ADDR[4] of descriptor bank B in the top's
+       partial sign-off (top_05_route_final)
    * - DR-13
      - moderate
      - With feed points only at the north and south edges, mid-die current
@@ -155,8 +169,10 @@ The findings of the first review are listed below.
        counted.
      - The top is fed at both ends of every TopMetal2 strap, and the straps
        cross the partitions closely (sections 3.3 and 9.11).
-     - the top's IR check, with the feed points named in its configuration
-     - planned
+     - the top's IR check, with the feed points named in its configuration.
+       Both ends of every TopMetal2 strap are named in the top's sign-off
+       configuration.
+     - not yet run
    * - DR-14
      - moderate
      - Even and odd descriptor banks sent lanes 2k and 2k + 1, usually of one

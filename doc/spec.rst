@@ -87,6 +87,14 @@ The word clock tree of a partition is one tree with every sink between 2.0 and
 2.5 ns of insertion (section 9.10). Setup is checked at the slow corner
 (1.08 V, 125 C) with OCV, and hold at the slow and fast corners.
 
+The tree builder balances its separate macro tree only roughly against the
+registers. In the partition the banks' clock pins are therefore taken off that
+tree and hung on the register tree beside the flops of their own port, so that
+B_CLK arrives no later than its earliest capture flop (section 9.9) and A_CLK
+lies within the word tree's window (section 9.10). Every clock gate is placed
+at its registers, because the gate cell is too weak to drive a long wire to
+its subtree.
+
 2.2 Resets
 ----------
 
@@ -180,13 +188,22 @@ The handshakes follow four rules.
 -------------
 
 The partition is a rectangle of about 1,075 by 1,827 um (1:1.7), derived from
-the first synthesis at 52% utilization (section 9.8). Its four banks
+the first synthesis at 52% utilization (section 9.8). The flow sizes the core
+from the cell area after scan replacement, which gave 1,127.5 by 1,912.7 um
+(part_01_placed_repair). Its four banks
 (685.5 by 219.8 um) are stacked in one column on the west side in two facing
 pairs. The lower bank of each pair is flipped (MX) so that its pins face north
 towards the upper bank (R0), whose pins face south, and the pair shares one pin
 channel. The word-domain logic sits in a band along the south edge under the
 word pins. The core-domain logic fills the east column and the area above the
 banks. Every port is registered within 150 um of its pin.
+
+The partition's first global route overflows over the banks on 2,508 edges
+(part_03_global_route). The placer puts word logic below bank 0 and in the pin
+channels, and its nets to the other side of a bank are drawn straight across
+it. The word band below bank 0 and the use of the pin channels are being
+reconsidered, and this floorplan remains open until the partition routes
+without overflow.
 
 The pins are placed as follows.
 
@@ -214,12 +231,15 @@ P2/P3 channel, both in R0 with their pins facing south. The band keeps about
 100 um under each bank for the east-west routes of the outer partitions and the
 bank's own pins. The stem, about 450 um wide, runs from the band to the south
 edge and carries the stream to the packetizer's output stage at the pins.
-The estimated outline is about 5,100 by 2,300 um (section 9.7).
+A strip of six rows (22.68 um) under the partitions holds the buffers of the
+word ports. Every macro has a keep-out of 7.56 um, which takes two of these
+rows. The estimated outline is about 5,100 by 2,300 um (section 9.7).
 
 Every wide interface is on the south edge in the following order from west to
 east, LSB west: group 0, group 1, the output stream, group 2, group 3. The
 ring, core clock, core and ring resets and the scan ports are on the north
-edge.
+edge. The core clock pin sits at the middle of that edge, so that the tree
+reaches every partition's clock pin within the insertion limit.
 
 3.3 Layers and power grid
 -------------------------
@@ -855,11 +875,12 @@ on Metal3 and Metal5 for the 236 signals of the outer partition and the bank's
 30 um for the north pins, about 320 um.
 
 The top's width is 4 x 1,075 + 2 x 30 + 450 = 4,810 um of partitions,
-channels and stem, and its height 1,827 + 320 = 2,147 um. The estimated outline
-of 5,100 by 2,300 um leaves about 145 um at the west and east edges and about
-150 um at the south edge for the pin rows and the grid feed. With the
-partition grown by scan to about 1,110 by 1,888 um (section 9.8), these
-margins shrink to about 75 um and 90 um, so the outline still holds.
+channels and stem, and its height 1,827 + 320 + 23 = 2,170 um with the strip
+of word port buffers. The estimated outline of 5,100 by 2,300 um leaves about
+145 um at the west and east edges and about 130 um at the south edge for the
+pin rows and the grid feed. With the partition grown by scan to about 1,110 by
+1,888 um (section 9.8), these margins shrink to about 75 um and 70 um, so the
+outline still holds.
 
 9.8 Cells and area
 ------------------
