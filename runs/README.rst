@@ -116,3 +116,30 @@ in nanoseconds. Area is the standard-cell area without the banks.
      - 0
      - 0
      - 591,485
+   * - part_05_routable_floorplan (run A)
+     - rdg_part
+     - global route, bank column at the south edge, fences
+     - -4.74 (core)
+     - -1,299.8
+     - -0.86
+     - 133
+     -
+     - 609,609
+   * - part_05_routable_floorplan (run B)
+     - rdg_part
+     - global route, rectangular fences, repairs at global route
+     - 0.00
+     - 0.00
+     - +0.05
+     - 99
+     -
+     - 609,765
+   * - part_05_routable_floorplan (run C)
+     - rdg_part
+     - global route, address and write logic fenced
+     - -0.03
+     - -0.04
+     - -0.20
+     - 0
+     -
+     - 623,986
