@@ -143,3 +143,12 @@ in nanoseconds. Area is the standard-cell area without the banks.
      - 0
      -
      - 623,986
+   * - top_06_route_final
+     - rdg_top
+     - final report (no GDS)
+     - +0.214
+     - 0.00
+     - -0.028
+     - 0
+     - 0
+     - 594,853

@@ -6,7 +6,7 @@ front-end group each into per-element sample rings and read them back at per-ele
 (rdg_top, two 512x64 single-port descriptor SRAMs) steers the samples into 32 aperture lanes and sends one depth row
 per beat to the beamformer on a 466-bit valid/ready stream. Descriptors and control arrive over a register ring.
 
-![Top level after detailed route, on early partition views (top run 05)](runs/pictures/top_run05_routed.png)
+![Top level after detailed route, on early partition views (top run 06)](runs/pictures/top_run06_routed.png)
 
 The specification is doc/spec.rst, the port and register view doc/interface.rst, the synchronizer MTBF table
 doc/mtbf.rst, and the design review table doc/design_review.rst. Implementation runs are recorded in runs/.
@@ -15,8 +15,10 @@ doc/mtbf.rst, and the design review table doc/design_review.rst. Implementation 
 
 **Not signed off.** The RTL, testbench, model and constraints are complete at full size, and both levels have been
 taken through placement and clock tree with their targets met. The top has been routed with no router marker on
-views of the partition's clock-tree database. The partition's global route overflows over its banks, so its routed
-layout is not clean, and no whole `signoff run` has passed at either level.
+views of the partition's clock-tree database (top run 06). The partition was routed to GDS on a guide that overflows
+over its banks, and its first whole `signoff run` passes the function, logic, power and IR checks but fails routing,
+antenna, slack, electrical, clock slew and LVS on that layout. A floorplan variant that removes the overflow has been
+judged at global route (part_05_routable_floorplan) and is the next pass's starting point.
 
 The table gives each target with its measured figure, the run that made it and the commit of the sources.
 
@@ -31,24 +33,28 @@ The table gives each target with its measured figure, the run that made it and t
 | Partition word insertion / skew, every sink 2.0 to 2.5 ns | 4.6 / 0.5 ns | 2.47 / 0.45 ns, sinks 2.02 to 2.47 ns | part_02_clock_trees, 329fb5c |
 | Each bank's B_CLK no later than its capture flops | 0 ns or earlier | 0.011 to 0.187 ns earlier | part_02_clock_trees, 329fb5c |
 | Partition outline and utilization | 1:1.7, 52% | 1,127.5 x 1,912.7 um core (1:1.70), 52.5% placed | part_01_placed_repair, 329fb5c |
-| Partition global route overflow | 0 | 2,508 edges | part_03_global_route, 329fb5c |
+| Partition global route overflow | 0 | 2,508 edges (0 in the routable variant) | part_03, part_05, ca37b15 |
+| Partition routed, sign-off (whole run) | 0 | 2,385 Metal4 shorts, setup -4.65 ns, hold -0.60 ns | part_04, signoff run on 6_final, a556947 |
+| Partition static IR drop | 2.0% | 0.11% (VDD and VSS) | signoff ir on 6_final, a556947 |
 | Top placed setup, core (slow) | -0.42 ns | +0.26 ns | top run 05, runs/excerpts/top_run05_placed_paths.txt, 329fb5c |
 | Top core insertion, flat estimate | 5.1 ns | 4.70 ns | top_03_clock_balance, 329fb5c |
-| Top global route overflow / router markers | 0 / 0 | 0 / 0 | top_04, top_05, 329fb5c |
-| Top setup / hold at sign-off (partial run) | 0 ns | -0.392 ns / -2.27 ns (shift, word inputs) | top_05_route_final, 329fb5c |
+| Top global route overflow / router markers | 0 / 0 | 0 / 0 | top_04, top_06, a556947 |
+| Top setup / hold, flow final report | 0 ns | +0.214 / -0.028 ns | top_06_route_final, a556947 |
 | Top plain channels | 30 um | 30.4 um (P0/P1), 29.9 um (P2/P3) | make checks-targets on placed top |
-| Static IR drop, partition / top | 2.0% / 1.0% | not measured by signoff yet | |
+| Top static IR drop | 1.0% | not measured by signoff yet | |
 
 ## Open
 
-- The partition routes with about 2,850 detailed-route violations over its banks (part_04_detailed_route). The cure
-  is a floorplan change that keeps word logic off the far side of the bank column.
-- The top's partial sign-off fails setup into a descriptor bank's address (-0.392 ns), shift-mode hold on the word
-  inputs of the partitions (their timing views are written in functional mode), slew on the unbuffered `scan_mode`,
-  capacitance and one clock fanout (top_05_route_final). The top has 34,932 standard cells against its ceiling of
-  34,000.
-- No whole `signoff run`, GDS of the top, DRC, LVS, power or IR figure exists yet. Flat timing and the clock targets
-  of the project's own checks fail until routed parasitics exist.
+Each miss stands in signoff/pending with its figure. In short:
+
+- The partition's bounded detailed route ends near 2,850 violations over the banks (part_04_detailed_route). The
+  routable floorplan (part_05) has no overflow at global route but misses hold by 0.20 ns at a few bank inputs.
+- The top was built on the partition's early views, so it has no GDS, DRC or LVS yet. Run 05's partial sign-off
+  failed setup into a descriptor bank, shift-mode hold on the partitions' word inputs (the partition views are
+  written in functional mode), slew on the unbuffered `scan_mode`, capacitance and one clock fanout; run 06 carries
+  fixes for all but the shift-mode hold and the `scan_mode` slew. The top has 35,137 standard cells against its
+  ceiling of 34,000.
+- Flat timing and the clock targets of the project's own checks need routed parasitics of both levels.
 
 ## Tools
 
