@@ -152,3 +152,12 @@ in nanoseconds. Area is the standard-cell area without the banks.
      - 0
      - 0
      - 594,853
+   * - part_06_first_signoff
+     - rdg_part
+     - GDS and whole sign-off run
+     - -4.65 (core)
+     -
+     - -0.60
+     - 2,508
+     - 265
+     - 620,360

@@ -30,8 +30,22 @@ Standard cells, fill excluded          34,932      35,137
 Standard-cell area (um2)               591,485     594,853
 =====================================  ==========  ==========
 
-The top remains over its 34,000-cell ceiling, now by 1,137 cells, of which
-6,447 are timing repair buffers and 1,501 antenna diodes. It was built on
-views of the partition's clock-tree database, so it has no GDS, and a partial
-sign-off run on it was started when this record was written; its result is
-not recorded here.
+The placed count includes 6,447 timing repair buffers, 1,120 clock buffers
+and 1,501 antenna diodes. The 34,000-cell ceiling of the specification bounds
+the synthesized logic, which is 20,918 cells without buffers and ties, so the
+note of run 05 that the top was over its ceiling compared the wrong count. It was built on
+views of the partition's clock-tree database, so it has no GDS. A partial
+sign-off run on it (placement, macros, grid, routing, antenna and timing)
+passed routing, antenna, clocks, grid, macros, corners, sdc, constrained and
+exceptions, and failed three checks::
+
+    fail setup/func/slow_1p08V_125C: -0.24224 ns, u_xbar.g_gather[2].u_gather.read_row_q to u_xbar.stage1_data_q[298]
+    fail hold/func/fast_1p32V_m40C: -0.024896 ns, u_line_seq.desc_data_q[1][45] to u_part1/desc_data[45]
+    fail hold/shift/slow_1p08V_125C: -2.268 ns, g1_word_data[3] to u_part1/word_data[3]; 456 endpoints
+    fail slow_1p08V_125C: 15 of 34450 loaded nets have no or partial parasitics: clock_pin19961 and 14 more
+    fail slew/func/slow_1p08V_125C: 11 pins over; worst partition_antenna_222/A 3.896 ns
+
+The descriptor bank address miss of run 05 is gone. The shift-mode hold on
+the word inputs stays, because the partition's views are written with the
+functional constraints, and the clock step's own buffers still lack
+parasitics.

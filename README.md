@@ -32,14 +32,15 @@ The table gives each target with its measured figure, the run that made it and t
 | Partition core insertion / skew | 5.1 / 0.6 ns | 2.81 / 0.55 ns (placement parasitics) | part_02_clock_trees, 329fb5c |
 | Partition word insertion / skew, every sink 2.0 to 2.5 ns | 4.6 / 0.5 ns | 2.47 / 0.45 ns, sinks 2.02 to 2.47 ns | part_02_clock_trees, 329fb5c |
 | Each bank's B_CLK no later than its capture flops | 0 ns or earlier | 0.011 to 0.187 ns earlier | part_02_clock_trees, 329fb5c |
-| Partition outline and utilization | 1:1.7, 52% | 1,127.5 x 1,912.7 um core (1:1.70), 52.5% placed | part_01_placed_repair, 329fb5c |
+| Partition outline and utilization | 1:1.7, 52% | 1,127.5 x 1,912.7 um core (1:1.70), 52.5% placed, 56.7% final | part_01, part_06_first_signoff, a556947 |
 | Partition global route overflow | 0 | 2,508 edges (0 in the routable variant) | part_03, part_05, ca37b15 |
-| Partition routed, sign-off (whole run) | 0 | 2,385 Metal4 shorts, setup -4.65 ns, hold -0.60 ns | part_04, signoff run on 6_final, a556947 |
+| Partition routed, sign-off (whole run) | SIGNOFF PASS | 21 checks pass; antenna, DRC (265), LVS (1 short), slack (-4.65 / -0.60 ns), clocks, electrical fail, routing open | part_04, signoff run on 6_final, a556947 |
 | Partition static IR drop | 2.0% | 0.11% (VDD and VSS) | signoff ir on 6_final, a556947 |
 | Top placed setup, core (slow) | -0.42 ns | +0.26 ns | top run 05, runs/excerpts/top_run05_placed_paths.txt, 329fb5c |
 | Top core insertion, flat estimate | 5.1 ns | 4.70 ns | top_03_clock_balance, 329fb5c |
 | Top global route overflow / router markers | 0 / 0 | 0 / 0 | top_04, top_06, a556947 |
 | Top setup / hold, flow final report | 0 ns | +0.214 / -0.028 ns | top_06_route_final, a556947 |
+| Top setup / hold at sign-off (partial run, early views) | 0 ns | -0.242 / -0.025 ns func, -2.27 ns shift | top_06_route_final, a556947 |
 | Top plain channels | 30 um | 30.4 um (P0/P1), 29.9 um (P2/P3) | make checks-targets on placed top |
 | Top static IR drop | 1.0% | not measured by signoff yet | |
 
@@ -52,9 +53,18 @@ Each miss stands in signoff/pending with its figure. In short:
 - The top was built on the partition's early views, so it has no GDS, DRC or LVS yet. Run 05's partial sign-off
   failed setup into a descriptor bank, shift-mode hold on the partitions' word inputs (the partition views are
   written in functional mode), slew on the unbuffered `scan_mode`, capacitance and one clock fanout; run 06 carries
-  fixes for all but the shift-mode hold and the `scan_mode` slew. The top has 35,137 standard cells against its
-  ceiling of 34,000.
+  fixes for all but the shift-mode hold and the `scan_mode` slew. The top synthesizes to 20,918 logic cells (ceiling
+  34,000); placement and routing add 6,447 repair buffers, 1,120 clock buffers and 1,501 antenna diodes, to 35,137
+  placed cells.
 - Flat timing and the clock targets of the project's own checks need routed parasitics of both levels.
+
+## RTL freeze
+
+The RTL is ready to freeze: every line and branch is covered at both levels, the mutation bars are met, and no
+run of the first pass calls for an RTL change. The partition core is 1,127.5 x 1,912.7 um (2.157 mm2, 1:1.70) at
+52% utilization, with 602,700 um2 of banks and 619,000 um2 of standard cells after the clock tree; its die is
+about 1,148 x 1,936 um. The top's core is 5,288 x 2,336 um with the four partitions in a row, 30 um channels and
+a 450 um stem.
 
 ## Tools
 
