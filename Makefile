@@ -10,7 +10,7 @@ include checks/checks.mk
 
 PART_TOP_SYNTH = $(TOP_WORK)/results/ihp-sg13g2/rdg_top/base/1_2_yosys.v
 
-.PHONY: test model-test designs function-part function-top early-part early-top ci-flow mtbf
+.PHONY: test model-test designs function-part function-top early-part early-top mtbf
 
 # ----------------------------------------------------------------------------
 # Continuous integration
