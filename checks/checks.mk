@@ -32,27 +32,37 @@ FLAT_MODES   = func shift
 STA_RUN      = timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 OPENROAD_RUN = timeout $(CHECK_TIMEOUT) openroad -no_init -threads $(CHECK_THREADS) -exit
 
-.PHONY: checks checks-inputs checks-scan checks-xprop checks-flat checks-targets
+.PHONY: checks checks-inputs checks-part-inputs checks-shift checks-shift-fails checks-scan checks-xprop checks-flat checks-targets
 .PHONY: checks-fails checks-scan-fails checks-xprop-fails checks-flat-fails checks-targets-fails
 
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
 # The back-end runs keep writing their results, so each check reads copies
-checks-inputs:
-	mkdir -p $(CHECKS_WORK)
-	cp -p $(CHECK_PART_RESULTS)/$(CHECK_PART_STAGE).odb $(CHECK_PART_ODB)
+checks-inputs: checks-part-inputs
 	cp -p $(CHECK_TOP_RESULTS)/$(CHECK_TOP_STAGE).odb $(CHECK_TOP_ODB)
 	cp -p $(CHECK_PART_RESULTS)/rdg_part_slow.lib $(CHECK_PART_VIEW)
-	NETLIST_ODB=$(CHECK_PART_ODB) NETLIST_FILE=$(CHECK_PART_NETLIST) \
-	    openroad -no_init -exit $(CHECKS_ROOT)/checks/write_netlist.tcl > $(CHECKS_WORK)/netlist_part.log
 	NETLIST_ODB=$(CHECK_TOP_ODB) NETLIST_FILE=$(CHECK_TOP_NETLIST) \
 	    openroad -no_init -exit $(CHECKS_ROOT)/checks/write_netlist.tcl > $(CHECKS_WORK)/netlist_top.log
+
+checks-part-inputs:
+	mkdir -p $(CHECKS_WORK)
+	cp -p $(CHECK_PART_RESULTS)/$(CHECK_PART_STAGE).odb $(CHECK_PART_ODB)
+	NETLIST_ODB=$(CHECK_PART_ODB) NETLIST_FILE=$(CHECK_PART_NETLIST) \
+	    openroad -no_init -exit $(CHECKS_ROOT)/checks/write_netlist.tcl > $(CHECKS_WORK)/netlist_part.log
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-checks: checks-scan checks-xprop checks-flat checks-targets
+checks: checks-scan checks-xprop checks-flat checks-targets checks-shift
+
+# The proof behind the top's shift-mode hold cut on the word bus
+checks-shift: checks-part-inputs
+	SHIFT_PART_NETLIST=$(CHECK_PART_NETLIST) SHIFT_SDC=$(CHECKS_ROOT)/constraints/rdg_part_shift.sdc \
+	    $(STA_RUN) $(CHECKS_ROOT)/checks/shift_word_paths.tcl > $(CHECKS_WORK)/shift_$(CHECK_PART_STAGE).log 2>&1; \
+	status=$$?; \
+	grep -E "^(PASS|FAIL|note|shift_word_paths)" $(CHECKS_WORK)/shift_$(CHECK_PART_STAGE).log; \
+	grep -q "^shift_word_paths: all passed" $(CHECKS_WORK)/shift_$(CHECK_PART_STAGE).log && exit $$status
 
 # Partition alone, top over stand-in partitions, then the whole top
 checks-scan: checks-inputs
@@ -102,7 +112,13 @@ checks-targets: checks-inputs
 # ----------------------------------------------------------------------------
 # Each check must fail on its bad input in tests/cases, and for the reason
 # that the case was written for
-checks-fails: checks-scan-fails checks-xprop-fails checks-flat-fails checks-targets-fails
+checks-fails: checks-scan-fails checks-xprop-fails checks-flat-fails checks-targets-fails checks-shift-fails
+
+# With the functional constraints the word capture flops take the bus
+checks-shift-fails: checks-part-inputs
+	! SHIFT_PART_NETLIST=$(CHECK_PART_NETLIST) SHIFT_SDC=$(CHECKS_ROOT)/constraints/rdg_part_func.sdc \
+	    $(STA_RUN) $(CHECKS_ROOT)/checks/shift_word_paths.tcl > $(CHECKS_WORK)/shift_fails.log 2>&1
+	grep -q "^FAIL  word bus paths to a pin that captures in this mode: [1-9]" $(CHECKS_WORK)/shift_fails.log
 
 checks-scan-fails:
 	mkdir -p $(CHECKS_WORK)

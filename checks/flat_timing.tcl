@@ -2,27 +2,8 @@
 # flat_timing.tcl: top and partitions timed flat in one mode
 # ----------------------------------------------------------------------------
 
-set failures 0
-
-proc judge {ok what} {
-    global failures
-    if {$ok} {
-        puts "PASS  $what"
-    } else {
-        puts "FAIL  $what"
-        incr failures
-    }
-}
-
-proc finish {} {
-    global failures mode corner
-    if {$failures} {
-        puts "flat_timing $mode $corner: $failures failed"
-        exit 1
-    }
-    puts "flat_timing $mode $corner: all passed"
-    exit 0
-}
+set check_label "flat_timing $env(FLAT_MODE) $env(FLAT_CORNER)"
+source [file join [file dirname [info script]] judge.tcl]
 
 # ----------------------------------------------------------------------------
 # Inputs

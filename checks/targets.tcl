@@ -2,27 +2,8 @@
 # targets.tcl: outline, channel and flat clock tree targets
 # ----------------------------------------------------------------------------
 
-set failures 0
-
-proc judge {ok what} {
-    global failures
-    if {$ok} {
-        puts "PASS  $what"
-    } else {
-        puts "FAIL  $what"
-        incr failures
-    }
-}
-
-proc finish {} {
-    global failures
-    if {$failures} {
-        puts "targets: $failures failed"
-        exit 1
-    }
-    puts "targets: all passed"
-    exit 0
-}
+set check_label targets
+source [file join [file dirname [info script]] judge.tcl]
 
 set inputs [list $env(TARGETS_PART_ODB) $env(TARGETS_TOP_ODB) $env(TARGETS_PART_VIEW) $env(TARGETS_TOP_SDC)]
 foreach file $inputs {

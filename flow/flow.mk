@@ -77,16 +77,18 @@ part-check-fails: part-place
 	    $(CHECK_FLOORPLAN) > $(PART_REPORTS)/check_fails.log
 	grep -q "^FAIL  MAX_ROUTING_LAYER is TopMetal1" $(PART_REPORTS)/check_fails.log
 
-# One timing view per session, so that each corner keeps its own clock-to-output.
+# One timing view per session, so that each corner keeps its own clock-to-output,
+# written without the inputs' driving cell (flow/scripts/write_views.tcl).
 # Each view then gets a library name of its own, because the top reads them in
 # one session and OpenSTA refuses a second library of the same name.
 # ABSTRACT_SOURCE=4_cts gives early views for the top before the partition is routed.
 ABSTRACT_SOURCE ?= 6_final
 
 part-views:
-	$(ORFS_PART) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast
-	$(ORFS_PART) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=
-	$(ORFS_PART) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow
+	for corner in fast "" slow; do \
+	    $(ORFS_PART) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$${corner:-typ} \
+	        ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner || exit 1; \
+	done
 	for corner in typ fast slow; do \
 	    sed -i "1s/^library (rdg_part)/library (rdg_part_$$corner)/" $(PART_RESULTS)/rdg_part_$$corner.lib; \
 	done

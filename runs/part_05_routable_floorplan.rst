@@ -133,3 +133,11 @@ hold a few unfenced cells, and some repair buffers of the shared write
 address nets were placed across banks 1 and 2 on the straight line between
 the channels. The router took those nets round. The partition's views, the
 floorplan check and the scan chain order were not looked at again.
+
+Later
+-----
+
+Run C's settings became the partition's own in ``flow/rdg_part/config.mk``
+(part_07), and its scripts dropped the ``_routable`` suffix: ``fences.tcl``,
+``unfence.tcl``, ``macro_place.tcl``, ``pins_part.tcl`` and
+``clock_report.tcl``.

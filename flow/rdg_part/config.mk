@@ -61,11 +61,16 @@ export PDN_TCL                = $(PROJECT)/flow/scripts/pdn_part.tcl
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# Fences keep the word logic under its pins and the read return registers at
+# the mouths of their channels, so that no net crosses a bank; they end with
+# global placement (runs/part_05_routable_floorplan.rst)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(PROJECT)/flow/scripts/fences.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS                   = word_clk 0 core_clk {1 2 3 4}
 export PRE_IO_PLACEMENT_TCL          = $(PROJECT)/flow/scripts/pins_part.tcl
 export PLACE_DENSITY                 = 0.60
 export GPL_TIMING_DRIVEN             = 0
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT)/flow/scripts/unfence.tcl
 export PRE_DETAIL_PLACE_TCL          = $(PROJECT)/flow/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL         = $(PROJECT)/flow/scripts/connect_supplies.tcl
 
@@ -88,24 +93,14 @@ export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/scripts/global_route_setup.tcl
 
-# The banks block Metal1 to Metal3 and nearly all of Metal4, and the global
-# router cannot take every net between the south band, the pin channels and
-# the east column round them. It is allowed to end with that overflow, and
-# the detailed router takes those nets round.
-export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 10 \
-                                -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 
-# Each incremental route after a repair ran over 12 minutes on that
-# congestion, so the repairs at global route are left out, and antennas are
-# repaired after the detailed route only
-export SKIP_INCREMENTAL_REPAIR = 1
-export SKIP_ANTENNA_REPAIR     = 1
-
-# The detailed route does not converge on that guide (about 2,850 violations
-# from its sixth round on), so it is bounded to ten rounds and one round of
-# antenna repair, which gives the first pass its layout and views
-export DETAILED_ROUTE_END_ITERATION = 10
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Slew, setup and hold are repaired on the global route, and antennas there
+# and after the detailed route. One more timing round follows the antenna
+# repair, and it mends hold on the short branch of a path where the endpoint's
+# long path has no setup to spare (runs/part_07_route.rst).
+export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/scripts/grt_repair.tcl
 
 # Decap cells break M1.b beside some cells, so the rows get plain fill
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

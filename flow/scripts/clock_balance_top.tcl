@@ -38,12 +38,15 @@ proc delay_pin {block buffer pin target} {
         $pin $added [arrival $pin] $target]
 }
 
+# Cells and nets take different names: where a cell and a net shared one, the
+# parasitics reader took the cell's pins for nodes of the net, and 15 nets read
+# as unannotated
 proc insert_before {block cell pin offset} {
     set box [[$block findITerm $pin] getBBox]
     set x   [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y   [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list [expr {$x + 4.0 * $offset}] $y] \
-        -buffer_name clock_balance -net_name clock_balance
+        -buffer_name clock_balance_buf -net_name clock_balance_net
     estimate_parasitics -placement
 }
 
@@ -72,7 +75,7 @@ foreach pin $macro_pins {
         set box [[$block findITerm $pin] getBBox]
         insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
             -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-            -buffer_name clock_pin -net_name clock_pin
+            -buffer_name clock_pin_buf -net_name clock_pin_net
         estimate_parasitics -placement
         utl::info FLW 970 [format "%s: slew %.3f ns, now %.3f ns" $pin $slew [get_property [get_pins $pin] slew_max]]
     }
@@ -170,7 +173,7 @@ foreach inst [$block getInsts] {
         }
         insert_buffer -buffer_cell $buffer -load_pins [lmap load $group {lindex $load 2}] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name clock_split -net_name clock_split
+            -buffer_name clock_split_buf -net_name clock_split_net
     }
     utl::info FLW 974 "[$inst getName]: [llength $loads] loads split into groups of 8"
 }

@@ -1,17 +1,6 @@
 # ----------------------------------------------------------------------------
-# global_route_setup.tcl: repair, capacity and clock rules before routing
+# global_route_setup.tcl: capacity and clock rules before routing
 # ----------------------------------------------------------------------------
-
-# ----------------------------------------------------------------------------
-# Design repair
-# ----------------------------------------------------------------------------
-# The repairs at global route are left out, so slew and capacitance are
-# repaired here on the placement estimate. A buf_1 from the placement repair
-# still drove the write address of all four banks at a 2 ns slew.
-set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -placement
-repair_design_helper
-detailed_placement
 
 # ----------------------------------------------------------------------------
 # Layer capacity
@@ -31,17 +20,5 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
-    }
-}
-
-# ----------------------------------------------------------------------------
-# Incremental routes
-# ----------------------------------------------------------------------------
-# The stock script's later incremental routes carry no -allow_congestion and
-# stop on the overflow left over the banks (GRT-0116), so every call gets it.
-if {[info commands ::global_route_stock] eq ""} {
-    rename ::global_route ::global_route_stock
-    proc ::global_route {args} {
-        ::global_route_stock -allow_congestion {*}$args
     }
 }

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# macro_place.tcl: ring banks in one west column
+# macro_place.tcl: ring banks in a west column on the south edge
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -19,18 +19,17 @@ set names [lsort -dictionary $names]
 # ----------------------------------------------------------------------------
 # Column
 # ----------------------------------------------------------------------------
-# Every pin of the bank is on one long edge, so the lower bank of each pair is
-# mirrored and both open into one shared channel of capture flops.
-set halo      10.0
-set channel   60.0
-set word_band 120.0
+# The column starts at the south edge. A band of rows under bank 0 drew word
+# logic there, and each of its nets to a pin channel was routed over a bank.
+set halo    10.0
+set channel 60.0
 
 set core        [$block getCoreArea]
 set left        [ord::dbu_to_microns [$core xMin]]
 set bottom      [ord::dbu_to_microns [$core yMin]]
 set bank_height [ord::dbu_to_microns [[[$block findInst [lindex $names 0]] getMaster] getHeight]]
 
-set y [expr {$bottom + $word_band + $halo}]
+set y [expr {$bottom + $halo}]
 foreach {lower upper} $names {
     place_macro -macro_name $lower -location [list $left $y] -orientation MX
     set y [expr {$y + $bank_height + 2 * $halo + $channel}]

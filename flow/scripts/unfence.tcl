@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# unfence_routable.tcl: drop the placement fences after global placement
+# unfence.tcl: drop the placement fences after global placement
 # ----------------------------------------------------------------------------
 
 # Repair and clock buffers join no fence, and legalization would push each

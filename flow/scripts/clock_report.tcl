@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_report_routable.tcl: register and bank clock latencies of a tree
+# clock_report.tcl: register and bank clock latencies of a tree
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl

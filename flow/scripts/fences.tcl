@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# fences_routable.tcl: word and read return fences for global placement
+# fences.tcl: word and read return fences for global placement
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
