@@ -40,11 +40,12 @@ early-part: part-place
 early-top: part-place
 	$(MAKE) part-views ABSTRACT_SOURCE=3_place
 	$(MAKE) top-synth
-	$(SIGNOFF) run signoff/rdg_top.toml --early $(PART_TOP_SYNTH) -j $(JOBS) --out build/signoff/rdg_top.early
+	$(SIGNOFF) run signoff/rdg_top.toml --early $(PART_TOP_SYNTH) -D part_variant=base -j $(JOBS) \
+	    --out build/signoff/rdg_top.early
 
 # The shift-mode word bus proof and its failing case, on the placed partition
 shift-placed: part-place
-	$(MAKE) checks-shift checks-shift-fails CHECK_PART_STAGE=3_place
+	$(MAKE) checks-shift checks-shift-fails CHECK_PART_RESULTS=$(PART_RESULTS) CHECK_PART_STAGE=3_place
 
 # ----------------------------------------------------------------------------
 # Synchronizer MTBF table
@@ -58,17 +59,31 @@ mtbf:
 # Both levels from a clean checkout to GDS, signoff at each level and the
 # project's own checks on the final netlists. It takes hours: run it as
 # make -k signoff, so that every level and check reports.
-.PHONY: signoff signoff-part signoff-top
+.PHONY: signoff signoff-part signoff-top top-built
 
+# Each level's verdict is kept in a file, so that the own checks, which read
+# sign-off's parasitics, still run after a failing verdict; the target signoff
+# fails at the end if either level failed
 signoff: signoff-part signoff-top checks
+	@for level in rdg_part rdg_top; do \
+	    echo "$$level: signoff exit status $$(cat build/signoff/$$level.status)"; \
+	done
+	test "$$(cat build/signoff/rdg_part.status build/signoff/rdg_top.status)" = "$$(printf '0\n0')"
 
-signoff-part: part-final
-	$(SIGNOFF) run signoff/rdg_part.toml -j 8 --out build/signoff/rdg_part
+signoff-part: part-eco
+	mkdir -p build/signoff
+	status=0; $(SIGNOFF) run signoff/rdg_part.toml -j 8 --out build/signoff/rdg_part || status=$$?; \
+	echo $$status > build/signoff/rdg_part.status
 
-# The top is built on views written from the routed partition, one corner a session
-signoff-top: part-final
-	$(MAKE) part-views ABSTRACT_SOURCE=6_final
-	$(MAKE) top-gds
-	$(SIGNOFF) run signoff/rdg_top.toml -j 8 --out build/signoff/rdg_top
+# The top is built on views written from the repaired partition, one corner a session
+top-built: part-eco
+	$(MAKE) part-views PART_VIEW_VARIANT=eco ABSTRACT_SOURCE=6_final
+	$(MAKE) top-eco TOP_VIEWS=$(PART_ECO)
 
-checks: part-final top-gds
+signoff-top: top-built
+	mkdir -p build/signoff
+	status=0; $(SIGNOFF) run signoff/rdg_top.toml -j 8 --out build/signoff/rdg_top || status=$$?; \
+	echo $$status > build/signoff/rdg_top.status
+
+# The own checks read both levels' final netlists and sign-off's parasitics
+checks: signoff-part signoff-top

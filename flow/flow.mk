@@ -4,6 +4,7 @@
 
 ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF   ?= signoff
 NUM_CORES ?= 4
 
 PART_WORK    = $(ROOT)/build/flow_part
@@ -33,8 +34,8 @@ ORFS_TOP  = $(MAKE) -j1 -C $(ROOT) -f $(FLOW_HOME)/Makefile \
 
 CHECK_FLOORPLAN = openroad -no_init -exit $(ROOT)/flow/check_floorplan.tcl
 
-.PHONY: part-synth part-place part-picture part-check part-check-fails part-views
-.PHONY: top-synth top-place top-cts top-grt top-route top-final top-gds top-reports top-feeds
+.PHONY: part-synth part-place part-grt part-route part-final part-eco part-picture part-check part-check-fails part-views
+.PHONY: top-synth top-place top-cts top-grt top-route top-final top-gds top-eco top-reports top-feeds
 
 # ORFS follows only the flow's own SDC, so a change to the constraints that it
 # sources must touch it
@@ -64,6 +65,24 @@ part-route: $(ROOT)/flow/rdg_part/flow.sdc
 part-final: $(ROOT)/flow/rdg_part/flow.sdc
 	$(ORFS_PART) finish
 
+# Timing repair on the routed database (flow/scripts/eco.tcl), as the flow
+# variant eco, whose final report and GDS follow from its 6_1_fill.odb. The
+# repair reads sign-off's own parasitics of the routed database. The partition
+# is signed off and viewed from the variant eco.
+PART_ECO  = $(PART_WORK)/results/ihp-sg13g2/rdg_part/eco
+ORFS_ECO  = $(ORFS_PART) FLOW_VARIANT=eco
+PART_SPEF = $(ROOT)/build/signoff/rdg_part.routed
+
+part-eco: part-final
+	$(MAKE) -C $(ROOT) -f $(ROOT)/flow/flow.mk $(PART_ECO)/6_final.gds
+
+$(PART_ECO)/6_final.gds: $(PART_RESULTS)/6_final.odb $(ROOT)/flow/scripts/eco.tcl
+	cd $(ROOT) && $(SIGNOFF) run signoff/rdg_part.toml --only parasitics -D part_variant=base --out $(PART_SPEF)
+	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_SOURCE=$(PART_RESULTS) ECO_SPEF_DIR=$(PART_SPEF)/parasitics ECO_SETUP_MARGIN=0.05
+	$(ORFS_ECO) do-6_report do-gds
+	cp $(PART_ECO)/6_1_fill.sdc $(PART_ECO)/6_final.sdc
+
 part-picture: part-place
 	cd $(ROOT) && PICTURE_ODB=$(PART_PLACED) PICTURE_PNG=$(PART_REPORTS)/placed.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl
@@ -82,15 +101,19 @@ part-check-fails: part-place
 # Each view then gets a library name of its own, because the top reads them in
 # one session and OpenSTA refuses a second library of the same name.
 # ABSTRACT_SOURCE=4_cts gives early views for the top before the partition is routed.
+# The final views come from the repaired database: PART_VIEW_VARIANT=eco.
 ABSTRACT_SOURCE ?= 6_final
+
+PART_VIEW_VARIANT ?= base
+PART_VIEW_RESULTS  = $(PART_WORK)/results/ihp-sg13g2/rdg_part/$(PART_VIEW_VARIANT)
 
 part-views:
 	for corner in fast "" slow; do \
-	    $(ORFS_PART) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$${corner:-typ} \
-	        ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner || exit 1; \
+	    $(ORFS_PART) FLOW_VARIANT=$(PART_VIEW_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl \
+	        RUN_LOG_NAME_STEM=views_$${corner:-typ} ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner || exit 1; \
 	done
 	for corner in typ fast slow; do \
-	    sed -i "1s/^library (rdg_part)/library (rdg_part_$$corner)/" $(PART_RESULTS)/rdg_part_$$corner.lib; \
+	    sed -i "1s/^library (rdg_part)/library (rdg_part_$$corner)/" $(PART_VIEW_RESULTS)/rdg_part_$$corner.lib; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -128,6 +151,22 @@ top-final: $(ROOT)/flow/rdg_top/flow.sdc
 # The GDS merges the banks' and the routed partition's own
 top-gds: $(ROOT)/flow/rdg_top/flow.sdc
 	$(ORFS_TOP) finish
+
+# Timing repair on the routed top, as for the partition: the top is signed off
+# from the variant eco, whose GDS merges the partition's repaired layout
+TOP_ECO      = $(TOP_WORK)/results/ihp-sg13g2/rdg_top/eco
+ORFS_TOP_ECO = $(ORFS_TOP) FLOW_VARIANT=eco
+TOP_SPEF     = $(ROOT)/build/signoff/rdg_top.routed
+
+top-eco: top-final
+	$(MAKE) -C $(ROOT) -f $(ROOT)/flow/flow.mk $(TOP_ECO)/6_final.gds TOP_VIEWS=$(TOP_VIEWS)
+
+$(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(ROOT)/flow/scripts/eco.tcl
+	cd $(ROOT) && $(SIGNOFF) run signoff/rdg_top.toml --only parasitics -D top_variant=$(TOP_VARIANT) --out $(TOP_SPEF)
+	$(ORFS_TOP_ECO) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_SOURCE=$(TOP_RESULTS) ECO_SPEF_DIR=$(TOP_SPEF)/parasitics ECO_SETUP_MARGIN=0.05
+	$(ORFS_TOP_ECO) do-6_report do-gds
+	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 
 # Worst paths at the slow corner and the picture of a stage's database,
 # placement unless TOP_STAGE names another

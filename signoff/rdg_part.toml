@@ -4,10 +4,16 @@
 include = "signoff/rdg_part.limits.toml"
 design  = "designs/rdg_part.json"
 
+# The layout is the one repaired on the routed database (flow variant eco).
+# The repair reads sign-off's parasitics of the routed database, extracted
+# with -D part_variant=base.
+[vars]
+part_variant = "eco"
+
 [files]
 synth = "build/flow_part/results/ihp-sg13g2/rdg_part/base/1_2_yosys.v"
-odb   = "build/flow_part/results/ihp-sg13g2/rdg_part/base/6_final.odb"
-gds   = "build/flow_part/results/ihp-sg13g2/rdg_part/base/6_final.gds"
+odb   = "build/flow_part/results/ihp-sg13g2/rdg_part/$part_variant/6_final.odb"
+gds   = "build/flow_part/results/ihp-sg13g2/rdg_part/$part_variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

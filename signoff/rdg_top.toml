@@ -4,10 +4,18 @@
 include = ["signoff/rdg_top.limits.toml", "signoff/rdg_top_feeds.toml"]
 design  = "designs/rdg_top.json"
 
+# Both levels are signed off on their databases repaired after routing
+# (flow variant eco). The top's repair reads sign-off's parasitics of its
+# routed database (-D top_variant=base), and the early check in CI reads the
+# partition views of its placed database (-D part_variant=base).
+[vars]
+part_variant = "eco"
+top_variant  = "eco"
+
 [files]
 synth = "build/flow_top/results/ihp-sg13g2/rdg_top/base/1_2_yosys.v"
-odb   = "build/flow_top/results/ihp-sg13g2/rdg_top/base/6_final.odb"
-gds   = "build/flow_top/results/ihp-sg13g2/rdg_top/base/6_final.gds"
+odb   = "build/flow_top/results/ihp-sg13g2/rdg_top/$top_variant/6_final.odb"
+gds   = "build/flow_top/results/ihp-sg13g2/rdg_top/$top_variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -69,6 +77,6 @@ reason = "scan flops replace plain flops and the chains are stitched after globa
 # ----------------------------------------------------------------------------
 [[macro]]
 name = "rdg_part"
-lef  = "build/flow_part/results/ihp-sg13g2/rdg_part/base/rdg_part.lef"
-gds  = "build/flow_part/results/ihp-sg13g2/rdg_part/base/6_final.gds"
-lib  = { slow = "build/flow_part/results/ihp-sg13g2/rdg_part/base/rdg_part_slow.lib", typical = "build/flow_part/results/ihp-sg13g2/rdg_part/base/rdg_part_typ.lib", fast = "build/flow_part/results/ihp-sg13g2/rdg_part/base/rdg_part_fast.lib" }
+lef  = "build/flow_part/results/ihp-sg13g2/rdg_part/$part_variant/rdg_part.lef"
+gds  = "build/flow_part/results/ihp-sg13g2/rdg_part/$part_variant/6_final.gds"
+lib  = { slow = "build/flow_part/results/ihp-sg13g2/rdg_part/$part_variant/rdg_part_slow.lib", typical = "build/flow_part/results/ihp-sg13g2/rdg_part/$part_variant/rdg_part_typ.lib", fast = "build/flow_part/results/ihp-sg13g2/rdg_part/$part_variant/rdg_part_fast.lib" }

@@ -34,11 +34,14 @@ set part_height [ord::dbu_to_microns [$part_master getHeight]]
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
+# Each x is rounded down to the row sites, so that no channel comes out wider
+# than it is set: place_macro rounded 30 um up to 30.4 um
+set site [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 set gaps [list $channel $stem $channel 0]
 set x    $left
 foreach name $partitions gap $gaps {
     place_macro -macro_name $name -location [list $x [expr {$bottom + $strip}]] -orientation R0
-    set x [expr {$x + $part_width + $gap}]
+    set x [expr {$left + floor(($x + $part_width + $gap - $left) / $site + 1e-6) * $site}]
 }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,122 @@
+# ----------------------------------------------------------------------------
+# eco.tcl: timing repair on the routed database
+# ----------------------------------------------------------------------------
+# Reads ECO_SOURCE/6_final.odb with sign-off's parasitics of it (ECO_SPEF_DIR),
+# repairs setup and hold there, legalizes only the new and resized cells,
+# reroutes the nets that they touch, fills the rows again and writes
+# 6_1_fill.odb and .sdc into this variant's results, from which the stock final
+# report and GDS steps follow. The flow's own extraction is nominal, and read
+# setup 0.64 ns better than sign-off's slow corner with maximum RC did.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set source $::env(ECO_SOURCE)
+read_db  $source/6_final.odb
+read_sdc $source/6_final.sdc
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+# Sign-off's own extraction of the routed database, one SPEF a corner, so
+# that the repair sees the slow corner's maximum RC and the fast one's minimum
+set spef $::env(ECO_SPEF_DIR)
+read_spef -corner slow $spef/slow_1p08V_125C.spef
+read_spef -corner fast $spef/fast_1p32V_m40C.spef
+
+proc eco_report {what} {
+    utl::info FLW 990 [format "%s: setup %.3f ns, hold %.3f ns, setup TNS %.2f ns" $what \
+        [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
+        [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+}
+eco_report "Routed"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+
+# Each cell's master and place before the repair
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Nets that the repair rebuffers get no wire, so the resizer estimates them
+# from placement, and the rest keep their extracted parasitics
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+eco_report "Repaired, before legalization"
+
+# Only new and resized cells may move: the rest are locked while they are
+# legalized, so that their neighbours' wires stay
+set moved  {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } elseif {![[$inst getMaster] isFiller]} {
+        lappend moved $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Every net on a new, resized or moved cell loses its wire and is routed again
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 991 "[llength $moved] new or resized cells, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ----------------------------------------------------------------------------
+# Route, antennas and fill
+# ----------------------------------------------------------------------------
+# The routing layers are those that the floorplan stored in the database
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+foreach round {1 2 3} {
+    if {![repair_antennas]} {
+        break
+    }
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
