@@ -10,14 +10,14 @@ include checks/checks.mk
 
 PART_TOP_SYNTH = $(TOP_WORK)/results/ihp-sg13g2/rdg_top/base/1_2_yosys.v
 
-.PHONY: test model-test designs function-part function-top early-part early-top shift-placed mtbf
+.PHONY: test model-test designs function-part function-top early-part early-top mtbf
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Run with make -j so that the bench, the mutants and the flow share the machine
 test: model-test function-part function-top early-part early-top part-check part-check-fails \
-      checks-xprop checks-xprop-fails checks-scan-fails shift-placed
+      checks-xprop checks-xprop-fails checks-scan-fails
 
 model-test:
 	python3 -m unittest discover -s model
@@ -42,10 +42,6 @@ early-top: part-place
 	$(MAKE) top-synth
 	$(SIGNOFF) run signoff/rdg_top.toml --early $(PART_TOP_SYNTH) -D part_variant=base -j $(JOBS) \
 	    --out build/signoff/rdg_top.early
-
-# The shift-mode word bus proof and its failing case, on the placed partition
-shift-placed: part-place
-	$(MAKE) checks-shift checks-shift-fails CHECK_PART_RESULTS=$(PART_RESULTS) CHECK_PART_STAGE=3_place
 
 # ----------------------------------------------------------------------------
 # Synchronizer MTBF table

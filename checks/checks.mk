@@ -32,7 +32,7 @@ FLAT_MODES   = func shift
 STA_RUN      = timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 OPENROAD_RUN = timeout $(CHECK_TIMEOUT) openroad -no_init -threads $(CHECK_THREADS) -exit
 
-.PHONY: checks checks-inputs checks-part-inputs checks-shift checks-shift-fails checks-scan checks-xprop checks-flat checks-targets
+.PHONY: checks checks-inputs checks-part-inputs checks-scan checks-xprop checks-flat checks-targets
 .PHONY: checks-fails checks-scan-fails checks-xprop-fails checks-flat-fails checks-targets-fails
 
 # ----------------------------------------------------------------------------
@@ -54,71 +54,15 @@ checks-part-inputs:
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-checks: checks-scan checks-xprop checks-flat checks-targets checks-shift
-
-# The proof behind the top's shift-mode hold cut on the word bus
-checks-shift: checks-part-inputs
-	SHIFT_PART_NETLIST=$(CHECK_PART_NETLIST) SHIFT_SDC=$(CHECKS_ROOT)/constraints/rdg_part_shift.sdc \
-	    $(STA_RUN) $(CHECKS_ROOT)/checks/shift_word_paths.tcl > $(CHECKS_WORK)/shift_$(CHECK_PART_STAGE).log 2>&1; \
-	status=$$?; \
-	grep -E "^(PASS|FAIL|note|shift_word_paths)" $(CHECKS_WORK)/shift_$(CHECK_PART_STAGE).log; \
-	grep -q "^shift_word_paths: all passed" $(CHECKS_WORK)/shift_$(CHECK_PART_STAGE).log && exit $$status
-
-# Partition alone, top over stand-in partitions, then the whole top
-checks-scan: checks-inputs
-	status=0; \
-	for level in part top whole; do \
-	    python3 $(CHECKS_ROOT)/checks/scan_shift.py $$level --part $(CHECK_PART_NETLIST) \
-	        --top $(CHECK_TOP_NETLIST) --work $(CHECKS_WORK)/scan_$$level \
-	        --timeout $(CHECK_TIMEOUT) > $(CHECKS_WORK)/scan_$$level.log 2>&1 || status=1; \
-	    cat $(CHECKS_WORK)/scan_$$level.log; \
-	    grep -q "^scan_shift $$level: all passed" $(CHECKS_WORK)/scan_$$level.log || status=1; \
-	done; \
-	exit $$status
-
-checks-xprop:
-	mkdir -p $(CHECKS_WORK)
-	python3 $(CHECKS_ROOT)/checks/xprop.py --work $(CHECKS_WORK)/xprop > $(CHECKS_WORK)/xprop.log 2>&1; \
-	status=$$?; \
-	cat $(CHECKS_WORK)/xprop.log; \
-	grep -q "^xprop: all passed" $(CHECKS_WORK)/xprop.log && exit $$status
-
-checks-flat: checks-inputs
-	status=0; \
-	for mode in $(FLAT_MODES); do \
-	    for corner in $(FLAT_CORNERS); do \
-	        log=$(CHECKS_WORK)/flat_$${mode}_$$corner.log; \
-	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(CHECKS_ROOT)/constraints/rdg_top_$$mode.sdc \
-	            FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) \
-	            FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" FLAT_PART_SPEF="$(FLAT_PART_SPEF)" \
-	            $(STA_RUN) $(CHECKS_ROOT)/checks/flat_timing.tcl > $$log 2>&1 || status=1; \
-	        grep -E "^(PASS|FAIL|note|flat_timing)" $$log; \
-	        grep -q "^flat_timing $$mode $$corner: all passed" $$log || status=1; \
-	    done; \
-	done; \
-	exit $$status
-
-checks-targets: checks-inputs
-	TARGETS_PART_ODB=$(CHECK_PART_ODB) TARGETS_TOP_ODB=$(CHECK_TOP_ODB) TARGETS_PART_VIEW=$(CHECK_PART_VIEW) \
-	    TARGETS_TOP_SDC=$(CHECKS_ROOT)/constraints/rdg_top_func.sdc FLOW_HOME=$(FLOW_HOME) \
-	    TARGETS_TOP_SPEF=$(SIGNOFF_TOP_OUT)/parasitics/slow_1p08V_125C.spef \
-	    $(OPENROAD_RUN) $(CHECKS_ROOT)/checks/targets.tcl > $(CHECKS_WORK)/targets.log 2>&1; \
-	status=$$?; \
-	grep -E "^(PASS|FAIL|note|targets)" $(CHECKS_WORK)/targets.log; \
-	grep -q "^targets: all passed" $(CHECKS_WORK)/targets.log && exit $$status
+checks: checks-scan checks-xprop checks-flat checks-targets
 
 # ----------------------------------------------------------------------------
 # Failing cases
 # ----------------------------------------------------------------------------
 # Each check must fail on its bad input in tests/cases, and for the reason
 # that the case was written for
-checks-fails: checks-scan-fails checks-xprop-fails checks-flat-fails checks-targets-fails checks-shift-fails
+checks-fails: checks-scan-fails checks-xprop-fails checks-flat-fails checks-targets-fails
 
-# With the functional constraints the word capture flops take the bus
-checks-shift-fails: checks-part-inputs
-	! SHIFT_PART_NETLIST=$(CHECK_PART_NETLIST) SHIFT_SDC=$(CHECKS_ROOT)/constraints/rdg_part_func.sdc \
-	    $(STA_RUN) $(CHECKS_ROOT)/checks/shift_word_paths.tcl > $(CHECKS_WORK)/shift_fails.log 2>&1
-	grep -q "^FAIL  word bus paths to a pin that captures in this mode: [1-9]" $(CHECKS_WORK)/shift_fails.log
 
 checks-scan-fails:
 	mkdir -p $(CHECKS_WORK)

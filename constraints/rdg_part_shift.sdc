@@ -35,9 +35,16 @@ set_load 0.010 [all_outputs]
 # ----------------------------------------------------------------------------
 # Word domain ports
 # ----------------------------------------------------------------------------
-set word_inputs  [get_ports {word_data[*] word_valid word_sof word_rst_n scan_in[0]}]
+set word_inputs  [get_ports {word_rst_n scan_in[0]}]
 set word_outputs [get_ports {scan_out[0]}]
 set word_edge    [at_mean_arrival word_clk]
+
+# The top drives the word bus straight from its ports, with delays that count
+# from the clock at this partition's word_clk pin, so the bus is timed from
+# the pin here
+set word_bus [get_ports {word_data[*] word_valid word_sof}]
+set_input_delay -clock word_clk -max 16.0 $word_bus
+set_input_delay -clock word_clk -min  0.0 $word_bus
 
 set_input_delay  {*}$word_edge -max 16.0 $word_inputs
 set_input_delay  {*}$word_edge -min  0.0 $word_inputs

@@ -55,13 +55,6 @@ foreach group $groups {
     set_output_delay {*}$word_edge -min  0.0 [get_ports "scan_out\[$chain\]"]
 }
 
-# The partitions' timing views are written in functional mode, so every word
-# bus pin carries its capture flop's hold arc into this mode too. With scan_en
-# held at 1 each of those flops takes SI and the bus is never captured, which
-# checks/shift_word_paths.tcl shows on the partition's netlist, so the bus has
-# no hold check here. Setup keeps the shift bound above.
-set_false_path -hold -from [get_ports {g*_word_data[*] g*_word_valid g*_word_sof}]
-
 # ----------------------------------------------------------------------------
 # Core domain
 # ----------------------------------------------------------------------------

@@ -65,23 +65,9 @@ part-route: $(ROOT)/flow/rdg_part/flow.sdc
 part-final: $(ROOT)/flow/rdg_part/flow.sdc
 	$(ORFS_PART) finish
 
-# Timing repair on the routed database (flow/scripts/eco.tcl), as the flow
-# variant eco, whose final report and GDS follow from its 6_1_fill.odb. The
-# repair reads sign-off's own parasitics of the routed database. The partition
-# is signed off and viewed from the variant eco.
-PART_ECO  = $(PART_WORK)/results/ihp-sg13g2/rdg_part/eco
-ORFS_ECO  = $(ORFS_PART) FLOW_VARIANT=eco
-PART_SPEF = $(ROOT)/build/signoff/rdg_part.routed
-
+# Timing repair on the routed database: see ECO rounds below
 part-eco: part-final
 	$(MAKE) -C $(ROOT) -f $(ROOT)/flow/flow.mk $(PART_ECO)/6_final.gds
-
-$(PART_ECO)/6_final.gds: $(PART_RESULTS)/6_final.odb $(ROOT)/flow/scripts/eco.tcl
-	cd $(ROOT) && $(SIGNOFF) run signoff/rdg_part.toml --only parasitics -D part_variant=base --out $(PART_SPEF)
-	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_SOURCE=$(PART_RESULTS) ECO_SPEF_DIR=$(PART_SPEF)/parasitics ECO_SETUP_MARGIN=0.05
-	$(ORFS_ECO) do-6_report do-gds
-	cp $(PART_ECO)/6_1_fill.sdc $(PART_ECO)/6_final.sdc
 
 part-picture: part-place
 	cd $(ROOT) && PICTURE_ODB=$(PART_PLACED) PICTURE_PNG=$(PART_REPORTS)/placed.png \
@@ -152,21 +138,9 @@ top-final: $(ROOT)/flow/rdg_top/flow.sdc
 top-gds: $(ROOT)/flow/rdg_top/flow.sdc
 	$(ORFS_TOP) finish
 
-# Timing repair on the routed top, as for the partition: the top is signed off
-# from the variant eco, whose GDS merges the partition's repaired layout
-TOP_ECO      = $(TOP_WORK)/results/ihp-sg13g2/rdg_top/eco
-ORFS_TOP_ECO = $(ORFS_TOP) FLOW_VARIANT=eco
-TOP_SPEF     = $(ROOT)/build/signoff/rdg_top.routed
-
+# Timing repair on the routed top: see ECO rounds below
 top-eco: top-final
 	$(MAKE) -C $(ROOT) -f $(ROOT)/flow/flow.mk $(TOP_ECO)/6_final.gds TOP_VIEWS=$(TOP_VIEWS)
-
-$(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(ROOT)/flow/scripts/eco.tcl
-	cd $(ROOT) && $(SIGNOFF) run signoff/rdg_top.toml --only parasitics -D top_variant=$(TOP_VARIANT) --out $(TOP_SPEF)
-	$(ORFS_TOP_ECO) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_SOURCE=$(TOP_RESULTS) ECO_SPEF_DIR=$(TOP_SPEF)/parasitics ECO_SETUP_MARGIN=0.05
-	$(ORFS_TOP_ECO) do-6_report do-gds
-	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 
 # Worst paths at the slow corner and the picture of a stage's database,
 # placement unless TOP_STAGE names another
@@ -186,3 +160,42 @@ top-reports:
 top-feeds:
 	cd $(ROOT) && FEED_ODB=$(TOP_RESULTS)/2_floorplan.odb FEED_TOML=$(ROOT)/signoff/rdg_top_feeds.toml \
 	    openroad -no_init -exit flow/scripts/feed_points_top.tcl
+
+# ----------------------------------------------------------------------------
+# ECO rounds
+# ----------------------------------------------------------------------------
+# Timing repair on the routed database (flow/scripts/eco.tcl). A round reads
+# a flow variant's 6_final.odb with sign-off's own parasitics of it, repairs,
+# reroutes and writes the next variant, whose final report (and in the last
+# round its GDS) follows from the stock steps. Nets that a round rebuffers are
+# estimated from placement and then routed longer, so the first round keeps a
+# wider setup margin, and a second round repairs what the reroute lost. Both
+# levels are signed off and viewed from the variant eco.
+#
+# $(1) level, $(2) source variant, $(3) target variant, $(4) setup margin in
+# ns, $(5) further stock steps
+define ECO_ROUND
+$$(ECO_RESULTS_$(1))/$(3)/6_final.odb: $$(ECO_RESULTS_$(1))/$(2)/6_final.odb $$(ROOT)/flow/scripts/eco.tcl
+	cd $$(ROOT) && $$(SIGNOFF) run signoff/rdg_$(1).toml --only parasitics -D $(1)_variant=$(2) \
+	    --out $$(ROOT)/build/signoff/rdg_$(1).$(2)
+	$$(ORFS_$(1)) FLOW_VARIANT=$(3) run RUN_SCRIPT=$$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_SOURCE=$$(ECO_RESULTS_$(1))/$(2) ECO_SPEF_DIR=$$(ROOT)/build/signoff/rdg_$(1).$(2)/parasitics \
+	    ECO_SETUP_MARGIN=$(4)
+	$$(ORFS_$(1)) FLOW_VARIANT=$(3) do-6_report $(5)
+	cp $$(ECO_RESULTS_$(1))/$(3)/6_1_fill.sdc $$(ECO_RESULTS_$(1))/$(3)/6_final.sdc
+endef
+
+ECO_RESULTS_part = $(PART_WORK)/results/ihp-sg13g2/rdg_part
+ECO_RESULTS_top  = $(TOP_WORK)/results/ihp-sg13g2/rdg_top
+ORFS_part        = $(ORFS_PART)
+ORFS_top         = $(ORFS_TOP)
+PART_ECO         = $(ECO_RESULTS_part)/eco
+TOP_ECO          = $(ECO_RESULTS_top)/eco
+
+$(eval $(call ECO_ROUND,part,base,eco1,0.30,))
+$(eval $(call ECO_ROUND,part,eco1,eco,0.10,do-gds))
+$(eval $(call ECO_ROUND,top,$(TOP_VARIANT),eco1,0.30,))
+$(eval $(call ECO_ROUND,top,eco1,eco,0.10,do-gds))
+
+$(PART_ECO)/6_final.gds: $(PART_ECO)/6_final.odb
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb

@@ -48,6 +48,14 @@ name      = ["line_*", "row_*"]
 modes     = ["func"]
 output_ns = [0.0, 6.0]
 
+# In shift mode the top drives the word bus from its own ports, counted from
+# the clock at this partition's word_clk pin
+[[timing.port]]
+name     = ["word_data", "word_valid", "word_sof"]
+modes    = ["shift"]
+input_ns = [0.0, 16.0]
+against  = "pin"
+
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]

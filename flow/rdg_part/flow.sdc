@@ -23,3 +23,12 @@ set_input_delay  {*}$scan_word_edge 0.0 [get_ports {scan_in[0]}]
 set_input_delay  {*}$scan_word_edge 0.0 -add_delay [get_ports scan_en]
 set_output_delay {*}$scan_core_edge 0.0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_output_delay {*}$scan_word_edge 0.0 [get_ports {scan_out[0]}]
+
+# ----------------------------------------------------------------------------
+# Word bus in shift mode
+# ----------------------------------------------------------------------------
+# In shift mode the top drives the word bus from its ports, with delays that
+# count from the clock at the partition's word_clk pin, so the bus must hold
+# from the pin for the whole word tree. The functional budget of 3.0 ns hides
+# that, so the flow repairs hold against a minimum delay of 0 from the pin.
+set_input_delay -clock word_clk -min 0.0 [get_ports {word_data[*] word_valid word_sof}]

@@ -87,6 +87,8 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT)/flow/scripts/clock_balance_top.tcl
+# Insertion window of every word sink, top and partition together (DR-11)
+export WORD_SINK_WINDOW       = 2.0 2.5
 export FLOW_SDC               = $(SDC_FILE)
 # Hold into the partitions' descriptor and scan pins lost 0.09 ns from global
 # route to extraction

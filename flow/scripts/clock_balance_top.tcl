@@ -129,6 +129,25 @@ if {[$block findITerm $chain_head] eq "NULL"} {
 }
 
 # ----------------------------------------------------------------------------
+# Word clock pins
+# ----------------------------------------------------------------------------
+# Every word sink is to lie between about 2.0 and 2.5 ns of insertion
+# (WORD_SINK_WINDOW, from design review DR-11). The partition's word tree is
+# short, since its word logic sits under its pins, so each word clock is
+# delayed ahead of its partition's pin until the tree's centre meets the
+# window's centre.
+set word_pin [string range $text [string first {pin("word_clk")} $text] end]
+regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $word_pin -> word_shortest
+regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $word_pin -> word_longest
+lassign $::env(WORD_SINK_WINDOW) window_low window_high
+set word_target [expr {($window_low + $window_high - $word_shortest - $word_longest) / 2.0}]
+utl::info FLW 975 [format "Word tree %.3f to %.3f ns behind the pin, pin target %.3f ns" \
+    $word_shortest $word_longest $word_target]
+foreach pin $pins {
+    delay_pin $block $buffer [string map {core_clk word_clk} $pin] $word_target
+}
+
+# ----------------------------------------------------------------------------
 # Descriptor banks
 # ----------------------------------------------------------------------------
 # The macro tree clocks the banks 3 ns before their capture flops, which the

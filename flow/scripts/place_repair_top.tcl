@@ -15,7 +15,7 @@ unset_case_analysis [get_ports {scan_mode scan_en}]
 estimate_parasitics -placement
 repair_design
 set ::clock_tree_built 0
-source $::env(SDC_FILE)
+source $::env(FLOW_SDC)
 
 # The crossbar's lane selects and the gather controls run across the band on
 # weak drivers, and the stock flow repairs setup only after the tree. Hold
