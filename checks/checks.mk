@@ -6,7 +6,7 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_WORK  = $(CHECKS_ROOT)/build/checks
 
 CHECK_PART_RESULTS ?= $(CHECKS_ROOT)/build/flow_part/results/ihp-sg13g2/rdg_part/eco
-CHECK_TOP_RESULTS  ?= $(CHECKS_ROOT)/build/flow_top/results/ihp-sg13g2/rdg_top/base
+CHECK_TOP_RESULTS  ?= $(CHECKS_ROOT)/build/flow_top/results/ihp-sg13g2/rdg_top/eco
 CHECK_PART_STAGE   ?= 6_final
 CHECK_TOP_STAGE    ?= 6_final
 

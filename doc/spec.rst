@@ -190,20 +190,24 @@ The handshakes follow four rules.
 The partition is a rectangle of about 1,075 by 1,827 um (1:1.7), derived from
 the first synthesis at 52% utilization (section 9.8). The flow sizes the core
 from the cell area after scan replacement, which gave 1,127.5 by 1,912.7 um
-(part_01_placed_repair). Its four banks
-(685.5 by 219.8 um) are stacked in one column on the west side in two facing
-pairs. The lower bank of each pair is flipped (MX) so that its pins face north
-towards the upper bank (R0), whose pins face south, and the pair shares one pin
-channel. The word-domain logic sits in a band along the south edge under the
-word pins. The core-domain logic fills the east column and the area above the
-banks. Every port is registered within 150 um of its pin.
+(part_01_placed_repair). Its four banks (685.5 by 219.8 um) are stacked in one
+column on the west side, from the south edge up, in two facing pairs. The
+lower bank of each pair is flipped (MX) so that its pins face north towards
+the upper bank (R0), whose pins face south, and the pair shares one pin
+channel. The word-domain logic sits at the south end of the east column,
+under the word pins. The core-domain logic fills the rest of the east column
+and the area above the banks. Every port is registered within 150 um of its
+pin.
 
-The partition's first global route overflows over the banks on 2,508 edges
-(part_03_global_route). The placer puts word logic below bank 0 and in the pin
-channels, and its nets to the other side of a bank are drawn straight across
-it. The word band below bank 0 and the use of the pin channels are being
-reconsidered, and this floorplan remains open until the partition routes
-without overflow.
+A bank leaves no routing track across it, so no net may join places on two
+sides of a bank. The first floorplan, with a word band under bank 0 and the
+word pins under the banks, overflowed over the banks on 2,508 edges
+(part_03_global_route). Placement fences now hold the word logic and the
+write logic in front of the banks in a rectangle under the word pins, and the
+read return registers of each bank pair, with the logic that selects each
+bank's read address, in a square at the mouth of their channel; the fences end
+with global placement (part_05_routable_floorplan). The partition routes with
+no overflow (part_07_route).
 
 The pins are placed as follows.
 
@@ -941,6 +945,20 @@ hold time. The 0.5 ns skew limit then puts every other sink, the banks' A_CLK
 pins included, at 2.0 ns or later, so the word domain has one tree with every
 sink between 2.0 and 2.5 ns. Setup leaves 12.5 + 2.0 - 5.5 - 0.4 - 0.32 =
 8.3 ns from the pin to the capture flop.
+
+The window counts from the top's group clock pin, through both levels. With
+the word logic under its pins the partition's own word tree is short (0.85 to
+1.17 ns behind its word_clk pin in its slow view), so the top delays each word
+clock ahead of its partition until the middle of that tree meets the middle of
+the window (``clock_balance_top.tcl``).
+
+In shift mode the top drives the word bus straight from its ports, with
+delays that count from the clock at the partition's word_clk pin, and a
+clocked port keeps its hold check in every mode. The partition therefore holds
+the bus from its pin over the whole word tree: its flow repairs hold on the bus
+against a minimum delay of 0 from the pin, which adds delay cells between the
+pins and the capture flops, and its shift-mode constraints time the bus so.
+The functional budget of 3.0 ns keeps its setup margin after them.
 
 9.11 IR drop
 ------------

@@ -19,18 +19,20 @@ proc arrival {pin} {
 }
 
 # One cell at a time ahead of the pin, until it is within a step of target: a
-# delay gate while more than 0.7 ns is missing, then buffers, and a buffer last
-# so that the pin keeps a sharp edge. Each lands 4 um along from the last, so
-# that no link of the chain is left without a wire for extraction.
+# delay gate while more than 0.7 ns is missing, then buffers. Each delay gate
+# is followed at once by a buffer, so that the pin keeps a sharp edge and the
+# arrival is read with it: a buffer added only at the end sharpened the edge
+# and left a word clock pin 0.23 ns short (top run 08). Each cell lands 4 um
+# along from the last, so that no link of the chain is left without a wire
+# for extraction.
 proc delay_pin {block buffer pin target} {
     set added 0
-    set cell  $buffer
     while {[arrival $pin] < $target - $::clock_step && $added < 40} {
-        set cell  [expr {$target - [arrival $pin] > 0.7 ? "sg13g2_dlygate4sd3_1" : $buffer}]
-        insert_before $block $cell $pin $added
-        incr added
-    }
-    if {$cell ne $buffer} {
+        set missing [expr {$target - [arrival $pin]}]
+        if {$missing > 0.7} {
+            insert_before $block sg13g2_dlygate4sd3_1 $pin $added
+            incr added
+        }
         insert_before $block $buffer $pin $added
         incr added
     }
@@ -38,9 +40,6 @@ proc delay_pin {block buffer pin target} {
         $pin $added [arrival $pin] $target]
 }
 
-# Cells and nets take different names: where a cell and a net shared one, the
-# parasitics reader took the cell's pins for nodes of the net, and 15 nets read
-# as unannotated
 proc insert_before {block cell pin offset} {
     set box [[$block findITerm $pin] getBBox]
     set x   [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]

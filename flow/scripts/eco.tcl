@@ -14,7 +14,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set source $::env(ECO_SOURCE)
 read_db  $source/6_final.odb
-read_sdc $source/6_final.sdc
+# The final report's step writes no constraints of its own, and a top that
+# stopped at the final report has only those of its fill step
+read_sdc [expr {[file exists $source/6_final.sdc] ? "$source/6_final.sdc" : "$source/6_1_fill.sdc"}]
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
     source $::env(PLATFORM_DIR)/derate.tcl
 }
@@ -53,6 +55,51 @@ global_route -start_incremental
 # Nets that the repair rebuffers get no wire, so the resizer estimates them
 # from placement, and the rest keep their extracted parasitics
 repair_design
+
+# A weak gate that drives a long net gets a strong buffer beside it, for the
+# whole net: repair_design gave up on such a net (RSZ-0075, makeBufferedNet
+# failed) and left an o21ai_1 driving 231 fF at 3.4 ns of slew. Above 1.5 ns at
+# the slow corner, 98 drivers of the partition qualified after its first ECO.
+proc eco_strong_drivers {limit} {
+    set block [ord::get_db_block]
+    set picks {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [$inst isDoNotTouch]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "" || [get_property $pin is_clock]} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $limit} {
+                lappend picks [list $inst $net $slew]
+            }
+        }
+    }
+    foreach pick $picks {
+        lassign $pick inst net slew
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_drive_buf -net_name eco_drive_net
+        utl::info FLW 992 [format "%s: slew %.3f ns, buf_8 beside it for %d loads" [$inst getName] $slew [llength $loads]]
+    }
+}
+eco_strong_drivers 1.5
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_report "Repaired, before legalization"
