@@ -169,7 +169,9 @@ top-feeds:
 # reroutes and writes the next variant, whose final report (and in the last
 # round its GDS) follows from the stock steps. Nets that a round rebuffers are
 # estimated from placement and then routed longer, so the first round keeps a
-# wider setup margin, and a second round repairs what the reroute lost. Both
+# wider setup margin, and later rounds repair what each reroute lost: the
+# partition's second round left -1.02 ns at a clock gate's enable, on nets
+# that its reroute and antenna repair had lengthened, so it has a third. Both
 # levels are signed off and viewed from the variant eco.
 #
 # $(1) level, $(2) source variant, $(3) target variant, $(4) setup margin in
@@ -193,7 +195,8 @@ PART_ECO         = $(ECO_RESULTS_part)/eco
 TOP_ECO          = $(ECO_RESULTS_top)/eco
 
 $(eval $(call ECO_ROUND,part,base,eco1,0.30,))
-$(eval $(call ECO_ROUND,part,eco1,eco,0.10,do-gds))
+$(eval $(call ECO_ROUND,part,eco1,eco2,0.10,))
+$(eval $(call ECO_ROUND,part,eco2,eco,0.10,do-gds))
 $(eval $(call ECO_ROUND,top,$(TOP_VARIANT),eco1,0.30,))
 $(eval $(call ECO_ROUND,top,eco1,eco,0.10,do-gds))
 
