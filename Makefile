@@ -54,8 +54,9 @@ mtbf:
 # ----------------------------------------------------------------------------
 # Both levels from a clean checkout to GDS, signoff at each level and the
 # project's own checks on the final netlists. It takes hours: run it as
-# make -k signoff, so that every level and check reports.
-.PHONY: signoff signoff-part signoff-top top-built
+# make -j2 -k signoff, so that the levels overlap and every level and check
+# reports.
+.PHONY: signoff signoff-part signoff-top top-on-base top-built
 
 # Each level's verdict is kept in a file, so that the own checks, which read
 # sign-off's parasitics, still run after a failing verdict; the target signoff
@@ -71,12 +72,21 @@ signoff-part: part-eco
 	status=0; $(SIGNOFF) run signoff/rdg_part.toml -j 8 --out build/signoff/rdg_part || status=$$?; \
 	echo $$status > build/signoff/rdg_part.status
 
-# The top is built on views written from the repaired partition, one corner a session
-top-built: part-eco
-	$(MAKE) part-views PART_VIEW_VARIANT=eco ABSTRACT_SOURCE=6_final
-	$(MAKE) top-eco TOP_VIEWS=$(PART_ECO)
+# The top's flow runs on views of the routed partition before its repair
+# (flow variant base), beside the partition's repair rounds under make -j.
+# Its own repair rounds read the views of the repaired partition (eco), one
+# corner a session, and its GDS merges that partition's. The rounds are asked
+# for by file, since top-final would read the new views as changed inputs.
+top-on-base: part-final
+	$(MAKE) part-views PART_VIEW_VARIANT=base ABSTRACT_SOURCE=6_final
+	$(MAKE) top-final
 
-signoff-top: top-built
+top-built: top-on-base part-eco
+	$(MAKE) part-views PART_VIEW_VARIANT=eco ABSTRACT_SOURCE=6_final
+	$(MAKE) -f flow/flow.mk $(TOP_ECO)/6_final.gds TOP_VIEWS=$(PART_ECO)
+
+# The top's check of levels reads the partition's finished run
+signoff-top: top-built signoff-part
 	mkdir -p build/signoff
 	status=0; $(SIGNOFF) run signoff/rdg_top.toml -j 8 --out build/signoff/rdg_top || status=$$?; \
 	echo $$status > build/signoff/rdg_top.status

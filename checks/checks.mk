@@ -56,13 +56,55 @@ checks-part-inputs:
 # ----------------------------------------------------------------------------
 checks: checks-scan checks-xprop checks-flat checks-targets
 
+# Partition alone, top over stand-in partitions, then the whole top
+checks-scan: checks-inputs
+	status=0; \
+	for level in part top whole; do \
+	    python3 $(CHECKS_ROOT)/checks/scan_shift.py $$level --part $(CHECK_PART_NETLIST) \
+	        --top $(CHECK_TOP_NETLIST) --work $(CHECKS_WORK)/scan_$$level \
+	        --timeout $(CHECK_TIMEOUT) > $(CHECKS_WORK)/scan_$$level.log 2>&1 || status=1; \
+	    cat $(CHECKS_WORK)/scan_$$level.log; \
+	    grep -q "^scan_shift $$level: all passed" $(CHECKS_WORK)/scan_$$level.log || status=1; \
+	done; \
+	exit $$status
+
+checks-xprop:
+	mkdir -p $(CHECKS_WORK)
+	python3 $(CHECKS_ROOT)/checks/xprop.py --work $(CHECKS_WORK)/xprop > $(CHECKS_WORK)/xprop.log 2>&1; \
+	status=$$?; \
+	cat $(CHECKS_WORK)/xprop.log; \
+	grep -q "^xprop: all passed" $(CHECKS_WORK)/xprop.log && exit $$status
+
+checks-flat: checks-inputs
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        log=$(CHECKS_WORK)/flat_$${mode}_$$corner.log; \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(CHECKS_ROOT)/constraints/rdg_top_$$mode.sdc \
+	            FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) \
+	            FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" FLAT_PART_SPEF="$(FLAT_PART_SPEF)" \
+	            $(STA_RUN) $(CHECKS_ROOT)/checks/flat_timing.tcl > $$log 2>&1 || status=1; \
+	        grep -E "^(PASS|FAIL|note|flat_timing)" $$log; \
+	        grep -q "^flat_timing $$mode $$corner: all passed" $$log || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+checks-targets: checks-inputs
+	TARGETS_PART_ODB=$(CHECK_PART_ODB) TARGETS_TOP_ODB=$(CHECK_TOP_ODB) TARGETS_PART_VIEW=$(CHECK_PART_VIEW) \
+	    TARGETS_TOP_SDC=$(CHECKS_ROOT)/constraints/rdg_top_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	    TARGETS_TOP_SPEF=$(SIGNOFF_TOP_OUT)/parasitics/slow_1p08V_125C.spef \
+	    $(OPENROAD_RUN) $(CHECKS_ROOT)/checks/targets.tcl > $(CHECKS_WORK)/targets.log 2>&1; \
+	status=$$?; \
+	grep -E "^(PASS|FAIL|note|targets)" $(CHECKS_WORK)/targets.log; \
+	grep -q "^targets: all passed" $(CHECKS_WORK)/targets.log && exit $$status
+
 # ----------------------------------------------------------------------------
 # Failing cases
 # ----------------------------------------------------------------------------
 # Each check must fail on its bad input in tests/cases, and for the reason
 # that the case was written for
 checks-fails: checks-scan-fails checks-xprop-fails checks-flat-fails checks-targets-fails
-
 
 checks-scan-fails:
 	mkdir -p $(CHECKS_WORK)
