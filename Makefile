@@ -88,6 +88,7 @@ top-built: top-on-base part-eco
 # The top's check of levels reads the partition's finished run
 signoff-top: top-built signoff-part
 	mkdir -p build/signoff
+	$(MAKE) top-feeds-check
 	status=0; $(SIGNOFF) run signoff/rdg_top.toml -j 8 --out build/signoff/rdg_top || status=$$?; \
 	echo $$status > build/signoff/rdg_top.status
 

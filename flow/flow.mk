@@ -35,7 +35,7 @@ ORFS_TOP  = $(MAKE) -j1 -C $(ROOT) -f $(FLOW_HOME)/Makefile \
 CHECK_FLOORPLAN = openroad -no_init -exit $(ROOT)/flow/check_floorplan.tcl
 
 .PHONY: part-synth part-place part-grt part-route part-final part-eco part-picture part-check part-check-fails part-views
-.PHONY: top-synth top-place top-cts top-grt top-route top-final top-gds top-eco top-reports top-feeds
+.PHONY: top-synth top-place top-cts top-grt top-route top-final top-gds top-eco top-reports top-feeds top-feeds-check
 
 # ORFS follows only the flow's own SDC, so a change to the constraints that it
 # sources must touch it
@@ -157,9 +157,17 @@ top-reports:
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture_top.tcl
 
 # Feed points of the sign-off drop analysis, one at each end of every TopMetal2 strap
+FEED_TOML ?= $(ROOT)/signoff/rdg_top_feeds.toml
+
 top-feeds:
-	cd $(ROOT) && FEED_ODB=$(TOP_RESULTS)/2_floorplan.odb FEED_TOML=$(ROOT)/signoff/rdg_top_feeds.toml \
+	cd $(ROOT) && FEED_ODB=$(TOP_RESULTS)/2_floorplan.odb FEED_TOML=$(FEED_TOML) \
 	    openroad -no_init -exit flow/scripts/feed_points_top.tcl
+
+# The committed feed points must be those of the floorplan that is signed off
+top-feeds-check:
+	mkdir -p $(ROOT)/build/signoff
+	$(MAKE) -f $(ROOT)/flow/flow.mk top-feeds FEED_TOML=$(ROOT)/build/signoff/rdg_top_feeds.toml > $(ROOT)/build/signoff/rdg_top_feeds.log
+	diff -u $(ROOT)/signoff/rdg_top_feeds.toml $(ROOT)/build/signoff/rdg_top_feeds.toml
 
 # ----------------------------------------------------------------------------
 # ECO rounds
