@@ -161,3 +161,48 @@ in nanoseconds. Area is the standard-cell area without the banks.
      - 2,508
      - 265
      - 620,360
+   * - top_07_routed_on_cts_views
+     - rdg_top
+     - routed on the partition's clock-tree views (no GDS); partial sign-off
+     - -0.097
+     -
+     - -0.085
+     - 0
+     - 0
+     -
+   * - part_07_route (run 11)
+     - rdg_part
+     - global route, routable floorplan adopted
+     - -0.478
+     -
+     - -0.049
+     - 0
+     -
+     -
+   * - part_07_route (run 12)
+     - rdg_part
+     - detailed route; sign-off setup -1.200
+     - -0.56 (flow)
+     -
+     - +0.045
+     - 0
+     - 0
+     -
+   * - part_07_route (run 14)
+     - rdg_part
+     - one repair round on the routed database
+     - -0.479
+     -
+     -
+     - 0
+     - 0
+     -
+   * - part_07_route (runs 15 and 16)
+     - rdg_part
+     - three repair rounds, GDS, whole sign-off run: SIGNOFF PASS
+     - +0.131
+     - 0.00
+     - +0.053
+     - 0
+     - 0
+     - 631,872

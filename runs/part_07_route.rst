@@ -94,3 +94,64 @@ delay cells and a buffer ahead of bank read address pins::
     [INFO FLW-0980] After the antenna repair: setup -0.521 ns, hold 0.050 ns
     [INFO FLW-0982] g_bank[0].u_bank.u_bank/B_ADDR[0]: hold -0.108 ns, sg13g2_dlygate4sd3_1 ahead of _30369_/B (setup 7.067 ns)
     [INFO FLW-0980] After the last repair: setup 0.002 ns, hold 0.042 ns
+
+The detailed route converged to no marker again, and sign-off's extraction
+read -1.098 ns of setup on the routed database. The three repair rounds of
+``make part-eco`` then read, each from sign-off's parasitics of the round
+before::
+
+    round 1 (margin 0.30 ns)
+    [INFO FLW-0990] Routed: setup -1.098 ns, hold 0.012 ns, setup TNS -73.55 ns
+    [INFO FLW-0990] Repaired, before legalization: setup 0.258 ns, hold 0.050 ns, setup TNS 0.00 ns
+    [INFO FLW-0991] 263 new or resized cells, 575 nets to route again
+    round 2 (margin 0.10 ns)
+    [INFO FLW-0990] Routed: setup -0.028 ns, hold -0.002 ns, setup TNS -0.03 ns
+    [INFO FLW-0990] Repaired, before legalization: setup 0.112 ns, hold 0.052 ns, setup TNS 0.00 ns
+    [INFO FLW-0991] 27 new or resized cells, 54 nets to route again
+    round 3 (margin 0.10 ns)
+    [INFO FLW-0990] Routed: setup -1.024 ns, hold 0.052 ns, setup TNS -5.61 ns
+    [INFO FLW-0990] Repaired, before legalization: setup 0.141 ns, hold 0.052 ns, setup TNS 0.00 ns
+    [INFO FLW-0991] 9 new or resized cells, 21 nets to route again
+
+Round 2's reroute and antenna repair lengthened the nets into one clock
+gate's enable (16 endpoints behind it), which is why there is a third round.
+Each round's detailed route ended with no marker and no antenna violation.
+
+Run 16: the release build
+-------------------------
+
+``make -j2 -k signoff`` rebuilt the partition from a clean checkout (commit
+66c54a0) on eight threads. Every figure above repeated exactly: the global
+route's FLW-0980 lines, the detailed route's marker counts and the three
+repair rounds. Synthesis to the final report took 36 minutes, the three
+rounds 30. The whole ``signoff run`` on flow variant eco::
+
+    PASS  slack        42 of 42 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed, 2399 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rdg_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+=============================  ===================  ===================
+Figure                         Run 12, routed       Run 16, sign-off
+=============================  ===================  ===================
+Setup, slow corner             -1.200 ns            +0.131 ns
+Hold, fast corner              +0.043 ns (flow)     +0.053 ns
+Worst slew, slow corner        3.38 ns              0.529 ns (bank B_ADDR[8])
+Static IR drop, VDD / VSS                           0.135% / 0.097%
+Power, test=workload (typ)                          40.52 mW
+Placed cells / utilization                          35,790 / 57.2%
+Wire length                                         2.398 m
+Clock skew, all registers                           0.610 ns (slow corner)
+=============================  ===================  ===================
+
+Signoff judges the skew at the ports (0.157 ns core, 0.097 ns word, against
+0.5); the 0.610 ns over all registers is its figure clock_skew_ns, which it
+does not judge. The specification's 0.6 ns core skew is taken flat over all
+five blocks by the project's own targets check, so the partition alone
+already misses it by 10 ps.
+
+The routed picture is ``runs/pictures/part_run16_routed.png``.
