@@ -120,8 +120,9 @@ Each round's detailed route ended with no marker and no antenna violation.
 Run 16: the release build
 -------------------------
 
-``make -j2 -k signoff`` rebuilt the partition from a clean checkout (commit
-66c54a0) on eight threads. Every figure above repeated exactly: the global
+``make -j2 -k signoff`` rebuilt the partition into an empty build folder, on
+eight threads, from the flow inputs of commit b54ab7a (unchanged through
+76a1a80). Every figure above repeated exactly: the global
 route's FLW-0980 lines, the detailed route's marker counts and the three
 repair rounds. Synthesis to the final report took 36 minutes, the three
 rounds 30. The whole ``signoff run`` on flow variant eco::

@@ -31,24 +31,27 @@ sdc  = ["constraints/rdg_top_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
+# Register names are those of the netlist: where a register drives a module's
+# output, the flattened netlist names it after that output (acknowledge_q of
+# the register block is u_registers.acknowledge)
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_slave.request_q"]
+from   = ["u_ring_slave.request"]
 reason = "four-phase ring request, through a two-stage synchronizer of the core register block"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_registers.acknowledge_q"]
+from   = ["u_registers.acknowledge"]
 reason = "four-phase ring acknowledge, through a two-stage synchronizer of the ring slave"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_slave.request_write_q", "u_ring_slave.request_addr_q", "u_ring_slave.request_data_q"]
+from   = ["u_ring_slave.request_write", "u_ring_slave.request_addr", "u_ring_slave.request_data"]
 reason = "held command, address and data of a ring request, loaded only while request and acknowledge are low and read once the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_registers.response_error_q", "u_registers.response_data_q"]
+from   = ["u_registers.response_error", "u_registers.response_data"]
 reason = "held response, stable from the acknowledge until the request falls, read once the synchronized acknowledge is seen"
 
 [[crossing]]
@@ -62,6 +65,20 @@ scheme = "other"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["shift"]
 reason = "in scan_mode the reset synchronizers pass their reset port straight through, and the tester holds the resets released during shift"
+
+[[crossing]]
+scheme = "other"
+from   = ["g*_word_rst_n"]
+to     = ["u_part*.word_rst_n"]
+modes  = ["func"]
+reason = "each group's word reset port goes straight to its partition's word_rst_n; the reset check stops at the partition's pin, and the partition's own run checks the port into its word reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in*"]
+to     = ["u_part*.scan_in*"]
+modes  = ["func"]
+reason = "scan inputs feed only the partitions' scan muxes, whose select scan_en is held 0 in the functional mode; the shift mode times them"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -17,6 +17,11 @@ read_db  $source/6_final.odb
 # The final report's step writes no constraints of its own, and a top that
 # stopped at the final report has only those of its fill step
 read_sdc [expr {[file exists $source/6_final.sdc] ? "$source/6_final.sdc" : "$source/6_1_fill.sdc"}]
+# Constraints that a round adds to the flow's, such as another mode's bound
+if {[env_var_exists_and_non_empty ECO_EXTRA_SDC]} {
+    utl::info FLW 993 "Constraints added: $::env(ECO_EXTRA_SDC)"
+    read_sdc $::env(ECO_EXTRA_SDC)
+}
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
     source $::env(PLATFORM_DIR)/derate.tcl
 }
