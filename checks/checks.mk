@@ -119,12 +119,18 @@ checks-xprop-fails:
 	    --work $(CHECKS_WORK)/xprop_fails > $(CHECKS_WORK)/xprop_fails.log 2>&1
 	grep -q "^FAIL  bf_valid: unknown" $(CHECKS_WORK)/xprop_fails.log
 
+# A late core clock fails the slack, and a partition SPEF with no net the annotation
 checks-flat-fails: checks-inputs
 	! FLAT_MODE=func FLAT_CORNER=slow_1p08V_125C FLAT_SDC=$(CHECKS_ROOT)/tests/cases/rdg_top_func_late_core.sdc \
 	    FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) \
 	    FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" FLAT_PART_SPEF="$(FLAT_PART_SPEF)" \
 	    $(STA_RUN) $(CHECKS_ROOT)/checks/flat_timing.tcl > $(CHECKS_WORK)/flat_fails.log 2>&1
 	grep -q "^FAIL  core_clk     setup worst slack" $(CHECKS_WORK)/flat_fails.log
+	! FLAT_MODE=func FLAT_CORNER=slow_1p08V_125C FLAT_SDC=$(CHECKS_ROOT)/constraints/rdg_top_func.sdc \
+	    FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) \
+	    FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" FLAT_PART_SPEF=$(CHECKS_ROOT)/tests/cases/rdg_part_no_nets.spef \
+	    $(STA_RUN) $(CHECKS_ROOT)/checks/flat_timing.tcl > $(CHECKS_WORK)/flat_fails_spef.log 2>&1
+	grep -q "^FAIL  [1-9][0-9]* loaded nets without parasitics (first u_part" $(CHECKS_WORK)/flat_fails_spef.log
 
 checks-targets-fails: checks-inputs
 	! TARGETS_PART_ODB=$(CHECK_PART_ODB) TARGETS_TOP_ODB=$(CHECK_TOP_ODB) TARGETS_PART_VIEW=$(CHECK_PART_VIEW) \

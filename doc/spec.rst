@@ -952,13 +952,16 @@ the word logic under its pins the partition's own word tree is short (0.85 to
 clock ahead of its partition until the middle of that tree meets the middle of
 the window (``clock_balance_top.tcl``).
 
-In shift mode the top drives the word bus straight from its ports, with
-delays that count from the clock at the partition's word_clk pin, and a
-clocked port keeps its hold check in every mode. The partition therefore holds
-the bus from its pin over the whole word tree: its flow repairs hold on the bus
-against a minimum delay of 0 from the pin, which adds delay cells between the
-pins and the capture flops, and its shift-mode constraints time the bus so.
-The functional budget of 3.0 ns keeps its setup margin after them.
+In shift mode the tester may change the word bus 0 ns after the group clock
+at the top's port (the shift budget of 0 to 16 ns), and a clocked port keeps
+its hold check in every mode. The partition holds the bus from its own pin:
+its flow repairs hold on the bus against a minimum delay of 0 from the pin,
+which adds delay cells between the pins and the capture flops. The top delays
+each word clock by about 1.2 ns ahead of its partition, so the top's last
+repair round adds the rest, delay cells between its word ports and the
+partition, against the same minimum of 0 from the port
+(``flow/rdg_top/eco_word_hold.sdc``). The functional budget of 3.0 ns keeps
+its setup margin after them.
 
 9.11 IR drop
 ------------

@@ -184,19 +184,22 @@ top-feeds-check:
 #
 # The top's third round also repairs hold on the word bus against the shift
 # mode's minimum input delay (flow/rdg_top/eco_word_hold.sdc): sign-off's
-# shift mode read -0.46 ns there after the second round, since the top's flow
+# shift mode read -0.457 ns there after the second round, since the top's flow
 # constraints are functional and the top delays each word clock by 1.2 ns
-# ahead of its partition.
+# ahead of its partition. It also puts a strong buffer at each partition
+# output whose net reaches more than 2.0 ns of slew at a load: the second
+# round left ten row_data nets of 720 to 1,000 um at 2.58 to 2.86 ns.
 #
 # $(1) level, $(2) source variant, $(3) target variant, $(4) setup margin in
-# ns, $(5) further stock steps, $(6) constraints added to the flow's
+# ns, $(5) further stock steps, $(6) constraints added to the flow's, $(7) load
+# slew in ns above which a block's output gets a buffer at its pin
 define ECO_ROUND
 $$(ECO_RESULTS_$(1))/$(3)/6_final.odb: $$(ECO_RESULTS_$(1))/$(2)/6_final.odb $$(ROOT)/flow/scripts/eco.tcl $(6)
 	cd $$(ROOT) && $$(SIGNOFF) run signoff/rdg_$(1).toml --only parasitics -D $(1)_variant=$(2) \
 	    --out $$(ROOT)/build/signoff/rdg_$(1).$(2)
 	$$(ORFS_$(1)) FLOW_VARIANT=$(3) run RUN_SCRIPT=$$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_SOURCE=$$(ECO_RESULTS_$(1))/$(2) ECO_SPEF_DIR=$$(ROOT)/build/signoff/rdg_$(1).$(2)/parasitics \
-	    ECO_SETUP_MARGIN=$(4) ECO_EXTRA_SDC=$(6)
+	    ECO_SETUP_MARGIN=$(4) ECO_EXTRA_SDC=$(6) ECO_BLOCK_SLEW=$(7)
 	$$(ORFS_$(1)) FLOW_VARIANT=$(3) do-6_report $(5)
 	cp $$(ECO_RESULTS_$(1))/$(3)/6_1_fill.sdc $$(ECO_RESULTS_$(1))/$(3)/6_final.sdc
 endef
@@ -213,7 +216,7 @@ $(eval $(call ECO_ROUND,part,eco1,eco2,0.10,))
 $(eval $(call ECO_ROUND,part,eco2,eco,0.10,do-gds))
 $(eval $(call ECO_ROUND,top,$(TOP_VARIANT),eco1,0.30,))
 $(eval $(call ECO_ROUND,top,eco1,eco2,0.10,))
-$(eval $(call ECO_ROUND,top,eco2,eco,0.10,do-gds,$(ROOT)/flow/rdg_top/eco_word_hold.sdc))
+$(eval $(call ECO_ROUND,top,eco2,eco,0.10,do-gds,$(ROOT)/flow/rdg_top/eco_word_hold.sdc,2.0))
 
 $(PART_ECO)/6_final.gds: $(PART_ECO)/6_final.odb
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb

@@ -105,6 +105,53 @@ proc eco_strong_drivers {limit} {
 }
 eco_strong_drivers 1.5
 
+# A hardened block's output that drives a long net at the top gets a strong
+# buffer at its pin: the resizer can't size the block's driver, and without
+# wire estimates repair_design sees no long net (EST-0027). After the top's
+# second round, ten nets from partition row_data pins ran 720 to 1,000 um to
+# the crossbar and reached 2.58 to 2.86 ns of slew at their loads (limit
+# 2.507). ECO_BLOCK_SLEW sets the load slew in ns at the slow corner from
+# which a net qualifies.
+proc eco_block_drivers {limit} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set loads {}
+            set worst 0.0
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+                lappend loads $pin
+                set slew [get_property $pin slew_max]
+                if {$slew ne "" && $slew > $worst} {
+                    set worst $slew
+                }
+            }
+            if {$worst <= $limit || $loads eq {}} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name eco_block_buf -net_name eco_block_net
+            utl::info FLW 994 [format "%s/%s: load slew %.3f ns, buf_8 at the pin for %d loads" \
+                [$inst getName] [[$iterm getMTerm] getName] $worst [llength $loads]]
+        }
+    }
+}
+if {[env_var_exists_and_non_empty ECO_BLOCK_SLEW]} {
+    eco_block_drivers $::env(ECO_BLOCK_SLEW)
+}
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_report "Repaired, before legalization"
