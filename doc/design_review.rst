@@ -14,8 +14,8 @@ levels (signoff run --only bench), and the partition's DR-7 assertion holds in
 every run. The first implementation pass placed both levels, built their
 clock trees and routed them globally. The top, built on early views of the
 partition, was also routed in detail. Each figure from this pass names the
-run that gave it (Implementation runs). The sign-off IR check has not been
-run.
+run that gave it (Implementation runs). The second pass routed both levels
+to GDS and ran sign-off whole at both (part_07_route, top_08_release).
 
 1 Findings of the first review
 ==============================
@@ -146,8 +146,11 @@ The findings of the first review are listed below.
        (section 9.10).
      - the partition clock tree report, hold at the fast corner on the word
        inputs. With placement parasitics every word sink lies between 2.02
-       and 2.47 ns, a skew of 0.45 ns (part_02_clock_trees).
-     - passing with placement parasitics, not yet run on routed parasitics
+       and 2.47 ns, a skew of 0.45 ns (part_02_clock_trees). Flat through
+       both levels, on sign-off's parasitics of the routed top and the
+       partition's view, every word sink lies between 2.03 and 2.34 ns, a
+       skew of 0.303 ns (make checks-targets, top_08_release run 10).
+     - passing
    * - DR-12
      - moderate
      - The bank clock-to-output was taken from the smallest table entry, and
@@ -160,8 +163,9 @@ The findings of the first review are listed below.
        partition arrives 0.01 to 0.19 ns before its earliest capture flop
        (part_02_clock_trees), and the descriptor banks are clocked before
        their capture flops at the top (top_03_clock_balance).
-     - failing, -0.392 ns to A_ADDR[4] of descriptor bank B in the top's
-       partial sign-off (top_05_route_final)
+     - passing: the top's whole sign-off run meets setup and hold at every
+       corner, descriptor bank paths included (+0.311 ns setup,
+       top_08_release run 10); -0.392 ns to A_ADDR[4] of bank B in run 05
    * - DR-13
      - moderate
      - With feed points only at the north and south edges, mid-die current
@@ -171,8 +175,10 @@ The findings of the first review are listed below.
        cross the partitions closely (sections 3.3 and 9.11).
      - the top's IR check, with the feed points named in its configuration.
        Both ends of every TopMetal2 strap are named in the top's sign-off
-       configuration.
-     - not yet run
+       configuration, generated from its floorplan and compared with it by
+       make signoff. The top's drop is 0.65% on VDD and 0.60% on VSS
+       (limit 1.0%), the partition's 0.135% and 0.097% (limit 2.0%).
+     - passing (top_08_release run 10, part_07_route run 16)
    * - DR-14
      - moderate
      - Even and odd descriptor banks sent lanes 2k and 2k + 1, usually of one

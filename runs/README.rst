@@ -206,3 +206,21 @@ in nanoseconds. Area is the standard-cell area without the banks.
      - 0
      - 0
      - 631,872
+   * - top_08_release (run 09)
+     - rdg_top
+     - routed on the routed partition's views, two repair rounds
+     - +0.362 (round 1, after reroute)
+     - 0.00
+     - +0.099
+     - 0
+     - 0
+     -
+   * - top_08_release (run 10)
+     - rdg_top
+     - three repair rounds, GDS, whole sign-off run
+     - +0.311
+     - 0.00
+     - +0.066
+     - 0
+     - not finished
+     - 612,719

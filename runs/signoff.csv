@@ -13,3 +13,17 @@ rdg_part,setup_slack_ns,0.130634
 rdg_part,synth_cells,26322
 rdg_part,timed_endpoints,20336
 rdg_part,wire_length_um,2.39815e+06
+rdg_top,bench_line_cycles,6267
+rdg_top,cell_area_um2,612719
+rdg_top,core_area_um2,1.16141e+07
+rdg_top,die_area_um2,1.17826e+07
+rdg_top,excepted_endpoints,543
+rdg_top,exceptions,17
+rdg_top,hold_slack_ns,0.065581
+rdg_top,max_delays_ns,38
+rdg_top,period_ns,8.333
+rdg_top,power_mw,222.223
+rdg_top,setup_slack_ns,0.311407
+rdg_top,synth_cells,22705
+rdg_top,timed_endpoints,21934
+rdg_top,wire_length_um,4.00454e+06

@@ -6,71 +6,81 @@ front-end group each into per-element sample rings and read them back at per-ele
 (rdg_top, two 512x64 single-port descriptor SRAMs) steers the samples into 32 aperture lanes and sends one depth row
 per beat to the beamformer on a 466-bit valid/ready stream. Descriptors and control arrive over a register ring.
 
-![Top level after detailed route, on early partition views (top run 06)](runs/pictures/top_run06_routed.png)
+![Top level after detailed route and its repair rounds (top run 10)](runs/pictures/top_run10_routed.png)
 
 The specification is doc/spec.rst, the port and register view doc/interface.rst, the synchronizer MTBF table
-doc/mtbf.rst, and the design review table doc/design_review.rst. Implementation runs are recorded in runs/.
+doc/mtbf.rst, and the design review table doc/design_review.rst. Implementation runs are recorded in runs/, the
+stop-restart run in runs/stop_restart.rst.
 
 ## Status
 
-**Not signed off.** The RTL, testbench, model and constraints are complete at full size, and both levels have been
-taken through placement and clock tree with their targets met. The top has been routed with no router marker on
-views of the partition's clock-tree database (top run 06). The partition was routed to GDS on a guide that overflows
-over its banks, and its first whole `signoff run` passes the function, logic, power and IR checks but fails routing,
-antenna, slack, electrical, clock slew and LVS on that layout. A floorplan variant that removes the overflow has been
-judged at global route (part_05_routable_floorplan) and is the next pass's starting point.
+**The partition is signed off; the top is not yet.** Both levels are routed to GDS at full size by `make signoff`
+from committed files. The partition's whole `signoff run` ends in SIGNOFF PASS (part_07_route, run 16). The
+top's whole run passes 27 checks, setup, hold, slew, LVS, IR, crossings and equivalence among them, but its DRC deck had run for over two hours on two of its six rule sets and had not ended when this commit landed, so the top has no verdict yet, and levels, goals and record, which follow it, have not reported (top_08_release, run 10). The project's own checks find two targets and the flat timing
+short: the core clock's flat skew, the partition's final utilization, and a few picoseconds of flat setup and hold
+inside one partition. The figures below come from the release build of commit a4688f6 (the partition's flow inputs
+have not changed since b54ab7a).
 
 The table gives each target with its measured figure, the run that made it and the commit of the sources.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Longest 2,048-deep line | 6,400 core cycles | 6,267 | bench test=workload, c2a3a47 |
+| Longest 2,048-deep line | 6,400 core cycles | 6,267 | bench test=workload, a4688f6 |
 | Synchronizer MTBF, each crossing | 100 years | 7.0e14 years or more; 1.1e14 for all 24 | mtbf/mtbf.py, c2a3a47 |
-| Line and branch coverage | 90% | 100% and 100% at both levels | signoff --only coverage, c2a3a47 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 27 / 20, top 29 / 18 | signoff --only mutants, c2a3a47 |
-| Partition placed setup, core / word (slow) | -0.42 / -0.63 ns | -0.10 / +3.19 ns | part_01_placed_repair, 329fb5c |
-| Partition core insertion / skew | 5.1 / 0.6 ns | 2.81 / 0.55 ns (placement parasitics) | part_02_clock_trees, 329fb5c |
-| Partition word insertion / skew, every sink 2.0 to 2.5 ns | 4.6 / 0.5 ns | 2.47 / 0.45 ns, sinks 2.02 to 2.47 ns | part_02_clock_trees, 329fb5c |
-| Each bank's B_CLK no later than its capture flops | 0 ns or earlier | 0.011 to 0.187 ns earlier | part_02_clock_trees, 329fb5c |
-| Partition outline and utilization | 1:1.7, 52% | 1,127.5 x 1,912.7 um core (1:1.70), 52.5% placed, 56.7% final | part_01, part_06_first_signoff, a556947 |
-| Partition global route overflow | 0 | 2,508 edges (0 in the routable variant) | part_03, part_05, ca37b15 |
-| Partition routed, sign-off (whole run) | SIGNOFF PASS | 21 checks pass; antenna, DRC (265), LVS (1 short), slack (-4.65 / -0.60 ns), clocks, electrical fail, routing open | part_04, signoff run on 6_final, a556947 |
-| Partition static IR drop | 2.0% | 0.11% (VDD and VSS) | signoff ir on 6_final, a556947 |
-| Top placed setup, core (slow) | -0.42 ns | +0.26 ns | top run 05, runs/excerpts/top_run05_placed_paths.txt, 329fb5c |
-| Top core insertion, flat estimate | 5.1 ns | 4.70 ns | top_03_clock_balance, 329fb5c |
-| Top global route overflow / router markers | 0 / 0 | 0 / 0 | top_04, top_06, a556947 |
-| Top setup / hold, flow final report | 0 ns | +0.214 / -0.028 ns | top_06_route_final, a556947 |
-| Top setup / hold at sign-off (partial run, early views) | 0 ns | -0.242 / -0.025 ns func, -2.27 ns shift | top_06_route_final, a556947 |
-| Top plain channels | 30 um | 30.4 um (P0/P1), 29.9 um (P2/P3) | make checks-targets on placed top |
-| Top static IR drop | 1.0% | not measured by signoff yet | |
+| Line and branch coverage | 90% | 100% and 100% at both levels | signoff run, a4688f6 |
+| Mutants caught | the locked bars | pass at both levels | signoff run, a4688f6 |
+| Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks | part_07 run 16, a4688f6 |
+| Partition setup / hold (slow / fast) | 0 ns | +0.131 / +0.053 ns | part_07 run 16 |
+| Partition static IR drop, VDD / VSS | 2.0% | 0.135% / 0.097% | part_07 run 16 |
+| Partition DRC / LVS / antenna | clean | clean | part_07 run 16 |
+| Partition power, test=workload | | 40.52 mW | part_07 run 16 |
+| Partition outline | 1:1.7 | 1,148.0 x 1,936.5 um die (1:1.687) | make checks-targets, a4688f6 |
+| Partition utilization | 52% | 50.4% at the floorplan, 57.2% at sign-off (miss) | make checks-targets, a4688f6 |
+| Top sign-off, whole run | SIGNOFF PASS | no verdict: 27 checks pass; drc had not finished, so levels, goals and record have not reported | top run 10, a4688f6 |
+| Top setup / hold (slow / fast) | 0 ns | +0.311 / +0.066 ns | top run 10 |
+| Top static IR drop, VDD / VSS | 1.0% | 0.65% / 0.60% | top run 10 |
+| Top power, test=workload | | 222.2 mW | top run 10 |
+| Top plain channels | 30 um | 29.9 um and 29.9 um | make checks-targets, a4688f6 |
+| Core clock insertion / skew, flat | 5.1 / 0.6 ns | 4.02 / 0.863 ns (skew misses) | make checks-targets, a4688f6 |
+| Word clock insertion / skew, flat | 4.6 / 0.5 ns | 2.34 / 0.303 ns | make checks-targets, a4688f6 |
+| Every word sink, flat | 2.0 to 2.5 ns | 2.03 to 2.34 ns | make checks-targets, a4688f6 |
+| Flat timing, both modes, slow and fast | 0 ns | setup -0.037 ns (func, slow), hold -0.008 ns (fast, both modes); shift slow passes | make checks-flat, a4688f6 |
+| Scan shift through every chain | all chains | all pass (partition, top, whole) | make checks-scan, a4688f6 |
+| No control output unknown after reset | none | none of 59 | make checks-xprop, a4688f6 |
 
 ## Open
 
 Each miss stands in signoff/pending with its figure. In short:
 
-- The partition's bounded detailed route ends near 2,850 violations over the banks (part_04_detailed_route). The
-  routable floorplan (part_05) has no overflow at global route but misses hold by 0.20 ns at a few bank inputs.
-- The top was built on the partition's early views, so it has no GDS, DRC or LVS yet. Run 05's partial sign-off
-  failed setup into a descriptor bank, shift-mode hold on the partitions' word inputs (the partition views are
-  written in functional mode), slew on the unbuffered `scan_mode`, capacitance and one clock fanout; run 06 carries
-  fixes for all but the shift-mode hold and the `scan_mode` slew. The top synthesizes to 20,918 logic cells (ceiling
-  34,000); placement and routing add 6,447 repair buffers, 1,120 clock buffers and 1,501 antenna diodes, to 35,137
-  placed cells.
-- Flat timing and the clock targets of the project's own checks need routed parasitics of both levels.
+- Flat core clock skew is 0.863 ns against 0.6: the top's own registers are clocked at 3.16 ns and the partitions'
+  at up to 4.02 ns, and the partition alone spreads 0.610 ns (which its own sign-off does not judge; it judges the
+  port registers, 0.157 ns). The next pass needs a partition core tree under 0.5 ns and the top's register tree
+  delayed to the partitions' mean.
+- Flat timing misses setup by 0.037 ns inside u_part1 and hold by 0.008 ns into u_part1's descriptor input; both
+  levels meet their own sign-off. The partition needs more setup margin against the top's core tree.
+- The partition's utilization at sign-off is 57.2% against 52% (within 5 points): the clock tree, repairs, antenna
+  diodes and three repair rounds add 7 points to the floorplan's 50.4%.
+- The top's shift-mode hold on the word bus is repaired only in its third repair round; the next pass should carry
+  that minimum in the top's flow constraints from the start.
+- Specification case 3 of the second review: the line sequencer does not flag a span above 2,124 samples, for which
+  the 6,400-cycle latency no longer holds, and no workload line sits at that limit.
+- Mutant survivors that lose the reset of a register that every use loads first, and at the top survivors visible
+  only in scan mode (for example a reset pipeline's scan_mode select), are listed by the mutants check and have no
+  better test yet.
 
 ## RTL freeze
 
-The RTL is ready to freeze: every line and branch is covered at both levels, the mutation bars are met, and no
-run of the first pass calls for an RTL change. The partition core is 1,127.5 x 1,912.7 um (2.157 mm2, 1:1.70) at
-52% utilization, with 602,700 um2 of banks and 619,000 um2 of standard cells after the clock tree; its die is
-about 1,148 x 1,936 um. The top's core is 5,288 x 2,336 um with the four partitions in a row, 30 um channels and
-a 450 um stem.
+The RTL is ready to freeze: every line and branch is covered at both levels, the mutation bars are met, and no run
+of either pass called for an RTL change; the open items above are in the clock trees, the floorplan and the
+constraints. The partition core is 1,127.5 x 1,912.7 um (2.157 mm2, 1:1.70), which 52% utilization gives with
+602,600 um2 of banks; its die is 1,148.0 x 1,936.5 um. The top's core is 5,104.3 x 2,279.3 um (11.61 mm2, die
+11.78 mm2) with the four partitions in a row, 29.9 um channels and a 450 um stem.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is signed off. It also
-uses OpenROAD-flow-scripts ($FLOW_HOME), Yosys with read_slang, Verilator, Icarus Verilog, OpenSTA, ngspice and
-Python 3, with the IHP SG13G2 PDK in $PDK_ROOT.
+uses OpenROAD-flow-scripts ($FLOW_HOME), Yosys with read_slang, Verilator, Icarus Verilog, OpenSTA, KLayout, ngspice
+and Python 3, with the IHP SG13G2 PDK in $PDK_ROOT.
 
 ## Use
 
@@ -78,5 +88,7 @@ Python 3, with the IHP SG13G2 PDK in $PDK_ROOT.
 
 runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 partition's flow through placement with its floorplan and scan check, `signoff run --early` at both levels, and the
-failing cases of the project's own checks. `make -k signoff` rebuilds both levels to GDS, runs `signoff run` at each
-level and the project's own checks (hours). `make mtbf` repeats the synchronizer measurement (about two minutes).
+failing cases of the project's own checks (about 12 minutes). `make -j2 -k signoff` rebuilds both levels to GDS,
+with the timing repair rounds on each routed database, runs `signoff run` at each level and the project's own
+checks on the final netlists (about three hours on 15 cores); each level's verdict is kept in
+build/signoff/NAME.status, and the target fails if either failed. `make mtbf` repeats the synchronizer measurement (about two minutes).
