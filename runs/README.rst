@@ -217,10 +217,10 @@ in nanoseconds. Area is the standard-cell area without the banks.
      -
    * - top_08_release (run 10)
      - rdg_top
-     - three repair rounds, GDS, whole sign-off run
+     - three repair rounds, GDS, whole sign-off run: SIGNOFF PASS
      - +0.311
      - 0.00
      - +0.066
      - 0
-     - not finished
+     - 0
      - 612,719

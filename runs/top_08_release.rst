@@ -138,14 +138,17 @@ under which nothing failed any more, made those checks fail)::
     PASS  mutants      2 of 2 items passed, 548 s
     PASS  lvs          11 of 11 items passed, 722 s
 
-Twenty-seven checks passed (runs/excerpts/top_run10_signoff.txt); frozen
-and rebuilt do not apply. The DRC deck's rule sets started 7 minutes in; all
-but two had ended 32 minutes later, and those two (which took 31 and 37
-minutes on the partition) were still running after more than two hours when
-this record was written. Levels, goals and record report after drc, so
-the top has no verdict in this record, and DRC is not judged: the top's GDS
-holds four copies of the partition's, which passed the same deck, and the
-top's own cells and wires have not been through it.
+    PASS  drc          3 of 3 items passed, 9807 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rdg_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The whole list is in runs/excerpts/top_run10_signoff.txt. The DRC deck took
+2 h 43 min on ten threads: all but two of its rule sets ended 32 minutes in,
+and those two took 2 h 11 min and about 2 h 35 min (31 and 37 minutes on the
+partition). The record figures were written by a shorter run with --record
+beside it.
 
 =============================  ===================  ===================
 Figure                         Round 1, routed      Round 3, sign-off

@@ -14,12 +14,13 @@ stop-restart run in runs/stop_restart.rst.
 
 ## Status
 
-**The partition is signed off; the top is not yet.** Both levels are routed to GDS at full size by `make signoff`
-from committed files. The partition's whole `signoff run` ends in SIGNOFF PASS (part_07_route, run 16). The
-top's whole run passes 27 checks, setup, hold, slew, LVS, IR, crossings and equivalence among them, but its DRC deck had run for over two hours on two of its six rule sets and had not ended when this commit landed, so the top has no verdict yet, and levels, goals and record, which follow it, have not reported (top_08_release, run 10). The project's own checks find two targets and the flat timing
-short: the core clock's flat skew, the partition's final utilization, and a few picoseconds of flat setup and hold
-inside one partition. The figures below come from the release build of commit a4688f6 (the partition's flow inputs
-have not changed since b54ab7a).
+**Both levels are signed off by `signoff` (SIGNOFF PASS); two targets and the flat timing, which the project's
+own checks judge, are still missed.** Both levels are routed to GDS at full size by `make signoff` from committed
+files. The partition's whole `signoff run` passes 29 checks (part_07_route, run 16), the top's 31, with DRC and
+LVS clean on the merged GDS (top_08_release, run 10). The own checks find the core clock's flat skew, the
+partition's final utilization, and a few picoseconds of flat setup and hold inside one partition short. The
+figures below come from the release build of commit a4688f6 (the partition's flow inputs have not changed since
+b54ab7a).
 
 The table gives each target with its measured figure, the run that made it and the commit of the sources.
 
@@ -36,7 +37,7 @@ The table gives each target with its measured figure, the run that made it and t
 | Partition power, test=workload | | 40.52 mW | part_07 run 16 |
 | Partition outline | 1:1.7 | 1,148.0 x 1,936.5 um die (1:1.687) | make checks-targets, a4688f6 |
 | Partition utilization | 52% | 50.4% at the floorplan, 57.2% at sign-off (miss) | make checks-targets, a4688f6 |
-| Top sign-off, whole run | SIGNOFF PASS | no verdict: 27 checks pass; drc had not finished, so levels, goals and record have not reported | top run 10, a4688f6 |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 31 checks | top run 10, a4688f6 |
 | Top setup / hold (slow / fast) | 0 ns | +0.311 / +0.066 ns | top run 10 |
 | Top static IR drop, VDD / VSS | 1.0% | 0.65% / 0.60% | top run 10 |
 | Top power, test=workload | | 222.2 mW | top run 10 |
