@@ -50,6 +50,23 @@ mtbf:
 	python3 mtbf/mtbf.py
 
 # ----------------------------------------------------------------------------
+# Pin maps of the integration guide
+# ----------------------------------------------------------------------------
+# Outline, pin and supply pin tables of both levels, read from the databases
+# that were signed off. The run of each must be named, for example
+# make pin-maps PART_RUN="part_07 run 16 (commit a4688f6)" TOP_RUN="..."
+PIN_MAP_PART_ODB ?= build/flow_part/results/ihp-sg13g2/rdg_part/eco/6_final.odb
+PIN_MAP_TOP_ODB  ?= build/flow_top/results/ihp-sg13g2/rdg_top/eco/6_final.odb
+
+.PHONY: pin-maps
+
+pin-maps:
+	PIN_MAP_ODB=$(PIN_MAP_PART_ODB) PIN_MAP_RUN="$(PART_RUN)" PIN_MAP_RST=doc/pins_rdg_part.rst \
+	    openroad -no_init -exit doc/gen_pin_maps.tcl
+	PIN_MAP_ODB=$(PIN_MAP_TOP_ODB) PIN_MAP_RUN="$(TOP_RUN)" PIN_MAP_RST=doc/pins_rdg_top.rst \
+	    openroad -no_init -exit doc/gen_pin_maps.tcl
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Both levels from a clean checkout to GDS, signoff at each level and the
