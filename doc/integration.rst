@@ -1,0 +1,548 @@
+===============================
+Jacaranda-RDG integration guide
+===============================
+
+Jacaranda-RDG is delivered as two hardened levels. The top, rdg_top, is the
+block that the chip places. It holds four instances of the partition,
+rdg_part, as hardened macros beside its own logic and its two descriptor
+banks, so the chip sees one rectangle with its pins on the north and south
+edges and its supply on TopMetal2. Both levels are rebuilt from this
+repository by the same make targets, and both are signed off by ``signoff``.
+
+The figures in this guide come from the release build of sources commit
+a4688f6, and each table names the run that gave it. The partition's outline
+will change in the next pass, which sizes the partition to 52% utilization at
+sign-off. The outline and pin tables are therefore generated from the
+databases (section 7.3), and the other per-run figures stand in tables of
+their own, so that a new release replaces the tables and leaves the text.
+
+1 Levels
+========
+
+1.1 Runs
+--------
+
+The runs that this guide is taken from are listed below. Each was built from
+an empty build folder by ``make -j2 -k signoff`` and signed off whole.
+
+========  ===========================  =======  =======================  =========================
+Level     Run                          Sources  Flow inputs              Verdict
+========  ===========================  =======  =======================  =========================
+rdg_part  partition run 16 (part_07)   a4688f6  unchanged since b54ab7a  SIGNOFF PASS, 29 checks
+rdg_top   top run 10 (top_08_release)  a4688f6  a4688f6                  SIGNOFF PASS, 31 checks
+========  ===========================  =======  =======================  =========================
+
+1.2 Partition outline and pins
+------------------------------
+
+The flow sets the partition's core from the cell area after scan replacement
+and the four banks' area, at 52% utilization and a height of 1.7 times the
+width, in whole sites and rows (``flow/scripts/floorplan.tcl``). A margin of
+10 um surrounds the core. The banks stand in one column on the west side from
+the south edge up, in two facing pairs, the lower bank of each pair flipped
+(MX) so that the pair shares one 60 um pin channel. Each bank keeps a 10 um
+halo.
+
+The word bus is placed on the south edge by ``flow/scripts/pins_part.tcl`` in
+a fixed order from west to east: word_clk, word_rst_n, word_valid, word_sof,
+then word_data[0] to word_data[111]. The pitch is 3.36 um (seven Metal2
+tracks), and the row is centred between the bank column's east edge plus
+10 um and the die's east edge. The script stops the flow if the row does not
+fit there. Every other signal pin is held to the middle third of the north
+edge, because the top's descriptor banks stand over the outer thirds. Within
+that region the pin placer chooses the order and the spacing, so the order of
+the north pins follows the placement and can change with the outline or the
+logic.
+
+.. include:: pins_rdg_part.rst
+
+1.3 Top outline and pins
+------------------------
+
+The top's outline follows from the partition's (``flow/scripts/floorplan_top.tcl``).
+Its core is four partitions wide plus two 30 um channels, the 450 um stem and
+four sites, and its height is the 22.68 um strip of word port buffers, the
+partition and the 320 um band, rounded up to whole rows. The partitions stand
+in R0 on the strip, P0 and P1 west of the stem and P2 and P3 east of it. Each
+descriptor bank stands in R0, centred over the channel of its partition pair
+and 100 um above the partitions.
+
+``flow/scripts/pins_top.tcl`` places every pin of group N straight below the
+partition pin that it feeds, at the x of that pin's centre, so a group keeps
+the partition's order and 3.36 um pitch. The output stream is centred on the
+south edge at 0.96 um (one free Metal2 track), LSB west, in the order
+bf_data[0] to bf_data[465], bf_valid, bf_ready. core_clk sits at the middle of
+the north edge. The ring, the other clocks and resets and the scan ports may
+take any place on the north edge, and the pin placer chooses their order.
+
+.. include:: pins_rdg_top.rst
+
+The floorplan figures that the outline table does not give are listed below,
+from the project's targets check on the runs of section 1.1.
+
+===================================  =====================================  ========================
+Figure                               Value                                  Run
+===================================  =====================================  ========================
+channel u_part0 to u_part1           29.9 um, plain                         top run 10
+channel u_part2 to u_part3           29.9 um, plain                         top run 10
+stem, u_part1 to u_part2             449.9 um                               top run 10
+partition utilization                50.4% at the floorplan, 57.2% signed   partition run 16
+partition placed cells               35,790                                 partition run 16
+===================================  =====================================  ========================
+
+2 Layers and supply
+===================
+
+2.1 Layers
+----------
+
+The layers that each level takes and leaves are given below. The partition's
+abstract of partition run 16 blocks every layer from Metal1 to TopMetal1 over
+the block, except its pins and two empty strips inside the core margin
+(1.8 um at the west edge and 10.4 um at the east edge), so the top routes
+nothing across a partition below TopMetal2.
+
+=========  ======================  ==============================  =====================================
+Level      Signals                 Supply                          Left free over the block
+=========  ======================  ==============================  =====================================
+rdg_part   Metal2 to Metal5        Metal1 rails, Metal5 and        TopMetal2 (taken by the top's straps)
+                                   TopMetal1 straps, TopMetal1
+                                   pins
+rdg_top    Metal2 to TopMetal1     Metal1 rails, TopMetal1 and     none, TopMetal2 carries the straps
+                                   TopMetal2 straps, TopMetal2     over the whole die
+                                   pins
+=========  ======================  ==============================  =====================================
+
+2.2 Power grid
+--------------
+
+Both grids are built by pdngen from ``flow/scripts/pdn_part.tcl`` and
+``flow/scripts/pdn_top.tcl``, with the straps below. Metal5 and TopMetal2 run
+east-west, TopMetal1 north-south.
+
+=========  =========  ================  ==========  ==========  ===========  ==================================
+Level      Layer      Use               Width (um)  Pitch (um)  Offset (um)  Joined to
+=========  =========  ================  ==========  ==========  ===========  ==================================
+rdg_part   Metal1     rails             0.44        row                      TopMetal1
+rdg_part   Metal5     straps            2.20        75.60       1.89         TopMetal1
+rdg_part   TopMetal1  straps and pins   4.00        75.60       37.80        Metal1, Metal5
+rdg_part   Metal5     over each bank    2.20        20.00       5.00         bank Metal4, TopMetal1
+rdg_top    Metal1     rails             0.44        row                      TopMetal1
+rdg_top    TopMetal1  straps            4.00        75.60       37.80        Metal1, TopMetal2
+rdg_top    TopMetal2  straps and pins   6.00        60.00       30.00        TopMetal1, partition pins
+rdg_top    Metal5     over each bank    2.20        20.00       5.00         bank Metal4, TopMetal1
+=========  =========  ================  ==========  ==========  ===========  ==================================
+
+Each partition's TopMetal1 pins are joined from the top's TopMetal2 straps
+above them, so the partitions need no supply connection of their own. The
+chip must join every TopMetal2 strap of the top at both of its ends, on the
+west and east edges. Sign-off feeds the top at exactly those points, 1 um
+inside the metal at each end of each strap. They are generated from the
+floorplan by ``make top-feeds``, and ``make signoff`` fails when the committed
+points are not those of the floorplan being signed off.
+
+2.3 IR drop
+-----------
+
+The specification's limit of 3% static drop per rail (36 mV at 1.2 V) is
+shared out as 2.0% inside the partition and 1.0% at the top, so the two
+levels' worst drops may simply be added. The drops of the runs of section 1.1
+are given below. Sign-off solves each level statically with ideal supplies,
+the partition fed over its TopMetal1 pins and the top at the feed points of
+section 2.2. All of them are estimates. Their currents come from the power of
+section 2.4, which rests on the typical corner and the SRAMs' typical views,
+and the top counts each partition as one instance of 40.52 mW on its
+abstract's pins.
+
+=========  ====  ===================  =====  ===========================================  =====================================  ================
+Level      Rail  Drop                 Limit  Worst place                                  Fed at                                 Run
+=========  ====  ===================  =====  ===========================================  =====================================  ================
+rdg_part   VDD   0.135% (1.62 mV)     2.0%   clkload9 (719.98, 1073.94)                   14 TopMetal1 pins                      partition run 16
+rdg_part   VSS   0.097% (1.16 mV)     2.0%   clkbuf_5_1_0_core_clk_regs (401.52, 797.19)  15 TopMetal1 pins                      partition run 16
+rdg_top    VDD   0.654% (7.85 mV)     1.0%   clkbuf_2_2_2_core_clk_regs (2764.56,         76 points on 38 straps                 top run 10
+                                             1345.17)
+rdg_top    VSS   0.602% (7.22 mV)     1.0%   clkbuf_leaf_148_core_clk_regs (2379.60,      78 points on 39 straps                 top run 10
+                                             2241.93)
+=========  ====  ===================  =====  ===========================================  =====================================  ================
+
+Added, the worst drops are 0.79% on VDD and 0.70% on VSS, against 3%.
+
+2.4 Power
+---------
+
+Power is taken on the testbench run test=workload in the functional mode at
+the typical corner (1.2 V, 25 C), with the activity of a simulation without
+cell delays, so glitch power is left out. The SRAMs' share comes from their
+typical views. The figures are therefore estimates. They are given below in
+mW. The top's macro share holds the four partitions at the 40.52 mW of their
+own run and the two descriptor banks at 0.004 mW together.
+
+========  =====  ========  =========  =======  =====  ==========  =============  ======  ==========================  ================
+Level     Total  Internal  Switching  Leakage  Clock  Sequential  Combinational  Macros  Energy over 235.7 us (nJ)   Run
+========  =====  ========  =========  =======  =====  ==========  =============  ======  ==========================  ================
+rdg_part  40.52  32.17     8.34       0.011    14.86  9.35        4.16           12.15   9,551                       partition run 16
+rdg_top   222.2  43.58     16.55      0.009    28.79  23.16       8.19           162.09  52,379                      top run 10
+========  =====  ========  =========  =======  =====  ==========  =============  ======  ==========================  ================
+
+3 Clocks
+========
+
+3.1 Clocks and insertion
+------------------------
+
+Every clock enters on its own port and is asynchronous to all others. The
+periods and uncertainties are those of the specification, section 2.1. The
+insertion of each clock from its port to the mean of its register clock
+pins, as sign-off measures it on its own parasitics, is given below. Macros
+are not counted as registers, so the top's figures cover its own registers
+only. Port skew is the largest distance of a port register from that mean at
+the slow corner.
+
+===========  ========  ========  =======  =======  ==========================  ================
+Clock        Level     Slow      Typ      Fast     Port skew, slow             Run
+             port      (ns)      (ns)     (ns)
+===========  ========  ========  =======  =======  ==========================  ================
+core_clk     rdg_part  2.496     1.582    1.080    0.157 ns, 225 registers     partition run 16
+word_clk     rdg_part  1.368     0.863    0.578    0.097 ns, 114 registers     partition run 16
+core_clk     rdg_top   3.351     2.139    1.473    0.090 ns, 936 registers     top run 10
+ring_clk     rdg_top   0.484     0.307    0.208    0.012 ns, 114 registers     top run 10
+gN_word_clk  rdg_top   none      none     none     no register at the top      top run 10
+===========  ========  ========  =======  =======  ==========================  ================
+
+The top sees each partition through its timing views, which give the
+earliest and latest register clock behind each clock pin. The views of
+partition run 16 give the ranges below in ns.
+
+========  =====================  =====================  =====================
+Pin       Slow                   Typ                    Fast
+========  =====================  =====================  =====================
+core_clk  1.886 to 2.454         1.269 to 1.667         0.921 to 1.238
+word_clk  0.869 to 1.173         0.589 to 0.762         0.421 to 0.543
+========  =====================  =====================  =====================
+
+3.2 Relations at the ports
+--------------------------
+
+Each port budget of section 6 counts from one of three references, and the
+chip must keep the same relation.
+
+* The word bus of a group is source-synchronous with its own forwarded clock.
+  Its data arrives 3.0 to 5.5 ns after the clock edge at the pin, in both
+  levels, and the capture registers see the word tree's latency behind that
+  pin. The partition's word pins sit directly above the top's, which is why
+  the partition takes the top's word budget unchanged.
+* The core ports of both levels are budgeted at the mean register clock of
+  their own level (``at_mean_arrival`` of the sign-off constraints). For the
+  top this means that the beamformer's capture and launch registers must be
+  clocked at the insertion of section 3.1 behind core_clk, because its tree
+  is balanced to the core clock. For the partition it means that the top's
+  registers must sit at the partition's mean, and the top's clock step delays
+  its register tree towards the middle of the partitions' registers
+  (``flow/scripts/clock_balance_top.tcl``).
+* The ring ports are budgeted at the mean ring register clock in the same way.
+
+Reset ports are asynchronous and bounded to 6.0 ns from the pin to their
+synchronizer. Paths between two clocks are bounded to 8.0 ns, below one core
+period, so that a held word settles before its synchronized request or
+acknowledge is seen, and they carry no hold check.
+
+3.3 Word clock tree across the levels
+-------------------------------------
+
+Word bus data may arrive 3.0 ns after its clock, so every word sink must lie
+between 2.0 and 2.5 ns of insertion counted from the top's group clock pin
+through both levels (specification, section 9.10). The partition's own word
+tree is short, because its word logic sits under its pins. The top therefore
+delays each word clock ahead of its partition until the middle of the
+partition's tree meets the middle of the window, and delays each partition's
+core_clk pin to the latest of the four. The clock step of top run 10 logged
+the arrivals below, on parasitics estimated from placement.
+
+==================  ============  ============  =======
+Pin                 Arrival (ns)  Target (ns)   Cells
+==================  ============  ============  =======
+u_part0/core_clk    1.510         1.520         0
+u_part1/core_clk    1.587         1.520         4
+u_part2/core_clk    1.491         1.520         3
+u_part3/core_clk    1.520         1.520         0
+u_partN/word_clk    1.210         1.231         4 each
+==================  ============  ============  =======
+
+The flat insertion over both levels is given below from the project's
+targets check on top run 10 and partition run 16. It adds the top's arrival
+at each partition pin, on sign-off's slow parasitics without derate, to the
+range of the partition's slow view, so it rests on an abstract and is an
+estimate. The flat timing of section 8 reads the partitions' netlists.
+
+=============  ==============  ==========  ==========================  ==========
+Clock          Insertion (ns)  Skew (ns)   Sinks (ns)                  Limits
+=============  ==============  ==========  ==========================  ==========
+core_clk       4.021           0.863       3.158 to 4.021              5.1 / 0.6
+g0_word_clk    2.341           0.303       2.038 to 2.341              4.6 / 0.5
+g1_word_clk    2.338           0.303       2.035 to 2.338              4.6 / 0.5
+g2_word_clk    2.335           0.303       2.032 to 2.335              4.6 / 0.5
+g3_word_clk    2.336           0.303       2.032 to 2.336              4.6 / 0.5
+=============  ==============  ==========  ==========================  ==========
+
+The core clock's skew misses its limit. The top's registers sit at 3.16 ns
+and the partitions' at up to 4.02 ns, and a partition alone spreads
+0.610 ns over all its registers. Every word sink lies in the 2.0 to 2.5 ns
+window.
+
+3.4 Stopping and restarting a word clock
+----------------------------------------
+
+A word clock may stop only while its word reset is asserted. It may restart
+at any phase, and the release of the reset takes effect on the second edge
+of the restarted clock (S = 2). The reset must be held for 200 ns at least.
+While a group is in reset it is down for the core, and a line that reads it
+sends error rows for it, so the reset should wait until the last line that
+reads the group has ended. Beats before the first gN_word_sof after the
+release are stored but belong to no shot, and the first line bound to a shot
+after the restart is intact. Other groups, the ring and the stream are not
+affected.
+
+The testbench run test=stop_restart stops and restarts each word clock three
+times during acquisition at random phases, with the reset asserted one to
+three cycles before the stop and released two to five cycles after the
+restart. Its twelve first lines after a restart were intact, on the RTL of
+commit c2a3a47 and later (stop-restart record). No gate-level or timed run
+of a stop was made.
+
+4 Resets
+========
+
+Every reset port is active low, asserts asynchronously and is released on its
+own clock. The release of each domain is given below, counting the first
+rising edge of the domain's clock after the release at the port as edge 1,
+with S = 2 from rdg_pkg.
+
+==============  ===========================  ==========================  ===========================  =============  ==============
+Reset port      Domain                       Synchronizer                Retiming                     Flops leave    First transfer
+                                                                                                      reset after    sampled at
+==============  ===========================  ==========================  ===========================  =============  ==============
+core_rst_n      core flops of all five       rdg_reset_sync in the top   rdg_reset_pipe, two stages   edge 4         edge 5
+                blocks                                                   in each block
+gN_word_rst_n   word flops of partition N    rdg_reset_sync in the       none                         edge 2         edge 3
+                                             partition (word_rst_n)
+ring_rst_n      ring half of the ring slave  rdg_reset_sync in the top   none                         edge 2         edge 3
+==============  ===========================  ==========================  ===========================  =============  ==============
+
+The core reset is synchronized once at the top and re-timed by each block's
+own pipeline, so all five blocks leave reset on the same core edge. The
+partition's core_rst_n is therefore no asynchronous port. It is timed as a
+core input of the partition, and its recovery is checked at the pipeline.
+
+No order between the domains is required, and each reset may be asserted
+alone in mid-traffic with the effects given in the specification, section 7.
+A reset is released only by edges of its own clock, so the clock must run for
+S edges (S + 2 for the core) after the release before its domain takes a
+transfer. A ring request whose first flit arrives after core_rst_n is
+released is served normally, and one that waits during a core reset is
+answered with error 1 when it ends. STATUS shows a running group up again
+within S + 2 core cycles after a core reset. A line command for a group that
+is down is accepted and sends error rows for that group, so lines should be
+commanded once the STATUS up bits of their groups are set.
+
+In shift mode (scan_mode 1) every reset synchronizer and pipeline passes its
+port straight through, so each reset port controls its domain directly. The
+tester holds every reset released while it shifts.
+
+5 Scan
+======
+
+5.1 Chains
+----------
+
+Scan flops replace every flop except the first stage of each synchronizer
+and the reset pipelines, and the flow stitches the chains after global
+placement by location. Each chain stays within one clock domain, so no
+lockup latch is needed, and each runs from its own top port to its own top
+port. The lengths below are those of the stitched netlists, and every chain
+shifted its patterns in the project's scan shift simulation of the partition
+alone, of the top over stand-in partitions and of the whole top.
+
+==================  ==========  ===========  ======  ======  ================
+scan_in, scan_out   Block       Clock        Domain  Flops   Run
+==================  ==========  ===========  ======  ======  ================
+5N                  u_partN     gN_word_clk  word    873     partition run 16
+5N+1                u_partN     core_clk     core    934     partition run 16
+5N+2                u_partN     core_clk     core    934     partition run 16
+5N+3                u_partN     core_clk     core    934     partition run 16
+5N+4                u_partN     core_clk     core    933     partition run 16
+20, 21, 22          top         core_clk     core    1,143   top run 10
+23                  top         core_clk     core    1,141   top run 10
+24                  top         ring_clk     ring    118     top run 10
+==================  ==========  ===========  ======  ======  ================
+
+The chains hold 23,120 scan flops in all. A partition keeps 18 flops plain
+and the top 6. The longest chain shifts in 1,143 x 40 ns = 45.7 us.
+
+5.2 Modes and tester set-up
+---------------------------
+
+The constraints and sign-off know two modes, given below. Both are timed at
+every sign-off corner.
+
+==========  =========  =======  ==================================================================
+Mode        scan_mode  scan_en  Condition
+==========  =========  =======  ==================================================================
+functional  0          0        every clock at its functional period, reset synchronizers in use,
+                                scan muxes select D
+shift       1          1        every clock port driven at 40 ns, scan flops take SI, reset
+                                synchronizers and pipelines pass their ports through, clock gates
+                                enabled, every SRAM disabled (MEN 0)
+==========  =========  =======  ==================================================================
+
+A tester sets up shift as follows.
+
+1. Drive scan_mode and scan_en to 1 and every reset port high (released).
+2. Drive every clock port (core_clk, g0_word_clk to g3_word_clk, ring_clk)
+   at 40 ns under its own name. The clocks need no fixed phase to each other,
+   because no chain crosses a domain.
+3. Apply each chain's input on scan_in and take its output on scan_out within
+   the shift budget of section 6, counted from that chain's own clock. A word
+   chain's data and the word bus may change 0 ns after the group clock at the
+   top's pin.
+4. Shift for the length of the longest chain in use.
+
+A capture cycle with scan_mode 1 and scan_en 0 is neither constrained nor
+timed, and no capture pattern has been run.
+
+6 Port budgets
+==============
+
+Every input is driven by sg13g2_buf_4 and every output loaded with 10 fF, in
+both modes. The budgets of the top's ports are given below in ns, minimum and
+maximum, against the reference of section 3.2.
+
+=============================================  ======================  =====================  ======================
+Ports                                          Reference               Functional             Shift
+=============================================  ======================  =====================  ======================
+gN_word_data, gN_word_valid, gN_word_sof       gN_word_clk at the pin  input 3.0 to 5.5       input 0 to 16
+bf_data, bf_valid                              core_clk, mean          output 0 to 3.75       output 0 to 16
+bf_ready                                       core_clk, mean          input 0 to 4.2         input 0 to 16
+ring_in_data, ring_in_valid, ring_in_first     ring_clk, mean          input 0 to 16          input 0 to 16
+ring_out_data, ring_out_valid, ring_out_first  ring_clk, mean          output 0 to 16         output 0 to 16
+core_rst_n, ring_rst_n, gN_word_rst_n          asynchronous            6.0 to the             input 0 to 16 on the
+                                                                       synchronizer, no hold  domain's clock
+scan_in, scan_out                              chain's clock           24.0 from or to the    input and output 0
+                                                                       port                   to 16
+scan_en, scan_mode                             constant                0                      1
+=============================================  ======================  =====================  ======================
+
+The budgets of the partition's ports are given below in the same way. The
+core budgets are what the top's registers and wires leave of the core period.
+
+=============================================  ======================  =====================  ======================
+Ports                                          Reference               Functional             Shift
+=============================================  ======================  =====================  ======================
+word_data, word_valid, word_sof                word_clk at the pin     input 3.0 to 5.5       input 0 to 16
+desc_*, line_* inputs, row_ready, core_rst_n   core_clk, mean          input 0 to 5.0         input 0 to 16
+line_* outputs, row_* outputs                  core_clk, mean          output 0 to 6.0        output 0 to 16
+word_rst_n                                     asynchronous            6.0 to the             input 0 to 16 on
+                                                                       synchronizer, no hold  word_clk
+scan_in[0], scan_out[0]                        word_clk, mean          24.0                   0 to 16
+scan_in[4:1], scan_out[4:1]                    core_clk, mean          24.0                   0 to 16
+scan_en, scan_mode                             constant                0                      1
+=============================================  ======================  =====================  ======================
+
+The flows add two stricter settings to these constraints. Both time the scan
+ports at 0 ns in the functional period, so that hold repair covers the scan
+paths, and the partition repairs hold on the word bus against 0 ns from its
+pin. The top's last repair round does the same on its word ports
+(``flow/rdg_top/eco_word_hold.sdc``), because in shift mode the top delays
+each word clock by about 1.2 ns ahead of its partition.
+
+7 Rebuilding and hand-off
+=========================
+
+7.1 Building both levels
+------------------------
+
+``make -j2 -k signoff`` builds both levels from a clean checkout and signs
+them off. It takes about three hours on 15 cores. The steps are these.
+
+1. The partition is built to GDS (flow variant base) and repaired on its
+   routed database in three rounds, each on sign-off's parasitics of the
+   round before (variant eco). ``signoff run signoff/rdg_part.toml`` then
+   judges the eco variant.
+2. Beside the partition's repair rounds, the top is built on the views of
+   the routed partition before repair. Its three repair rounds read the views
+   of the repaired partition, and its GDS merges that partition's GDS.
+3. ``make top-feeds-check`` compares the committed feed points with the
+   floorplan, and ``signoff run signoff/rdg_top.toml`` judges the top, with
+   the partition's finished run as its check of levels.
+4. The project's own checks (scan shift, four-state reset, flat timing and
+   the floorplan and clock targets) read both levels' final netlists and
+   sign-off's parasitics.
+
+Each level's verdict is kept in build/signoff/NAME.status, and the target
+fails if either level failed. ``make signoff-part`` builds and signs off the
+partition alone.
+
+7.2 Hand-off views
+------------------
+
+``make views`` gathers the hand-off views of each level from its signed-off
+eco variant and sign-off's extraction into build/views/LEVEL/, with LEVEL
+rdg_part or rdg_top. The views are given below.
+
+===========  ====================================================================
+View         Content
+===========  ====================================================================
+GDS          the final layout, merged with the banks' GDS (and at the top with
+             the partition's)
+LEF          the block's abstract, with its outline, pins and obstructions
+Liberty      one timing view for each of slow_1p08V_125C, typ_1p20V_25C and
+             fast_1p32V_m40C
+netlist      the final Verilog netlist
+SPEF         sign-off's extraction at each of its corners, slow with maximum
+             RC, typical with nominal RC and fast with minimum RC
+SDC          one file for each mode, functional and shift
+===========  ====================================================================
+
+7.3 Refreshing this guide
+-------------------------
+
+The outline and pin tables of section 1 are generated from the signed-off
+databases by ``doc/gen_pin_maps.tcl``, which finds every macro, port and
+supply pin by query. After a new release ``make pin-maps`` rewrites them,
+with the run of each level named on the command line::
+
+    make pin-maps PART_RUN="partition run N (RECORD, commit HASH)" \
+        TOP_RUN="top run N (RECORD, commit HASH)"
+
+The other per-run tables are read from each level's
+build/signoff/NAME/report.json (IR drop, power, insertion), from the
+partition's slow, typical and fast views (clock tree ranges), from the top's
+clock step log (4_1_cts.log) and from the logs of the project's own checks.
+
+8 Limits
+========
+
+The following were not checked or were not met in the runs of section 1.1.
+The misses also stand in the project's list of pending items.
+
+* Flat timing of the whole top on the partitions' netlists misses setup by
+  0.037 ns at the slow corner inside u_part1 and hold by 0.008 ns at the
+  fast corner into u_part1/desc_data_q[16], in both modes. Each level meets
+  its own sign-off, where the other level is an abstract.
+* The flat core clock skew is 0.863 ns against 0.6 ns (section 3.3), and
+  the partition's utilization at sign-off is 57.2% against 52%.
+* Power is taken at the typical corner only, from a simulation without cell
+  delays and the SRAMs' typical views, and the descriptor banks' share is
+  very small. Power and IR drop are estimates, and the top's drop rests on
+  the partitions' abstracts (sections 2.3 and 2.4).
+* IR drop is static only. Neither dynamic drop nor electromigration was
+  judged.
+* The extraction rules of the kit are nominal only. The slow and fast
+  corners scale their capacitance by 1.12 and 0.88.
+* The kit's fast SRAM views are characterized at -55 C, the cells at -40 C,
+  and both are read for the fast corner.
+* The flat insertion and skew of section 3.3 rest on the partition's view.
+* Scan capture is neither constrained nor simulated (section 5.2).
+* Word clock stop and restart were run on the RTL only (section 3.4).
+* The synchronizer MTBF is measured at the slow corner only (Synchronizer
+  MTBF, section 6).
+* No chip-level run has read the hand-off views of section 7.2.

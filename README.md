@@ -9,7 +9,8 @@ per beat to the beamformer on a 466-bit valid/ready stream. Descriptors and cont
 ![Top level after detailed route and its repair rounds (top run 10)](runs/pictures/top_run10_routed.png)
 
 The specification is doc/spec.rst, the port and register view doc/interface.rst, the synchronizer MTBF table
-doc/mtbf.rst, and the design review table doc/design_review.rst. Implementation runs are recorded in runs/, the
+doc/mtbf.rst, the design review table doc/design_review.rst, and the integration guide for the chip (outline,
+pins, supply, clocks, resets, scan and hand-off views of both levels) doc/integration.rst. Implementation runs are recorded in runs/, the
 stop-restart run in runs/stop_restart.rst.
 
 ## Status
@@ -92,4 +93,6 @@ partition's flow through placement with its floorplan and scan check, `signoff r
 failing cases of the project's own checks (about 12 minutes). `make -j2 -k signoff` rebuilds both levels to GDS,
 with the timing repair rounds on each routed database, runs `signoff run` at each level and the project's own
 checks on the final netlists (about three hours on 15 cores); each level's verdict is kept in
-build/signoff/NAME.status, and the target fails if either failed. `make mtbf` repeats the synchronizer measurement (about two minutes).
+build/signoff/NAME.status, and the target fails if either failed. `make mtbf` repeats the synchronizer measurement
+(about two minutes). `make pin-maps PART_RUN=... TOP_RUN=...` rewrites the integration guide's outline and pin
+tables from the signed-off databases.
