@@ -22,8 +22,11 @@ their own, so that a new release replaces the tables and leaves the text.
 1.1 Runs
 --------
 
-The runs that this guide is taken from are listed below. Each was built from
-an empty build folder by ``make -j2 -k signoff`` and signed off whole.
+The runs that this guide is taken from are listed below. Both were built from
+an empty build folder by ``make -j2 -k signoff`` and signed off whole by
+``signoff run``. The top's build was stopped at its sign-off after two repair
+rounds, and its third round and sign-off were then run by the same targets
+(record of top runs 08 to 10).
 
 ========  ===========================  =======  =======================  =========================
 Level     Run                          Sources  Flow inputs              Verdict
@@ -105,11 +108,11 @@ nothing across a partition below TopMetal2.
 =========  ======================  ==============================  =====================================
 Level      Signals                 Supply                          Left free over the block
 =========  ======================  ==============================  =====================================
-rdg_part   Metal2 to Metal5        Metal1 rails, Metal5 and        TopMetal2 (taken by the top's straps)
-                                   TopMetal1 straps, TopMetal1
+rdg_part   Metal2 to Metal5        Metal1 rails, Metal5 and        TopMetal2, which the top takes for
+                                   TopMetal1 straps, TopMetal1     its straps
                                    pins
-rdg_top    Metal2 to TopMetal1     Metal1 rails, TopMetal1 and     none, TopMetal2 carries the straps
-                                   TopMetal2 straps, TopMetal2     over the whole die
+rdg_top    Metal2 to TopMetal1     Metal1 rails, TopMetal1 and     none, because TopMetal2 carries the
+                                   TopMetal2 straps, TopMetal2     straps over the whole die
                                    pins
 =========  ======================  ==============================  =====================================
 
