@@ -17,7 +17,7 @@ PART_TOP_SYNTH = $(TOP_WORK)/results/ihp-sg13g2/rdg_top/base/1_2_yosys.v
 # ----------------------------------------------------------------------------
 # Run with make -j so that the bench, the mutants and the flow share the machine
 test: model-test function-part function-top early-part early-top part-check part-check-fails \
-      checks-xprop checks-xprop-fails checks-scan-fails
+      checks-xprop checks-xprop-fails checks-scan-fails stop-restart-full-fails
 
 model-test:
 	python3 -m unittest discover -s model
@@ -50,10 +50,61 @@ mtbf:
 	python3 mtbf/mtbf.py
 
 # ----------------------------------------------------------------------------
+# Stop-restart on full lines
+# ----------------------------------------------------------------------------
+# The bench's stop-restart run on lines of 2,048 rows, which is too long for
+# the bench check that every mutant repeats. The bench is built as the
+# testbench document gives it. BENCH_PATCHED, a copy of the RTL file
+# BENCH_REPLACED with a test case applied, may stand in for it.
+.PHONY: stop-restart-full stop-restart-full-fails
+
+BENCH_WORK     ?= build/tb/full
+BENCH_PATCHED  ?=
+BENCH_REPLACED ?=
+BENCH_TIMEOUT  ?= 900
+BENCH_LOG       = $(BENCH_WORK)/stop_restart_full.log
+BENCH_SRAM      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_MODELS    = $(addprefix $(BENCH_SRAM)/,RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                  RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+BENCH_RTL       = rtl/rdg_pkg.sv $(filter-out $(BENCH_REPLACED),$(sort $(wildcard rtl/common/*.sv rtl/part/*.sv \
+                  rtl/top/*.sv))) $(BENCH_PATCHED)
+BENCH_FILES     = tb/sg13g2_slgcp_1.sv tb/rdg_tb_pkg.sv tb/rdg_tb.sv
+
+# The C++ is compiled unoptimized: the largest file takes about five minutes
+# at Verilator's default -Os and 40 s at -O0, and the run 24 s instead of 5 s
+$(BENCH_WORK)/obj/Vrdg_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+	mkdir -p $(BENCH_WORK)
+	verilator --binary --timing -Wno-fatal --top-module rdg_tb --timescale 1ns/1ps -DFUNCTIONAL -j $(JOBS) \
+	    -MAKEFLAGS OPT_FAST=-O0 --Mdir $(BENCH_WORK)/obj $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_WORK)/build.log 2>&1 \
+	    || (tail -20 $(BENCH_WORK)/build.log; exit 1)
+
+# The run passes only with BENCH PASS and no BENCH FAIL in its log and a
+# clean exit, so a crash or a time-out fails it
+stop-restart-full: $(BENCH_WORK)/obj/Vrdg_tb
+	timeout $(BENCH_TIMEOUT) $< +test=stop_restart +rows=2048 +period_ns=8.333 > $(BENCH_LOG) 2>&1; \
+	status=$$?; \
+	grep -E "^(RECORD|CHECK|BENCH)|ERROR|walltime" $(BENCH_LOG); \
+	test $$status -eq 0 && grep -qx "BENCH PASS" $(BENCH_LOG) && ! grep -q "BENCH FAIL" $(BENCH_LOG)
+
+# A core receiver that takes no new pointer reference when its group comes
+# back up faults every restarted group, so the first line after the first
+# restart must fail
+stop-restart-full-fails:
+	mkdir -p build/tb/fails
+	rm -f build/tb/fails/stop_restart_full.log
+	patch -s -o build/tb/fails/rdg_core_receiver.sv rtl/part/rdg_core_receiver.sv \
+	    tests/cases/rdg_core_receiver_no_reload.patch
+	! $(MAKE) --no-print-directory stop-restart-full BENCH_WORK=build/tb/fails \
+	    BENCH_PATCHED=build/tb/fails/rdg_core_receiver.sv BENCH_REPLACED=rtl/part/rdg_core_receiver.sv
+	grep -q "ERROR line 1 tag 1 depth [0-9]*: unexpected error row from group [23]" build/tb/fails/stop_restart_full.log
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Both levels from a clean checkout to GDS, signoff at each level and the
-# project's own checks on the final netlists. It takes hours: run it as
+# Both levels from a clean checkout to GDS, signoff at each level, the
+# project's own checks on the final netlists and the stop-restart run on full
+# lines with its failing case. It takes hours: run it as
 # make -j2 -k signoff, so that the levels overlap and every level and check
 # reports.
 .PHONY: signoff signoff-part signoff-top top-on-base top-built
@@ -61,7 +112,7 @@ mtbf:
 # Each level's verdict is kept in a file, so that the own checks, which read
 # sign-off's parasitics, still run after a failing verdict; the target signoff
 # fails at the end if either level failed
-signoff: signoff-part signoff-top checks
+signoff: signoff-part signoff-top checks stop-restart-full stop-restart-full-fails
 	@for level in rdg_part rdg_top; do \
 	    echo "$$level: signoff exit status $$(cat build/signoff/$$level.status)"; \
 	done

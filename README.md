@@ -90,6 +90,7 @@ and Python 3, with the IHP SG13G2 PDK in $PDK_ROOT.
 runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 partition's flow through placement with its floorplan and scan check, `signoff run --early` at both levels, and the
 failing cases of the project's own checks (about 12 minutes). `make -j2 -k signoff` rebuilds both levels to GDS,
-with the timing repair rounds on each routed database, runs `signoff run` at each level and the project's own
-checks on the final netlists (about three hours on 15 cores); each level's verdict is kept in
-build/signoff/NAME.status, and the target fails if either failed. `make mtbf` repeats the synchronizer measurement (about two minutes).
+with the timing repair rounds on each routed database, runs `signoff run` at each level, the project's own
+checks on the final netlists and the bench's stop-restart run on lines of 2,048 rows (`make stop-restart-full`,
+about 70 s), in all about three hours on 15 cores; each level's verdict is kept in build/signoff/NAME.status, and
+the target fails if either failed or the stop-restart run failed. `make mtbf` repeats the synchronizer measurement (about two minutes).
