@@ -93,8 +93,8 @@ stop-restart-full: $(BENCH_WORK)/obj/Vrdg_tb
 stop-restart-full-fails:
 	mkdir -p build/tb/fails
 	rm -f build/tb/fails/stop_restart_full.log
-	patch -s -o build/tb/fails/rdg_core_receiver.sv rtl/part/rdg_core_receiver.sv \
-	    tests/cases/rdg_core_receiver_no_reload.patch
+	patch -s -o - rtl/part/rdg_core_receiver.sv tests/cases/rdg_core_receiver_no_reload.patch \
+	    > build/tb/fails/rdg_core_receiver.sv
 	! $(MAKE) --no-print-directory stop-restart-full BENCH_WORK=build/tb/fails \
 	    BENCH_PATCHED=build/tb/fails/rdg_core_receiver.sv BENCH_REPLACED=rtl/part/rdg_core_receiver.sv
 	grep -q "ERROR line 1 tag 1 depth [0-9]*: unexpected error row from group [23]" build/tb/fails/stop_restart_full.log
