@@ -30,6 +30,10 @@ FLAT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 FLAT_MODES   = func shift
 
 STA_RUN      = timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+# Netlists, parasitics and libraries of the flat timing check, and its failing cases
+FLAT_RUN     = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) \
+               FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" FLOW_HOME=$(FLOW_HOME) $(STA_RUN)
 OPENROAD_RUN = timeout $(CHECK_TIMEOUT) openroad -no_init -threads $(CHECK_THREADS) -exit
 
 .PHONY: checks checks-inputs checks-part-inputs checks-scan checks-xprop checks-flat checks-targets
@@ -81,9 +85,7 @@ checks-flat: checks-inputs
 	    for corner in $(FLAT_CORNERS); do \
 	        log=$(CHECKS_WORK)/flat_$${mode}_$$corner.log; \
 	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(CHECKS_ROOT)/constraints/rdg_top_$$mode.sdc \
-	            FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) \
-	            FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" FLAT_PART_SPEF="$(FLAT_PART_SPEF)" \
-	            $(STA_RUN) $(CHECKS_ROOT)/checks/flat_timing.tcl > $$log 2>&1 || status=1; \
+	            FLAT_PART_SPEF="$(FLAT_PART_SPEF)" $(FLAT_RUN) $(CHECKS_ROOT)/checks/flat_timing.tcl > $$log 2>&1 || status=1; \
 	        grep -E "^(PASS|FAIL|note|flat_timing)" $$log; \
 	        grep -q "^flat_timing $$mode $$corner: all passed" $$log || status=1; \
 	    done; \
@@ -122,14 +124,11 @@ checks-xprop-fails:
 # A late core clock fails the slack, and a partition SPEF with no net the annotation
 checks-flat-fails: checks-inputs
 	! FLAT_MODE=func FLAT_CORNER=slow_1p08V_125C FLAT_SDC=$(CHECKS_ROOT)/tests/cases/rdg_top_func_late_core.sdc \
-	    FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) \
-	    FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" FLAT_PART_SPEF="$(FLAT_PART_SPEF)" \
-	    $(STA_RUN) $(CHECKS_ROOT)/checks/flat_timing.tcl > $(CHECKS_WORK)/flat_fails.log 2>&1
+	    FLAT_PART_SPEF="$(FLAT_PART_SPEF)" $(FLAT_RUN) $(CHECKS_ROOT)/checks/flat_timing.tcl > $(CHECKS_WORK)/flat_fails.log 2>&1
 	grep -q "^FAIL  core_clk     setup worst slack" $(CHECKS_WORK)/flat_fails.log
 	! FLAT_MODE=func FLAT_CORNER=slow_1p08V_125C FLAT_SDC=$(CHECKS_ROOT)/constraints/rdg_top_func.sdc \
-	    FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) \
-	    FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" FLAT_PART_SPEF=$(CHECKS_ROOT)/tests/cases/rdg_part_no_nets.spef \
-	    $(STA_RUN) $(CHECKS_ROOT)/checks/flat_timing.tcl > $(CHECKS_WORK)/flat_fails_spef.log 2>&1
+	    FLAT_PART_SPEF=$(CHECKS_ROOT)/tests/cases/rdg_part_no_nets.spef $(FLAT_RUN) \
+	    $(CHECKS_ROOT)/checks/flat_timing.tcl > $(CHECKS_WORK)/flat_fails_spef.log 2>&1
 	grep -q "^FAIL  [1-9][0-9]* loaded nets without parasitics (first u_part" $(CHECKS_WORK)/flat_fails_spef.log
 
 checks-targets-fails: checks-inputs

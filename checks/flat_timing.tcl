@@ -18,23 +18,29 @@ foreach file [list $top_netlist $part_netlist $sdc] {
     judge [file isfile $file] "input $file"
 }
 
+# The libraries that sign-off reads: the platform's cells and descriptor
+# bank, whose cells are an older revision than the kit's own (the kit's were
+# up to 160 ps slower on one 28-stage path), and the kit's ring bank
 set libraries {}
-set stdcell   $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set platform  $env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram      $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 switch $corner {
     slow_1p08V_125C {
-        lappend libraries $stdcell/sg13g2_stdcell_slow_1p08V_125C.lib \
-                          $sram/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+        lappend libraries $platform/sg13g2_stdcell_slow_1p08V_125C.lib \
+                          $platform/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
                           $sram/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
     }
     fast_1p32V_m40C {
-        lappend libraries $stdcell/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                          $sram/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+        lappend libraries $platform/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                          $platform/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
                           $sram/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
     }
     default {
         judge 0 "no libraries for corner $corner"
     }
+}
+foreach library $libraries {
+    judge [file isfile $library] "library $library"
 }
 if {$failures} {
     finish
@@ -123,9 +129,10 @@ if {$extracted} {
             if {$name eq "" || [string match "Found *" $name]} {
                 continue
             }
+            # An output that drives no net (a dummy load's) gives the net NULL
             set pin [get_pins -quiet $name]
             set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-            if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+            if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
                 + [llength [get_ports -quiet -of_objects $net]] > 0} {
                 incr loaded
                 if {$first eq ""} {

@@ -120,10 +120,11 @@ for {set i 0} {$i < [llength $ordered] - 1} {incr i} {
 # ----------------------------------------------------------------------------
 # Timing of the top
 # ----------------------------------------------------------------------------
-set stdcell $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-set sram    $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-read_liberty $stdcell/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+# The libraries that the flow and sign-off read: the platform's, whose cells
+# are an older revision than the kit's own
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+read_liberty $platform/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $env(TARGETS_PART_VIEW)
 
 set ::clock_tree_built 1
