@@ -4,6 +4,7 @@
 
 set check_label "flat_timing $env(FLAT_MODE) $env(FLAT_CORNER)"
 source [file join [file dirname [info script]] judge.tcl]
+source [file join [file dirname [info script]] sta_items.tcl]
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -109,39 +110,7 @@ suppress_msg 1010
 # Annotation
 # ----------------------------------------------------------------------------
 if {$extracted} {
-    # A driver with no load (a clock tree's dummy load, a bank's unused read
-    # port) has no wire and so no parasitics; every driver of a loaded net must
-    # have them
-    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-    if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-        && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-        set loaded 0
-        set dangling 0
-        set first ""
-        foreach line [split $annotation \n] {
-            set name [string trim $line]
-            if {$name eq "" || [string match "Found *" $name]} {
-                continue
-            }
-            set pin [get_pins -quiet $name]
-            set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-            if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-                + [llength [get_ports -quiet -of_objects $net]] > 0} {
-                incr loaded
-                if {$first eq ""} {
-                    set first $name
-                }
-            } else {
-                incr dangling
-            }
-        }
-        judge [expr {$loaded + $dangling == $unannotated}] \
-            "$unannotated unannotated drivers read from the report, $dangling of them with no load"
-        judge [expr {$loaded == 0 && $partial == 0}] \
-            "$loaded loaded nets without parasitics[expr {$first eq "" ? "" : " (first $first)"}], $partial partly annotated"
-    } else {
-        judge 0 "annotation report not understood: [lindex [split $annotation \n] 0]"
-    }
+    judge_annotation
 }
 
 # ----------------------------------------------------------------------------
@@ -150,19 +119,11 @@ if {$extracted} {
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 judge [expr {[llength $clocks] > 0}] "[llength $clocks] clocks in $mode: $clocks"
 
-foreach clock $clocks {
-    foreach {check delay} {setup max hold min} {
-        # One path per path group, so they are sorted by slack: the first group
-        # (asynchronous, say) is not always the worst
-        set paths [find_timing_paths -path_delay $delay -to [get_clocks $clock] -group_path_count 1 \
-                       -endpoint_path_count 1 -sort_by_slack]
-        if {![llength $paths]} {
-            judge 0 [format "%-12s %-5s no constrained path" $clock $check]
-            continue
-        }
-        set path     [lindex $paths 0]
-        set slack    [get_property $path slack]
-        set endpoint [get_full_name [get_property $path endpoint]]
+foreach item [worst_slacks $clocks] {
+    lassign $item clock check slack endpoint
+    if {$slack eq ""} {
+        judge 0 [format "%-12s %-5s no constrained path" $clock $check]
+    } else {
         judge [expr {$slack >= 0.0}] [format "%-12s %-5s worst slack %8.3f ns at %s" $clock $check $slack $endpoint]
     }
 }

@@ -6,8 +6,9 @@ import argparse
 import os
 import re
 import subprocess
-import sys
 from pathlib import Path
+
+from judge import Verdict
 
 CHECKS  = Path(__file__).resolve().parent
 KIT     = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
@@ -21,18 +22,9 @@ parser.add_argument("--work", required=True)
 parser.add_argument("--timeout", type=int, default=1800)
 options = parser.parse_args()
 
-failures = 0
-
-
-def judge(ok, text):
-    global failures
-    print(f"{'PASS' if ok else 'FAIL'}  {text}")
-    failures += not ok
-
-
-def finish():
-    print(f"scan_shift {options.level}: {'all passed' if not failures else f'{failures} failed'}")
-    sys.exit(1 if failures else 0)
+verdict = Verdict(f"scan_shift {options.level}")
+judge   = verdict.judge
+finish  = verdict.finish
 
 
 # ----------------------------------------------------------------------------
@@ -46,7 +38,7 @@ for level in wanted:
     judge(present, f"{level} netlist {given}")
     if present:
         netlists[level] = Path(given).resolve()
-if failures:
+if verdict.failures:
     finish()
 
 work = Path(options.work).resolve()

@@ -7,8 +7,9 @@ import json
 import os
 import re
 import subprocess
-import sys
 from pathlib import Path
+
+from judge import Verdict
 
 ROOT   = Path(__file__).resolve().parent.parent
 KIT    = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
@@ -28,18 +29,9 @@ parser.add_argument("--work", required=True)
 parser.add_argument("--timeout", type=int, default=900)
 options = parser.parse_args()
 
-failures = 0
-
-
-def judge(ok, text):
-    global failures
-    print(f"{'PASS' if ok else 'FAIL'}  {text}")
-    failures += not ok
-
-
-def finish():
-    print(f"xprop: {'all passed' if not failures else f'{failures} failed'}")
-    sys.exit(1 if failures else 0)
+verdict = Verdict("xprop")
+judge   = verdict.judge
+finish  = verdict.finish
 
 
 def modules_of(path):
@@ -53,7 +45,7 @@ design = json.loads(Path(options.design).read_text())
 rtl = [ROOT / name for name in design["files"]]
 missing = [str(path) for path in rtl + [Path(name) for name in options.replace] if not path.is_file()]
 judge(not missing, f"{len(rtl)} RTL files and {len(options.replace)} test cases present, {len(missing)} missing {missing}")
-if failures:
+if verdict.failures:
     finish()
 
 work = Path(options.work).resolve()
@@ -73,7 +65,7 @@ for module in TRANSLATED:
                             env=dict(os.environ, TMPDIR="/tmp"))
     judge(result.returncode == 0 and translation.is_file(), f"{module} translated by Yosys (log {log})")
     translations.append(translation)
-if failures:
+if verdict.failures:
     finish()
 
 kept = [path for path in rtl if not set(modules_of(path)) & (replaced | set(TRANSLATED))]
