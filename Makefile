@@ -7,6 +7,7 @@ JOBS    ?= 4
 
 include flow/flow.mk
 include checks/checks.mk
+include views/views.mk
 
 PART_TOP_SYNTH = $(TOP_WORK)/results/ihp-sg13g2/rdg_top/base/1_2_yosys.v
 
@@ -52,20 +53,22 @@ mtbf:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Both levels from a clean checkout to GDS, signoff at each level and the
-# project's own checks on the final netlists. It takes hours: run it as
-# make -j2 -k signoff, so that the levels overlap and every level and check
-# reports.
+# Both levels from a clean checkout to GDS, signoff at each level, the
+# project's own checks on the final netlists and the hand-off views. It takes
+# hours: run it as make -j2 -k signoff, so that the levels overlap and every
+# level and check reports.
 .PHONY: signoff signoff-part signoff-top top-on-base top-built
 
 # Each level's verdict is kept in a file, so that the own checks, which read
 # sign-off's parasitics, still run after a failing verdict; the target signoff
-# fails at the end if either level failed
+# fails at the end if either level failed. The hand-off views come last, from
+# the signed-off databases only.
 signoff: signoff-part signoff-top checks
 	@for level in rdg_part rdg_top; do \
 	    echo "$$level: signoff exit status $$(cat build/signoff/$$level.status)"; \
 	done
 	test "$$(cat build/signoff/rdg_part.status build/signoff/rdg_top.status)" = "$$(printf '0\n0')"
+	$(MAKE) views
 
 signoff-part: part-eco
 	mkdir -p build/signoff
