@@ -92,4 +92,75 @@ partition's flow through placement with its floorplan and scan check, `signoff r
 failing cases of the project's own checks (about 12 minutes). `make -j2 -k signoff` rebuilds both levels to GDS,
 with the timing repair rounds on each routed database, runs `signoff run` at each level and the project's own
 checks on the final netlists (about three hours on 15 cores); each level's verdict is kept in
-build/signoff/NAME.status, and the target fails if either failed. `make mtbf` repeats the synchronizer measurement (about two minutes).
+build/signoff/NAME.status, and the target fails if either failed. Once both levels have passed, it builds the
+hand-off views below. `make mtbf` repeats the synchronizer measurement (about two minutes).
+
+## Hand-off views
+
+`make views` writes the views that chip integration takes of each level into build/views/rdg_part/ and
+build/views/rdg_top/. They come from the database that sign-off judged at each level (the flow variant named in
+signoff/NAME.toml, eco at both levels), and none of them is committed. `make signoff` builds them at its end. On a
+finished build the target alone takes about two and a half minutes with its defaults (VIEWS_JOBS=4 tool sessions
+of VIEWS_THREADS=2 threads) and about three minutes with two sessions of one thread.
+
+The table lists the views of a level NAME.
+
+| View | File | Made from |
+|---|---|---|
+| Layout | NAME.gds | the flow's final GDS, with the banks and partitions merged |
+| Abstract | NAME.lef | the partition's LEF that the top's sign-off reads, or write_abstract_lef at the top |
+| Timing | NAME_slow.lib, NAME_typ.lib, NAME_fast.lib | the partition's views that the top's sign-off reads, or write_timing_model at the top |
+| Netlist | NAME.v | write_verilog of the database, without fill |
+| Parasitics | NAME_slow_1p08V_125C.spef and the typical and fast ones | sign-off's extraction at each corner |
+| Constraints | NAME_func.sdc, NAME_shift.sdc | constraints/, read with the built tree and written by write_sdc |
+| Manifest | NAME.manifest | the sha256 of every view, for sha256sum -c |
+
+The top's timing views are written one corner a session from the flow's final constraints without set_driving_cell,
+as the partition's are, but from sign-off's parasitics of each corner where the partition's use the flow's own
+extraction. The committed constraints source sign-off's helper and count port budgets from the register nearest the
+mean clock arrival. The hand-off SDC is plain SDC instead, with that register's clock pin as -reference_pin. The
+pin is chosen with all three corners loaded, so one register serves every corner, and the header lists it with the
+mean arrival that it stands for. Clock names, periods, uncertainties, derates and budgets are those of
+constraints/.
+
+Every text view opens with comment lines that name the commit (git describe and rev-parse) and the run (the
+database path, its flow variant and the folder it was read from). The SPEF carries them as comments after its
+*SPEF line. The GDS has no place for text, so the manifest carries its header and checksum.
+
+Each level is then read back, and the target fails on any miss. The read-back checks that sign-off passed on
+exactly these inputs (the checksums in its report.json), and that every view is present, listed in the manifest
+and headed. The SDC may hold only SDC commands and object queries. KLayout reads the LEF and GDS, which must hold
+one cell named as the database, of its die size, with every pin label on the database's pin shape. OpenSTA reads
+the Liberty, netlist, SPEF and SDC in each mode and corner without a warning (it only warns of a name that matches
+nothing), every loaded net must be annotated, and the worst setup and hold slack must agree with sign-off's within
+5 ps. The top is timed there on the partition's hand-off Liberty, and its report sets these slacks beside the flat
+check's results in build/checks where they exist. The top's own Liberty is read and its pins compared with the
+netlist, but no level above it times it here. The reports are build/views/NAME_readback.rpt. `make views-fails`
+runs the read-back on a LEF wider than the layout (tests/cases/rdg_part_wide.lef), on constraints that name a
+missing port (tests/cases/rdg_part_func_missing_port.sdc) and on the committed constraints, which are no plain
+SDC, and expects each to fail for its reason.
+
+On the release build of a4688f6, the views of commit 9955df3 read back with no miss at either level, and each of
+the twelve worst slacks of a level (two modes, three corners, setup and hold) agrees with sign-off's within 2 ps.
+The next table sets the top, timed on the partition's Liberty, beside the top's sign-off and the flat check
+(make checks-flat, a4688f6). Slacks are in ns.
+
+| Mode, corner | Check | Top on the partition's Liberty | Top sign-off | Flat |
+|---|---|---|---|---|
+| func, slow | setup | +0.312 | +0.311 | -0.037 |
+| func, slow | hold | +0.338 | +0.338 | +0.123 |
+| func, fast | setup | +2.468 | +2.468 | +2.294 |
+| func, fast | hold | +0.101 | +0.101 | -0.008 |
+| shift, slow | setup | +5.800 | +5.800 | +5.579 |
+| shift, slow | hold | +0.253 | +0.254 | +0.123 |
+| shift, fast | setup | +7.191 | +7.191 | +7.159 |
+| shift, fast | hold | +0.066 | +0.066 | -0.008 |
+
+Two effects account for most of the difference. The flat check reads the kit's own cell Liberty (revision 0.1.4),
+whereas the flow, sign-off and the views read the platform's (revision 0.1.3). A copy of the flat check run by hand
+with the platform's cells, not a make target, passed in both modes at both corners (setup +0.125 ns in func at the
+slow corner, hold +0.042 ns at the fast one). The remaining 0.187 ns of setup at the slow corner lies in the port
+budgets. Flat timing counts them from the mean arrival of every core register, the partitions' included (3.705 ns
+at the chosen register), while the top counts them from its own registers (3.518 ns), so the path from bf_ready
+into u_packetizer has less time flat. The partition's view also hides its inner paths, which flat timing counts
+under the same clocks.
