@@ -108,6 +108,7 @@
       "+test=core_reset",
       "+test=word_reset",
       "+test=ring_reset",
+      "+test=scan_reset",
       "+test=backpressure",
       "+test=conflict",
       "+test=errors"
