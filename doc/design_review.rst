@@ -43,7 +43,8 @@ The findings of the first review are listed below.
      - scan shift simulation through every chain on the placed netlists of
        both levels (make checks-scan), and the partition's floorplan check,
        which finds no reset pipeline flop and no first synchronizer stage on
-       a chain (make part-check)
+       a chain (make part-check), and +test=scan_reset for the pass-through
+       in scan_mode
      - passing
    * - DR-2
      - serious

@@ -1017,6 +1017,8 @@ Run                    Content
                        first cycle after it
 +test=ring_reset       ring reset alone in mid-request, a ring access in the
                        first cycle after it
++test=scan_reset       each reset port released in scan capture, acting on
+                       the first edge after the release
 +test=backpressure     bf_ready low for 700 and for 1,600 cycles mid-line
 +test=conflict         bank-conflict stress, four elements of a bank at once
 +test=errors           parity and lap injection, out-of-range descriptors,

@@ -29,7 +29,7 @@ The table gives each target with its measured figure, the run that made it and t
 | Longest 2,048-deep line | 6,400 core cycles | 6,267 | bench test=workload, a4688f6 |
 | Synchronizer MTBF, each crossing | 100 years | 7.0e14 years or more; 1.1e14 for all 24 | mtbf/mtbf.py, c2a3a47 |
 | Line and branch coverage | 90% | 100% and 100% at both levels | signoff run, a4688f6 |
-| Mutants caught | the locked bars | pass at both levels | signoff run, a4688f6 |
+| Mutants caught | the locked bars | pass at both levels, top 30 of 30 and 18 of 20, partition 27 of 30 and 20 of 20 | signoff run, 2268046 |
 | Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks | part_07 run 16, a4688f6 |
 | Partition setup / hold (slow / fast) | 0 ns | +0.131 / +0.053 ns | part_07 run 16 |
 | Partition static IR drop, VDD / VSS | 2.0% | 0.135% / 0.097% | part_07 run 16 |
@@ -65,9 +65,11 @@ Each miss stands in signoff/pending with its figure. In short:
   that minimum in the top's flow constraints from the start.
 - Specification case 3 of the second review: the line sequencer does not flag a span above 2,124 samples, for which
   the 6,400-cycle latency no longer holds, and no workload line sits at that limit.
-- Mutant survivors that lose the reset of a register that every use loads first, and at the top survivors visible
-  only in scan mode (for example a reset pipeline's scan_mode select), are listed by the mutants check and have no
-  better test yet.
+- Five mutants of the sign-off draw survive, each argued in the Jacaranda-RDG top-level testbench, section 6. The
+  partition's three lost resets reach no port of rdg_top, but two of them (the shot receiver's refill count, and
+  shot_valid of the word capture in scan mode) are read before their first load and stand without a test. The
+  top's survivor in a reset pipeline's scan_mode select is caught by the scan reset run, and a bank read enabled in
+  scan mode still survives.
 
 ## RTL freeze
 
