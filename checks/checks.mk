@@ -84,7 +84,8 @@ checks-flat: checks-inputs
 	for mode in $(FLAT_MODES); do \
 	    for corner in $(FLAT_CORNERS); do \
 	        log=$(CHECKS_WORK)/flat_$${mode}_$$corner.log; \
-	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(CHECKS_ROOT)/constraints/rdg_top_$$mode.sdc \
+	        trees=$$(test $$mode$$corner = funcslow_1p08V_125C && echo 1 || echo 0); \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(CHECKS_ROOT)/constraints/rdg_top_$$mode.sdc FLAT_TREES=$$trees \
 	            FLAT_PART_SPEF="$(FLAT_PART_SPEF)" $(FLAT_RUN) $(CHECKS_ROOT)/checks/flat_timing.tcl > $$log 2>&1 || status=1; \
 	        grep -E "^(PASS|FAIL|note|flat_timing)" $$log; \
 	        grep -q "^flat_timing $$mode $$corner: all passed" $$log || status=1; \
@@ -93,10 +94,7 @@ checks-flat: checks-inputs
 	exit $$status
 
 checks-targets: checks-inputs
-	TARGETS_PART_ODB=$(CHECK_PART_ODB) TARGETS_TOP_ODB=$(CHECK_TOP_ODB) TARGETS_PART_VIEW=$(CHECK_PART_VIEW) \
-	    TARGETS_TOP_SDC=$(CHECKS_ROOT)/constraints/rdg_top_func.sdc FLOW_HOME=$(FLOW_HOME) \
-	    TARGETS_TOP_SPEF=$(SIGNOFF_TOP_OUT)/parasitics/slow_1p08V_125C.spef \
-	    $(OPENROAD_RUN) $(CHECKS_ROOT)/checks/targets.tcl > $(CHECKS_WORK)/targets.log 2>&1; \
+	TARGETS_PART_ODB=$(CHECK_PART_ODB) TARGETS_TOP_ODB=$(CHECK_TOP_ODB) $(OPENROAD_RUN) $(CHECKS_ROOT)/checks/targets.tcl > $(CHECKS_WORK)/targets.log 2>&1; \
 	status=$$?; \
 	grep -E "^(PASS|FAIL|note|targets)" $(CHECKS_WORK)/targets.log; \
 	grep -q "^targets: all passed" $(CHECKS_WORK)/targets.log && exit $$status
@@ -121,7 +119,8 @@ checks-xprop-fails:
 	    --work $(CHECKS_WORK)/xprop_fails > $(CHECKS_WORK)/xprop_fails.log 2>&1
 	grep -q "^FAIL  bf_valid: unknown" $(CHECKS_WORK)/xprop_fails.log
 
-# A late core clock fails the slack, and a partition SPEF with no net the annotation
+# A late core clock fails the slack, a partition SPEF with no net the
+# annotation, and a slow clock tree in one partition the core skew
 checks-flat-fails: checks-inputs
 	! FLAT_MODE=func FLAT_CORNER=slow_1p08V_125C FLAT_SDC=$(CHECKS_ROOT)/tests/cases/rdg_top_func_late_core.sdc \
 	    FLAT_PART_SPEF="$(FLAT_PART_SPEF)" $(FLAT_RUN) $(CHECKS_ROOT)/checks/flat_timing.tcl > $(CHECKS_WORK)/flat_fails.log 2>&1
@@ -130,10 +129,13 @@ checks-flat-fails: checks-inputs
 	    FLAT_PART_SPEF=$(CHECKS_ROOT)/tests/cases/rdg_part_no_nets.spef $(FLAT_RUN) \
 	    $(CHECKS_ROOT)/checks/flat_timing.tcl > $(CHECKS_WORK)/flat_fails_spef.log 2>&1
 	grep -q "^FAIL  [1-9][0-9]* loaded nets without parasitics (first u_part" $(CHECKS_WORK)/flat_fails_spef.log
+	! FLAT_MODE=func FLAT_CORNER=slow_1p08V_125C FLAT_SDC=$(CHECKS_ROOT)/tests/cases/rdg_top_func_slow_part_tree.sdc \
+	    FLAT_TREES=1 FLAT_PART_SPEF="$(FLAT_PART_SPEF)" $(FLAT_RUN) $(CHECKS_ROOT)/checks/flat_timing.tcl \
+	    > $(CHECKS_WORK)/flat_fails_tree.log 2>&1
+	grep -q "^FAIL  core_clk     skew" $(CHECKS_WORK)/flat_fails_tree.log
 
 checks-targets-fails: checks-inputs
-	! TARGETS_PART_ODB=$(CHECK_PART_ODB) TARGETS_TOP_ODB=$(CHECK_TOP_ODB) TARGETS_PART_VIEW=$(CHECK_PART_VIEW) \
-	    TARGETS_TOP_SDC=$(CHECKS_ROOT)/constraints/rdg_top_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	! TARGETS_PART_ODB=$(CHECK_PART_ODB) TARGETS_TOP_ODB=$(CHECK_TOP_ODB) \
 	    TARGETS_EDIT=$(CHECKS_ROOT)/tests/cases/top_wide_channel.tcl \
 	    $(OPENROAD_RUN) $(CHECKS_ROOT)/checks/targets.tcl > $(CHECKS_WORK)/targets_fails.log 2>&1
 	grep -q "^FAIL  channel u_part0 to u_part1 5[0-9]\.[0-9] um, plain" $(CHECKS_WORK)/targets_fails.log

@@ -134,4 +134,78 @@ foreach item [worst_slacks $clocks] {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Clock trees, flat
+# ----------------------------------------------------------------------------
+# Insertion and skew of each clock over its sinks in all five blocks, from the
+# top's port, where FLAT_TREES is set (the functional mode at the slow
+# corner). The sinks are the flops' clock pins. Clock gates are part of the
+# tree and are no sinks. The ring and descriptor banks are left out of the
+# core figures, since each bank clock is set early on purpose (no later than
+# its capture flops), and their range is given as a note. The word banks'
+# A_CLK pins lie in the word window and count. The limits are nominal
+# figures, so the OCV derate is taken off.
+if {[info exists env(FLAT_TREES)] && $env(FLAT_TREES)} {
+    set_timing_derate -early 1.0
+    set_timing_derate -late  1.0
+
+    # Clock, insertion limit, skew limit, sink window
+    set trees {
+        core_clk    5.1 0.6 {}
+        g0_word_clk 4.6 0.5 {2.0 2.5}
+        g1_word_clk 4.6 0.5 {2.0 2.5}
+        g2_word_clk 4.6 0.5 {2.0 2.5}
+        g3_word_clk 4.6 0.5 {2.0 2.5}
+    }
+    foreach {clock insertion skew window} $trees {
+        set sinks  {}
+        set banks  {}
+        set blocks [dict create]
+        foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+            # A bank's other port pin comes with it, on its own clock
+            set cell [get_property [get_cells -of_objects $pin] ref_name]
+            if {[string match *lgcp* $cell] || $clock ni [lmap item [get_property $pin clocks] {get_name $item}]} {
+                continue
+            }
+            set time [get_property $pin arrival_max_rise]
+            if {$time eq "" || $time in {INF -INF}} {
+                judge 0 "$clock: no arrival at [get_full_name $pin]"
+                continue
+            }
+            set block [lindex [split [get_full_name $pin] /] 0]
+            set block [expr {[string match u_part* $block] ? $block : "top"}]
+            if {[string match RM_* $cell] && $clock eq "core_clk"} {
+                lappend banks $time
+                continue
+            }
+            lappend sinks $time
+            dict lappend blocks $block $time
+        }
+        if {![llength $sinks]} {
+            judge 0 "$clock: no sinks"
+            continue
+        }
+        dict for {block times} $blocks {
+            puts [format "note: %-12s %-7s %5d sinks %.3f to %.3f ns" $clock $block [llength $times] \
+                      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        }
+        if {[llength $banks]} {
+            puts [format "note: %-12s banks   %5d clock pins %.3f to %.3f ns, left out" $clock [llength $banks] \
+                      [tcl::mathfunc::min {*}$banks] [tcl::mathfunc::max {*}$banks]]
+        }
+        set earliest [tcl::mathfunc::min {*}$sinks]
+        set latest   [tcl::mathfunc::max {*}$sinks]
+        judge [expr {$latest <= $insertion}] \
+            [format "%-12s insertion %.3f ns over %d sinks (target at most %.1f)" $clock $latest [llength $sinks] $insertion]
+        judge [expr {$latest - $earliest <= $skew}] \
+            [format "%-12s skew %.3f ns, sinks %.3f to %.3f (target at most %.1f)" $clock \
+                 [expr {$latest - $earliest}] $earliest $latest $skew]
+        if {[llength $window]} {
+            lassign $window low high
+            judge [expr {$earliest >= $low && $latest <= $high}] \
+                [format "%-12s every sink between %.3f and %.3f ns (target %.1f to %.1f)" $clock $earliest $latest $low $high]
+        }
+    }
+}
+
 finish

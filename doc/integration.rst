@@ -453,8 +453,8 @@ scan_en, scan_mode                             constant                0        
 The flows add two stricter settings to these constraints. Both time the scan
 ports at 0 ns in the functional period, so that hold repair covers the scan
 paths, and the partition repairs hold on the word bus against 0 ns from its
-pin. The top's last repair round does the same on its word ports
-(``flow/rdg_top/eco_word_hold.sdc``), because in shift mode the top delays
+pin. The top's flow does the same on its word ports from its first hold
+repair on (``flow/rdg_top/flow.sdc``), because in shift mode the top delays
 each word clock by about 1.2 ns ahead of its partition.
 
 7 Rebuilding and hand-off

@@ -906,12 +906,38 @@ estimated the partition too low because the 16 delay recurrences, with their
 ALIGN_DEPTH moves about 730 logic cells and 16,900 um², so the largest
 accepted value, 12, would add about 5,800 logic cells to depth 4.
 
-The four banks take 602,600 um² (150,650 um² each). At 52% utilization the
-synthesized area at depth 4 gives (417,700 + 602,600) / 0.52 = 1.96 mm² of
-core, or about 1,075 by 1,827 um at 1:1.7. Scan replacement adds about 15 um²
-a flop, or 69,000 um² for 4,626 flops, which raises the core to about 2.10 mm²
-(about 1,110 by 1,888 um) before placement buffers. The final outline is set
-from the placed area once scan flops and buffers are in.
+The four banks take 602,600 um² (150,650 um² each). The 52% is the
+utilization of the finished partition: every placed cell but fill, banks,
+taps and diodes included, over the core of the signed-off database. The
+outline is therefore set from the cell area that the finished partition will
+hold. The floorplan step counts the scan netlist's cells, with each tie cell
+counted once for every eight pins that it holds, since nearby pins share one
+after global placement. It multiplies that by a growth factor for the clock
+trees, repairs and diodes, adds the banks, divides by 0.52 and takes the
+width and height at 1:1.7 in whole sites and rows (``floorplan.tcl``).
+
+The growth factor is measured, as given below for partition run 17 (sources
+of this commit's parent), whose outline was set with a factor of 1.18.
+
+=================================  =============  ============
+Stage                              Cell area      Over the
+                                   (um²)          floorplan
+=================================  =============  ============
+synthesis                          418,100        0.85
+floorplan, scan flops in           489,600        1.00
+placement, legalized               501,100        1.02
+clock trees and their repair       543,300        1.11
+global route and its repair        554,900        1.13
+detailed route                     555,500        1.13
+repair round on the routed layout  559,100        1.14
+=================================  =============  ============
+
+The flow's slew limit of 1.0 ns (section 9.12) adds about 1% more, so the
+factor is 1.15. The core is then (489,600 x 1.15 + 602,600) / 0.52 =
+2.242 mm², 1,149.6 by 1,950.4 um at 1:1.7. With the 10 um margin the die is
+about 1,170 by 1,970 um, 2.30 mm², inside the outline ceiling of 2.45 mm².
+Run 17 itself, at the factor of 1.18, had a core of 1,155.4 by 1,965.6 um and
+finished at 51.3%.
 
 The top's 17,000 cells are still the plan's estimate. They are mostly its
 4,100 flops (partition interfaces, crossbar and output buffer), the lane select
@@ -957,11 +983,11 @@ at the top's port (the shift budget of 0 to 16 ns), and a clocked port keeps
 its hold check in every mode. The partition holds the bus from its own pin:
 its flow repairs hold on the bus against a minimum delay of 0 from the pin,
 which adds delay cells between the pins and the capture flops. The top delays
-each word clock by about 1.2 ns ahead of its partition, so the top's last
-repair round adds the rest, delay cells between its word ports and the
-partition, against the same minimum of 0 from the port
-(``flow/rdg_top/eco_word_hold.sdc``). The functional budget of 3.0 ns keeps
-its setup margin after them.
+each word clock by about 1.2 ns ahead of its partition, so the top's flow adds
+the rest, delay cells between its word ports and the partition, against the
+same minimum of 0 from the port, from its first hold repair on
+(``flow/rdg_top/flow.sdc``). The functional budget of 3.0 ns keeps its setup
+margin after them.
 
 9.11 IR drop
 ------------
@@ -972,6 +998,48 @@ The partition takes the larger share because its current flows in Metal1 rails
 and through the via stack to Metal5 and TopMetal1. The top's share covers its
 TopMetal1 and TopMetal2 grid, which is thick and fed at both ends of every
 strap.
+
+9.12 Flow margins
+-----------------
+
+Sign-off extracts the slow corner with 12% more capacitance than the nominal
+rules and the fast corner with 12% less. Every stage of the flow estimates
+wires with the same scaling (``layer_rc.tcl``), and the flow's last report
+reads its routed extraction under both scalings (``corner_report.tcl``), so
+the flow's routed slack is sign-off's. The library allows 2.5 ns of slew,
+but a weak gate at 1.5 to 2 ns on a long net was where the estimate and the
+extraction parted most, so the partition's flow repairs slew to 1.0 ns.
+Sign-off keeps the library's limit.
+
+9.13 Core clock tree
+--------------------
+
+The core clock's insertion and skew limits (section 2.1) count over every
+flop clock pin of all five blocks, timed flat from the top's core_clk port.
+Clock gates are part of the tree and are no sinks, their flops are. The ring
+and descriptor banks' clock pins are left out, because each is set early on
+purpose: a bank's clock must reach it no later than the flops that capture
+its read data (section 9.9). The word trees count their banks' A_CLK pins,
+which lie inside the word window (section 9.10).
+
+The skew limit of 0.6 ns is shared as follows.
+
+===================================================  ============
+Part                                                 Budget (ns)
+===================================================  ============
+spread of one partition's flops behind its pin       0.40
+arrival at the four partitions' core_clk pins        0.05
+top flops, placed inside the partitions' spread      0.00
+extraction and routing against the tree's estimate   0.15
+===================================================  ============
+
+The partition's tree is balanced leaf by leaf after it is built
+(``post_cts.tcl``): late leaves get stronger buffers, early ones weaker
+buffers or a buffer ahead, and flops left one level above their leaves are
+moved onto them. The top balances its four partition pins and the head of its
+own register tree twice, on placement estimates when the tree is built and on
+sign-off's parasitics in its repair round (``eco_clock_top.tcl``), with the
+top's median flop placed at the middle of the partitions' flops.
 
 10 Scan
 =======

@@ -61,9 +61,13 @@ part-grt: $(ROOT)/flow/rdg_part/flow.sdc
 part-route: $(ROOT)/flow/rdg_part/flow.sdc
 	$(ORFS_PART) route
 
-# Fill, parasitics, the final report, 6_final.odb and 6_final.gds
+# Fill, parasitics, the final report, 6_final.odb and 6_final.gds, and the
+# routed slack at sign-off's extraction corners (flow/scripts/corner_report.tcl)
+CORNER_REPORT = run RUN_SCRIPT=$(ROOT)/flow/scripts/corner_report.tcl RUN_LOG_NAME_STEM=6_corner_report
+
 part-final: $(ROOT)/flow/rdg_part/flow.sdc
 	$(ORFS_PART) finish
+	$(ORFS_PART) $(CORNER_REPORT)
 
 # Timing repair on the routed database: see ECO rounds below
 part-eco: part-final
@@ -133,6 +137,7 @@ top-route: $(ROOT)/flow/rdg_top/flow.sdc
 # Fill, parasitics and the final report, which need no partition layout
 top-final: $(ROOT)/flow/rdg_top/flow.sdc
 	$(ORFS_TOP) $(TOP_WORK)/logs/ihp-sg13g2/rdg_top/$(TOP_VARIANT)/6_report.log
+	$(ORFS_TOP) $(CORNER_REPORT)
 
 # The GDS merges the banks' and the routed partition's own
 top-gds: $(ROOT)/flow/rdg_top/flow.sdc
@@ -170,38 +175,37 @@ top-feeds-check:
 	diff -u $(ROOT)/signoff/rdg_top_feeds.toml $(ROOT)/build/signoff/rdg_top_feeds.toml
 
 # ----------------------------------------------------------------------------
-# ECO rounds
+# ECO round
 # ----------------------------------------------------------------------------
-# Timing repair on the routed database (flow/scripts/eco.tcl). A round reads
-# a flow variant's 6_final.odb with sign-off's own parasitics of it, repairs,
-# reroutes and writes the next variant, whose final report (and in the last
-# round its GDS) follows from the stock steps. Nets that a round rebuffers are
-# estimated from placement and then routed longer, so the first round keeps a
-# wider setup margin, and later rounds repair what each reroute lost: the
-# partition's second round left -1.02 ns at a clock gate's enable, on nets
-# that its reroute and antenna repair had lengthened, so it has a third. Both
-# levels are signed off and viewed from the variant eco.
+# Timing repair on the routed database (flow/scripts/eco.tcl). The round reads
+# the flow's 6_final.odb with sign-off's own parasitics of it, repairs,
+# reroutes and writes the variant eco, whose final report and GDS follow from
+# the stock steps. Both levels are signed off and viewed from that variant.
+# The flow estimates wires at sign-off's corners (flow/scripts/layer_rc.tcl),
+# so one round mends what the extraction finds beyond the estimates; three
+# were needed while the flow estimated nominal wires (runs/part_07_route.rst).
 #
-# The top's third round also repairs hold on the word bus against the shift
-# mode's minimum input delay (flow/rdg_top/eco_word_hold.sdc): sign-off's
-# shift mode read -0.457 ns there after the second round, since the top's flow
-# constraints are functional and the top delays each word clock by 1.2 ns
-# ahead of its partition. It also puts a strong buffer at each partition
-# output whose net reaches more than 2.0 ns of slew at a load: the second
-# round left ten row_data nets of 720 to 1,000 um at 2.58 to 2.86 ns.
+# The top's round also puts a strong buffer at each partition output whose net
+# reaches more than 2.0 ns of slew at a load: the release build's routed top
+# left ten row_data nets of 720 to 1,000 um at 2.58 to 2.86 ns.
 #
-# $(1) level, $(2) source variant, $(3) target variant, $(4) setup margin in
-# ns, $(5) further stock steps, $(6) constraints added to the flow's, $(7) load
-# slew in ns above which a block's output gets a buffer at its pin
+# The top's round also balances its core clock on the extracted layout
+# (flow/scripts/eco_clock_top.tcl), from the partition's slow view.
+#
+# $(1) level, $(2) source variant, $(3) setup margin in ns, $(4) load slew in
+# ns above which a block's output gets a buffer at its pin, $(5) the
+# partition's slow view for the clock balance
 define ECO_ROUND
-$$(ECO_RESULTS_$(1))/$(3)/6_final.odb: $$(ECO_RESULTS_$(1))/$(2)/6_final.odb $$(ROOT)/flow/scripts/eco.tcl $(6)
+$$(ECO_RESULTS_$(1))/eco/6_final.odb: $$(ECO_RESULTS_$(1))/$(2)/6_final.odb $$(ROOT)/flow/scripts/eco.tcl \
+                                      $$(ROOT)/flow/scripts/eco_clock_top.tcl
 	cd $$(ROOT) && $$(SIGNOFF) run signoff/rdg_$(1).toml --only parasitics -D $(1)_variant=$(2) \
 	    --out $$(ROOT)/build/signoff/rdg_$(1).$(2)
-	$$(ORFS_$(1)) FLOW_VARIANT=$(3) run RUN_SCRIPT=$$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$$(ORFS_$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_SOURCE=$$(ECO_RESULTS_$(1))/$(2) ECO_SPEF_DIR=$$(ROOT)/build/signoff/rdg_$(1).$(2)/parasitics \
-	    ECO_SETUP_MARGIN=$(4) ECO_EXTRA_SDC=$(6) ECO_BLOCK_SLEW=$(7)
-	$$(ORFS_$(1)) FLOW_VARIANT=$(3) do-6_report $(5)
-	cp $$(ECO_RESULTS_$(1))/$(3)/6_1_fill.sdc $$(ECO_RESULTS_$(1))/$(3)/6_final.sdc
+	    ECO_SETUP_MARGIN=$(3) ECO_BLOCK_SLEW=$(4) ECO_PART_VIEW=$(5)
+	$$(ORFS_$(1)) FLOW_VARIANT=eco do-6_report do-gds
+	$$(ORFS_$(1)) FLOW_VARIANT=eco $$(CORNER_REPORT)
+	cp $$(ECO_RESULTS_$(1))/eco/6_1_fill.sdc $$(ECO_RESULTS_$(1))/eco/6_final.sdc
 endef
 
 ECO_RESULTS_part = $(PART_WORK)/results/ihp-sg13g2/rdg_part
@@ -211,12 +215,8 @@ ORFS_top         = $(ORFS_TOP)
 PART_ECO         = $(ECO_RESULTS_part)/eco
 TOP_ECO          = $(ECO_RESULTS_top)/eco
 
-$(eval $(call ECO_ROUND,part,base,eco1,0.30,))
-$(eval $(call ECO_ROUND,part,eco1,eco2,0.10,))
-$(eval $(call ECO_ROUND,part,eco2,eco,0.10,do-gds))
-$(eval $(call ECO_ROUND,top,$(TOP_VARIANT),eco1,0.30,))
-$(eval $(call ECO_ROUND,top,eco1,eco2,0.10,))
-$(eval $(call ECO_ROUND,top,eco2,eco,0.10,do-gds,$(ROOT)/flow/rdg_top/eco_word_hold.sdc,2.0))
+$(eval $(call ECO_ROUND,part,base,0.10,))
+$(eval $(call ECO_ROUND,top,$(TOP_VARIANT),0.10,2.0,$(TOP_VIEWS)/rdg_part_slow.lib))
 
 $(PART_ECO)/6_final.gds: $(PART_ECO)/6_final.odb
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb

@@ -33,6 +33,9 @@ export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
 export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                          $(SRAM)/lib/$(BANK)_fast_1p32V_m55C.lib
 
+# Every stage estimates wires with sign-off's slow and fast capacitance
+export LAYER_PARASITICS_FILE  = $(PROJECT)/flow/scripts/layer_rc.tcl
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -46,6 +49,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 # ----------------------------------------------------------------------------
 export PRE_FLOORPLAN_TCL      = $(PROJECT)/flow/scripts/floorplan.tcl
 export FLOORPLAN_UTILIZATION  = 52
+export FLOORPLAN_GROWTH       = 1.15
 export FLOORPLAN_ASPECT       = 1.7
 export CORE_MARGIN            = 10
 export MAKE_TRACKS            = $(PROJECT)/flow/scripts/make_tracks.tcl
@@ -69,22 +73,31 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS                   = word_clk 0 core_clk {1 2 3 4}
 export PRE_IO_PLACEMENT_TCL          = $(PROJECT)/flow/scripts/pins_part.tcl
 export PLACE_DENSITY                 = 0.60
+# Timing-driven placement stops in its virtual repair on this design with
+# RSZ-2008 (buffering pin _39990_/X: wire step options empty), with and
+# without the corner wire RC, so the partition is placed for wire length and
+# repaired ahead of legalization (place_repair.tcl)
 export GPL_TIMING_DRIVEN             = 0
 export POST_GLOBAL_PLACE_TCL         = $(PROJECT)/flow/scripts/unfence.tcl
 export PRE_DETAIL_PLACE_TCL          = $(PROJECT)/flow/scripts/place_repair.tcl
+export TIE_SHARE_BIN                 = 60
+export TIE_SHARE_CELLS               = sg13g2_tiehi L_HI sg13g2_tielo L_LO
 export POST_DETAIL_PLACE_TCL         = $(PROJECT)/flow/scripts/connect_supplies.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 export PRE_CTS_TCL            = $(PROJECT)/flow/scripts/pre_cts.tcl
+# buf_16 at every level took 75,600 um2 for 1,680 buffers; buf_8 gives the
+# same latencies and skew for half the area
+export CTS_BUF_LIST           = sg13g2_buf_8
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT)/flow/scripts/post_cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.05
-export CLOCK_SKEW_TARGETS     = core_clk 0.55 word_clk 0.45
+export CLOCK_SKEW_TARGETS     = core_clk 0.30 word_clk 0.30
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -45,6 +45,9 @@ export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
                          $(SRAM)/lib/$(BANK)_fast_1p32V_m55C.lib \
                          $(PART)/rdg_part_fast.lib
 
+# Every stage estimates wires with sign-off's slow and fast capacitance
+export LAYER_PARASITICS_FILE  = $(PROJECT)/flow/scripts/layer_rc.tcl
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------

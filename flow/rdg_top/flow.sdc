@@ -62,3 +62,18 @@ dict for {chain clock} $chain_clocks {
 # synchronizer is repaired here too
 unset_path_exceptions -hold -from [get_ports core_rst_n]
 set_input_delay {*}$edge(core_clk) -min 0.0 [get_ports core_rst_n]
+
+# ----------------------------------------------------------------------------
+# Word bus in shift mode
+# ----------------------------------------------------------------------------
+# In shift mode the tester may drive each group's word bus 0 ns after the
+# group clock edge at the port (constraints/rdg_top_shift.sdc). The top delays
+# each word clock by about 1.2 ns ahead of its partition, whose view keeps a
+# hold check on the bus at its pin, so the bus needs delay between the ports
+# and the partition. The functional minimum of 3.0 ns hides that, so the flow
+# repairs hold against the shift mode's minimum of 0 from the first stage.
+# Setup keeps the functional 5.5 ns.
+foreach group {0 1 2 3} {
+    set_input_delay -clock g${group}_word_clk -min 0.0 \
+        [get_ports "g${group}_word_data\[*\] g${group}_word_valid g${group}_word_sof"]
+}

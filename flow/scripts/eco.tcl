@@ -17,15 +17,14 @@ read_db  $source/6_final.odb
 # The final report's step writes no constraints of its own, and a top that
 # stopped at the final report has only those of its fill step
 read_sdc [expr {[file exists $source/6_final.sdc] ? "$source/6_final.sdc" : "$source/6_1_fill.sdc"}]
-# Constraints that a round adds to the flow's, such as another mode's bound
-if {[env_var_exists_and_non_empty ECO_EXTRA_SDC]} {
-    utl::info FLW 993 "Constraints added: $::env(ECO_EXTRA_SDC)"
-    read_sdc $::env(ECO_EXTRA_SDC)
-}
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
     source $::env(PLATFORM_DIR)/derate.tcl
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
@@ -57,9 +56,33 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# The top's core clock, balanced on sign-off's parasitics
+if {[env_var_exists_and_non_empty ECO_PART_VIEW]} {
+    source [file join [file dirname [info script]] eco_clock_top.tcl]
+    eco_report "Clock balanced"
+}
+
 # Nets that the repair rebuffers get no wire, so the resizer estimates them
 # from placement, and the rest keep their extracted parasitics
 repair_design
+
+# Load pins of a net, as the timer names them
+proc eco_load_pins {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $loads
+}
+
+# A buf_8 for all of a net's loads, at a place given in database units
+proc eco_buffer_loads {loads x y name} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${name}_buf -net_name ${name}_net
+}
 
 # A weak gate that drives a long net gets a strong buffer beside it, for the
 # whole net: repair_design gave up on such a net (RSZ-0075, makeBufferedNet
@@ -90,16 +113,8 @@ proc eco_strong_drivers {limit} {
     }
     foreach pick $picks {
         lassign $pick inst net slew
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            }
-        }
-        lassign [$inst getLocation] x y
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name eco_drive_buf -net_name eco_drive_net
+        set loads [eco_load_pins $net]
+        eco_buffer_loads $loads {*}[$inst getLocation] eco_drive
         utl::info FLW 992 [format "%s: slew %.3f ns, buf_8 beside it for %d loads" [$inst getName] $slew [llength $loads]]
     }
 }
@@ -123,14 +138,9 @@ proc eco_block_drivers {limit} {
             if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
                 continue
             }
-            set loads {}
+            set loads [eco_load_pins $net]
             set worst 0.0
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal]} {
-                    continue
-                }
-                set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-                lappend loads $pin
+            foreach pin $loads {
                 set slew [get_property $pin slew_max]
                 if {$slew ne "" && $slew > $worst} {
                     set worst $slew
@@ -140,9 +150,7 @@ proc eco_block_drivers {limit} {
                 continue
             }
             lassign [$iterm getAvgXY] found x y
-            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name eco_block_buf -net_name eco_block_net
+            eco_buffer_loads $loads $x $y eco_block
             utl::info FLW 994 [format "%s/%s: load slew %.3f ns, buf_8 at the pin for %d loads" \
                 [$inst getName] [[$iterm getMTerm] getName] $worst [llength $loads]]
         }
@@ -185,7 +193,7 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
             dict set touched [$net getName] $net
         }
     }

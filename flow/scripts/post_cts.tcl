@@ -37,53 +37,204 @@ if {[info exists ::env(CLOCK_SKEW_TARGETS)]} {
 }
 
 # ----------------------------------------------------------------------------
-# Macro clock pins
+# Leaf balance
 # ----------------------------------------------------------------------------
-if {[info exists ::detached_clock_pins]} {
-    source [file join [file dirname [info script]] attach_macro_clocks.tcl]
+# The tree builder leaves gated and free branches up to 0.55 ns apart. A
+# window of the clock's target (CLOCK_SKEW_TARGETS, ns) is set below the 98th
+# percentile of the built tree's register latencies, and held for all rounds.
+# In each round a leaf buffer with a register past the window is made one size
+# stronger, and one with a register below it one size weaker, down to buf_2,
+# where the other end of the leaf leaves 50 ps of room. A buf_2 leaf still
+# early, with 150 ps of room, gets a buf_2 ahead of it (about 125 ps). A leaf
+# here is a buffer that drives registers and dummy loads only: a buffer that
+# also drives other buffers would move their whole subtrees. Rounds four to
+# six do the same one level up. No buffer goes past buf_8: a buf_16 leaf
+# loads its parent so much that its siblings came 0.3 ns later. A tree
+# balanced by hand stays as it is where CLOCK_SKEW_TARGETS is unset.
+if {[info exists ::env(CLOCK_SKEW_TARGETS)]} {
+    # Loads on a net that drive something themselves: buffers and gates.
+    # Registers, and the tree's dummy loads, whose outputs drive no pin, are
+    # left out.
+    proc driving_loads {net} {
+        set found {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getITermCount] > 1} {
+                    lappend found $inst
+                    break
+                }
+            }
+        }
+        return $found
+    }
+
+    # Registers on a net that also drives leaf buffers arrive one level early.
+    # Each moves to the nearest of those leaves that has room under the
+    # fanout limit of eight, or else gets a buf_2 of its own.
+    set moved 0
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set children [driving_loads $net]
+        if {[llength $children] == 0} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [$inst findITerm CLK] eq "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set best     ""
+            set distance 0
+            foreach child $children {
+                set output [$child findITerm X]
+                if {$output eq "NULL" || [[$output getNet] getITermCount] > 8} {
+                    continue
+                }
+                lassign [$child getLocation] child_x child_y
+                set here [expr {abs($child_x - $x) + abs($child_y - $y)}]
+                if {$best eq "" || $here < $distance} {
+                    set best     [$output getNet]
+                    set distance $here
+                }
+            }
+            if {$best eq ""} {
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "clock_delay_$added"]
+                set best   [odb::dbNet_create $block "clock_delay_net_$added"]
+                $best setSigType CLOCK
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $best
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                incr added
+            }
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+        }
+    }
+    utl::info FLW 953 "$moved registers moved from branch nets onto their leaves"
+
+    set sizes   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+    set window  [dict create]
+    set parents [dict create]
+    set below   [dict create]
+    foreach round {1 2 3 4 5 6} {
+        estimate_parasitics -placement
+        set latencies [::clock_arrival::latencies]
+        dict for {clock target} $::env(CLOCK_SKEW_TARGETS) {
+            set leaves [dict create]
+            set all    {}
+            dict for {pin corners} [dict get $latencies $clock] {
+                set latency [dict get $corners slow]
+                lappend all $latency
+                dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] $latency
+            }
+            set all [lsort -real $all]
+            if {![dict exists $window $clock]} {
+                dict set window $clock [lindex $all [expr {int(0.98 * ([llength $all] - 1))}]]
+            }
+            set top    [dict get $window $clock]
+            set bottom [expr {$top - $target * 1e-9}]
+
+            # From the fourth round on, the nets one level up are sized: a
+            # net that feeds leaves only takes the latencies of all of them
+            set groups [dict create]
+            dict for {leaf values} $leaves {
+                set driver [$leaf getFirstOutput]
+                if {$driver eq "NULL" || [llength [driving_loads $leaf]] > 0} {
+                    continue
+                }
+                if {$round <= 3} {
+                    dict set groups $leaf $values
+                    continue
+                }
+                set input [[$driver getInst] findITerm A]
+                if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                    dict lappend parents [$input getNet] $leaf
+                    dict set below $leaf $values
+                }
+            }
+            if {$round > 3} {
+                dict for {parent children} $parents {
+                    if {[llength [driving_loads $parent]] != [llength $children]} {
+                        continue
+                    }
+                    dict set groups $parent [concat {*}[lmap child $children {dict get $below $child}]]
+                }
+            }
+            set parents [dict create]
+            set below   [dict create]
+
+            set stronger 0
+            set weaker   0
+            set delayed  0
+            dict for {leaf values} $groups {
+                set driver [$leaf getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set inst  [$driver getInst]
+                set index [lsearch $sizes [[$inst getMaster] getName]]
+                if {$index < 0} {
+                    continue
+                }
+                set values [lsort -real $values]
+                set early  [lindex $values 0]
+                set late   [lindex $values end]
+                if {$late > $top && $early > $bottom + 50e-12} {
+                    if {$index < [llength $sizes] - 1} {
+                        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+                        incr stronger
+                    }
+                } elseif {$early < $bottom && $late < $top - 50e-12} {
+                    if {$index > 0} {
+                        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index - 1}]]]
+                        incr weaker
+                    } elseif {$late < $top - 150e-12} {
+                        set input  [$inst findITerm A]
+                        set source [$input getNet]
+                        set delay  [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "clock_delay_$added"]
+                        set net    [odb::dbNet_create $block "clock_delay_net_$added"]
+                        $net setSigType CLOCK
+                        $input disconnect
+                        [$delay findITerm A] connect $source
+                        [$delay findITerm X] connect $net
+                        $input connect $net
+                        $delay setLocation {*}[$inst getLocation]
+                        $delay setPlacementStatus PLACED
+                        incr added
+                        incr delayed
+                    }
+                }
+            }
+            utl::info FLW 954 [format "%s round %d: %.3f to %.3f ns against %.3f to %.3f, %d leaves stronger, %d weaker, %d delayed" \
+                $clock $round [expr {[lindex $all 0] * 1e9}] [expr {[lindex $all end] * 1e9}] \
+                [expr {$bottom * 1e9}] [expr {$top * 1e9}] $stronger $weaker $delayed]
+        }
+    }
+    global_connect
     detailed_placement
 }
 
 # ----------------------------------------------------------------------------
-# Early leaves
+# Macro clock pins
 # ----------------------------------------------------------------------------
-# Gated and free branches still came out up to 0.1 ns wider apart than the
-# skew limit allows. Each leaf buffer whose registers all arrive more than the
-# clock's target before its latest register is made one size weaker, twice
-# at most. CLOCK_SKEW_TARGETS holds the targets, in ns, by clock.
-if {[info exists ::env(CLOCK_SKEW_TARGETS)]} {
-    set weaker {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4}
-    foreach round {1 2} {
-        estimate_parasitics -placement
-        set latencies [::clock_arrival::latencies]
-        dict for {clock target} $::env(CLOCK_SKEW_TARGETS) {
-            set earliest {}
-            set latest   0.0
-            dict for {pin corners} [dict get $latencies $clock] {
-                set latency [dict get $corners slow]
-                set latest  [expr {max($latest, $latency)}]
-                set leaf    [[sta::sta_to_db_pin $pin] getNet]
-                if {![dict exists $earliest $leaf] || $latency < [dict get $earliest $leaf]} {
-                    dict set earliest $leaf $latency
-                }
-            }
-            set count 0
-            dict for {leaf latency} $earliest {
-                if {$latency >= $latest - $target * 1e-9} {
-                    continue
-                }
-                foreach iterm [$leaf getITerms] {
-                    set driver [$iterm getInst]
-                    set name   [[$driver getMaster] getName]
-                    if {[$iterm isOutputSignal] && [dict exists $weaker $name]} {
-                        $driver swapMaster [[ord::get_db] findMaster [dict get $weaker $name]]
-                        incr count
-                    }
-                }
-            }
-            utl::info FLW 954 "$clock: $count early leaf buffers made weaker in round $round"
-        }
-    }
+# After the leaf balance, so that each bank's clock follows its registers'
+# final latency
+if {[info exists ::detached_clock_pins]} {
+    source [file join [file dirname [info script]] attach_macro_clocks.tcl]
+    detailed_placement
 }
 
 # ----------------------------------------------------------------------------
