@@ -467,18 +467,20 @@ each word clock by about 1.2 ns ahead of its partition.
 them off. It takes about three hours on 15 cores. The steps are these.
 
 1. The partition is built to GDS (flow variant base) and repaired on its
-   routed database in three rounds, each on sign-off's parasitics of the
+   routed database in two rounds, each on sign-off's parasitics of the
    round before (variant eco). ``signoff run signoff/rdg_part.toml`` then
    judges the eco variant.
 2. Beside the partition's repair rounds, the top is built on the views of
-   the routed partition before repair. Its three repair rounds read the views
-   of the repaired partition, and its GDS merges that partition's GDS.
+   the routed partition before repair. Its one repair round reads the views
+   of the repaired partition, balances the core clock on sign-off's
+   parasitics, and its GDS merges that partition's GDS.
 3. ``make top-feeds-check`` compares the committed feed points with the
    floorplan, and ``signoff run signoff/rdg_top.toml`` judges the top, with
    the partition's finished run as its check of levels.
-4. The project's own checks (scan shift, four-state reset, flat timing and
-   the floorplan and clock targets) read both levels' final netlists and
-   sign-off's parasitics.
+4. The project's own checks (scan shift, four-state reset, flat timing with
+   the flat clock tree targets, and the floorplan targets) read both levels'
+   final netlists and sign-off's parasitics, and the stop-restart run on full
+   lines and the hand-off views follow.
 
 Each level's verdict is kept in build/signoff/NAME.status, and the target
 fails if either level failed. ``make signoff-part`` builds and signs off the

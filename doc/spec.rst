@@ -916,8 +916,10 @@ after global placement. It multiplies that by a growth factor for the clock
 trees, repairs and diodes, adds the banks, divides by 0.52 and takes the
 width and height at 1:1.7 in whole sites and rows (``floorplan.tcl``).
 
-The growth factor is measured, as given below for partition run 17 (sources
-of this commit's parent), whose outline was set with a factor of 1.18.
+The growth factor was set at 1.18 ahead of partition run 17, from the first
+signed-off partition less the clock tree and tie cells that this flow no
+longer spends. Run 17 measured it as below, with the sources of the commit
+that records it.
 
 =================================  =============  ============
 Stage                              Cell area      Over the
@@ -932,12 +934,13 @@ detailed route                     555,500        1.13
 repair round on the routed layout  559,100        1.14
 =================================  =============  ============
 
-The flow's slew limit of 1.0 ns (section 9.12) adds about 1% more, so the
-factor is 1.15. The core is then (489,600 x 1.15 + 602,600) / 0.52 =
-2.242 mm², 1,149.6 by 1,950.4 um at 1:1.7. With the 10 um margin the die is
-about 1,170 by 1,970 um, 2.30 mm², inside the outline ceiling of 2.45 mm².
-Run 17 itself, at the factor of 1.18, had a core of 1,155.4 by 1,965.6 um and
-finished at 51.3%.
+At 1.18 the core is (489,600 x 1.18 + 602,600) / 0.52 = 2.270 mm², which
+the floorplan step takes as 1,155.4 by 1,965.6 um (1:1.70). With the 10 um
+margin the die is 1,175.4 by 1,985.6 um, 2.334 mm², inside the outline
+ceiling of 2.45 mm². Run 17 finished at 1,161,750 um² of cells and banks,
+51.3% of the core. The measured 1.14 would size the core for 52.0%; the
+factor stays at 1.18 while the finished figure lies inside the 2 points
+that the target allows, since a new outline moves every placement.
 
 The top's 17,000 cells are still the plan's estimate. They are mostly its
 4,100 flops (partition interfaces, crossbar and output buffer), the lane select
@@ -1006,10 +1009,11 @@ Sign-off extracts the slow corner with 12% more capacitance than the nominal
 rules and the fast corner with 12% less. Every stage of the flow estimates
 wires with the same scaling (``layer_rc.tcl``), and the flow's last report
 reads its routed extraction under both scalings (``corner_report.tcl``), so
-the flow's routed slack is sign-off's. The library allows 2.5 ns of slew,
-but a weak gate at 1.5 to 2 ns on a long net was where the estimate and the
-extraction parted most, so the partition's flow repairs slew to 1.0 ns.
-Sign-off keeps the library's limit.
+the flow's routed slack is sign-off's. The timing repair at global route
+still reads its wires from the global route, which came 0.41 ns short of the
+routed extraction on partition run 17, so repair rounds on the routed
+database remain (``eco.tcl``): one at the top, and two in the partition,
+whose first round's new cells are themselves placed on estimates.
 
 9.13 Core clock tree
 --------------------

@@ -175,37 +175,39 @@ top-feeds-check:
 	diff -u $(ROOT)/signoff/rdg_top_feeds.toml $(ROOT)/build/signoff/rdg_top_feeds.toml
 
 # ----------------------------------------------------------------------------
-# ECO round
+# ECO rounds
 # ----------------------------------------------------------------------------
-# Timing repair on the routed database (flow/scripts/eco.tcl). The round reads
-# the flow's 6_final.odb with sign-off's own parasitics of it, repairs,
-# reroutes and writes the variant eco, whose final report and GDS follow from
-# the stock steps. Both levels are signed off and viewed from that variant.
-# The flow estimates wires at sign-off's corners (flow/scripts/layer_rc.tcl),
-# so one round mends what the extraction finds beyond the estimates; three
-# were needed while the flow estimated nominal wires (runs/part_07_route.rst).
+# Timing repair on the routed database (flow/scripts/eco.tcl). A round reads a
+# flow variant's 6_final.odb with sign-off's own parasitics of it, repairs,
+# reroutes and writes the next variant, whose final report, and in the last
+# round its GDS, follow from the stock steps. Both levels are signed off and
+# viewed from the variant eco. The flow estimates wires at sign-off's corners
+# (flow/scripts/layer_rc.tcl), so the top needs one round. The partition
+# needs two: its first round's new cells are placed on estimates, and their
+# routes broke 0.21 ns of hold at a bank's write data and 0.43 ns of setup
+# (runs/part_08_closure.rst, run 19).
 #
 # The top's round also puts a strong buffer at each partition output whose net
-# reaches more than 2.0 ns of slew at a load: the release build's routed top
-# left ten row_data nets of 720 to 1,000 um at 2.58 to 2.86 ns.
+# reaches more than 2.0 ns of slew at a load (the release build's routed top
+# left ten row_data nets of 720 to 1,000 um at 2.58 to 2.86 ns), and balances
+# its core clock on the extracted layout (flow/scripts/eco_clock_top.tcl),
+# from the partition's slow view.
 #
-# The top's round also balances its core clock on the extracted layout
-# (flow/scripts/eco_clock_top.tcl), from the partition's slow view.
-#
-# $(1) level, $(2) source variant, $(3) setup margin in ns, $(4) load slew in
-# ns above which a block's output gets a buffer at its pin, $(5) the
-# partition's slow view for the clock balance
+# $(1) level, $(2) source variant, $(3) target variant, $(4) setup margin in
+# ns, $(5) further stock steps, $(6) load slew in ns above which a block's
+# output gets a buffer at its pin, $(7) the partition's slow view for the
+# clock balance
 define ECO_ROUND
-$$(ECO_RESULTS_$(1))/eco/6_final.odb: $$(ECO_RESULTS_$(1))/$(2)/6_final.odb $$(ROOT)/flow/scripts/eco.tcl \
-                                      $$(ROOT)/flow/scripts/eco_clock_top.tcl
+$$(ECO_RESULTS_$(1))/$(3)/6_final.odb: $$(ECO_RESULTS_$(1))/$(2)/6_final.odb $$(ROOT)/flow/scripts/eco.tcl \
+                                       $$(ROOT)/flow/scripts/eco_clock_top.tcl
 	cd $$(ROOT) && $$(SIGNOFF) run signoff/rdg_$(1).toml --only parasitics -D $(1)_variant=$(2) \
 	    --out $$(ROOT)/build/signoff/rdg_$(1).$(2)
-	$$(ORFS_$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$$(ORFS_$(1)) FLOW_VARIANT=$(3) run RUN_SCRIPT=$$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_SOURCE=$$(ECO_RESULTS_$(1))/$(2) ECO_SPEF_DIR=$$(ROOT)/build/signoff/rdg_$(1).$(2)/parasitics \
-	    ECO_SETUP_MARGIN=$(3) ECO_BLOCK_SLEW=$(4) ECO_PART_VIEW=$(5)
-	$$(ORFS_$(1)) FLOW_VARIANT=eco do-6_report do-gds
-	$$(ORFS_$(1)) FLOW_VARIANT=eco $$(CORNER_REPORT)
-	cp $$(ECO_RESULTS_$(1))/eco/6_1_fill.sdc $$(ECO_RESULTS_$(1))/eco/6_final.sdc
+	    ECO_SETUP_MARGIN=$(4) ECO_BLOCK_SLEW=$(6) ECO_PART_VIEW=$(7)
+	$$(ORFS_$(1)) FLOW_VARIANT=$(3) do-6_report $(5)
+	$$(ORFS_$(1)) FLOW_VARIANT=$(3) $$(CORNER_REPORT)
+	cp $$(ECO_RESULTS_$(1))/$(3)/6_1_fill.sdc $$(ECO_RESULTS_$(1))/$(3)/6_final.sdc
 endef
 
 ECO_RESULTS_part = $(PART_WORK)/results/ihp-sg13g2/rdg_part
@@ -215,8 +217,9 @@ ORFS_top         = $(ORFS_TOP)
 PART_ECO         = $(ECO_RESULTS_part)/eco
 TOP_ECO          = $(ECO_RESULTS_top)/eco
 
-$(eval $(call ECO_ROUND,part,base,0.10,))
-$(eval $(call ECO_ROUND,top,$(TOP_VARIANT),0.10,2.0,$(TOP_VIEWS)/rdg_part_slow.lib))
+$(eval $(call ECO_ROUND,part,base,eco1,0.10,,,))
+$(eval $(call ECO_ROUND,part,eco1,eco,0.10,do-gds,,))
+$(eval $(call ECO_ROUND,top,$(TOP_VARIANT),eco,0.10,do-gds,2.0,$(TOP_VIEWS)/rdg_part_slow.lib))
 
 $(PART_ECO)/6_final.gds: $(PART_ECO)/6_final.odb
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb

@@ -224,3 +224,30 @@ in nanoseconds. Area is the standard-cell area without the banks.
      - 0
      - 0
      - 612,719
+   * - part_08_closure (run 17)
+     - rdg_part
+     - buf_8 tree, shared ties, corner wires, outline for 52%; one repair round, GDS, sign-off without the record: FAIL (hold, clock slew, electrical)
+     - +0.005
+     - 0.00
+     - -0.180
+     - 0
+     - 0
+     - 559,149
+   * - part_08_closure (run 18)
+     - rdg_part
+     - 1.0 ns flow slew limit, tree leaves held to buf_8; stopped in global route (GRT-0228)
+     - -0.451 (repair at global route)
+     - -18.0
+     -
+     -
+     -
+     -
+   * - top_09_closure (run 11)
+     - rdg_top
+     - on part run 17; one repair round with the clock balance, GDS, sign-off without DRC: FAIL (electrical, levels)
+     - +0.251
+     - 0.00
+     - +0.077
+     - 0
+     - not run
+     - 622,983

@@ -49,7 +49,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 # ----------------------------------------------------------------------------
 export PRE_FLOORPLAN_TCL      = $(PROJECT)/flow/scripts/floorplan.tcl
 export FLOORPLAN_UTILIZATION  = 52
-export FLOORPLAN_GROWTH       = 1.15
+export FLOORPLAN_GROWTH       = 1.18
 export FLOORPLAN_ASPECT       = 1.7
 export CORE_MARGIN            = 10
 export MAKE_TRACKS            = $(PROJECT)/flow/scripts/make_tracks.tcl

@@ -32,12 +32,3 @@ set_output_delay {*}$scan_word_edge 0.0 [get_ports {scan_out[0]}]
 # from the pin for the whole word tree. The functional budget of 3.0 ns hides
 # that, so the flow repairs hold against a minimum delay of 0 from the pin.
 set_input_delay -clock word_clk -min 0.0 [get_ports {word_data[*] word_valid word_sof}]
-
-# ----------------------------------------------------------------------------
-# Slew
-# ----------------------------------------------------------------------------
-# The library allows 2.5 ns, and repair_design left weak gates at up to 2 ns
-# on nets of 200 to 470 um, which the routed extraction then made the worst
-# paths (99 buf_8 went in beside them on the routed database of partition run
-# 17). The flow repairs slew to 1.0 ns instead; sign-off keeps the library's.
-set_max_transition 1.0 [current_design]

@@ -8,7 +8,8 @@
 # corner and 0.88 at the fast one (C_UNIT of its SPEF), so the flow's SPEF is
 # read again here under those units, one copy a corner.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+# A top that stops at the final report has only its fill step's constraints
+load_design 6_final.odb [expr {[file exists $::env(RESULTS_DIR)/6_final.sdc] ? "6_final.sdc" : "6_1_fill.sdc"}]
 
 set spef $::env(RESULTS_DIR)/6_final.spef
 foreach {corner scale} {slow 1.12 fast 0.88} {

@@ -162,6 +162,49 @@ if {[env_var_exists_and_non_empty ECO_BLOCK_SLEW]} {
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Slew and capacitance that the extraction still puts over the library's
+# limits after the repairs: repair_design works on estimates for the nets that
+# it rebuffers, and sign-off of run 17 found 2 slews to 2.79 ns and 3 loads to
+# 359 fF on the partition, and 11 and 2 on the top, all on long nets. Each
+# driver of a violating pin gets a buf_8 beside it for its whole net.
+proc eco_limit_drivers {} {
+    set file $::env(REPORTS_DIR)/eco_limits.rpt
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set channel [open $file]
+    set report  [read $channel]
+    close $channel
+
+    set drivers {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || [get_property $pin is_clock]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+            dict set drivers [[$driver getInst] getName] $driver
+        }
+    }
+    # A net that only leaves by a port keeps its driver, which is the port's
+    # own buffer
+    dict for {name driver} $drivers {
+        set loads [eco_load_pins [$driver getNet]]
+        if {$loads eq {}} {
+            continue
+        }
+        eco_buffer_loads $loads {*}[[$driver getInst] getLocation] eco_limit
+        utl::info FLW 995 "$name: over a slew or capacitance limit, buf_8 beside it for [llength $loads] loads"
+    }
+}
+eco_limit_drivers
 eco_report "Repaired, before legalization"
 
 # Only new and resized cells may move: the rest are locked while they are
@@ -191,9 +234,13 @@ foreach inst [$block getInsts] {
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         continue
     }
+    # Clock nets are routed again only where a new cell sits on them, such as
+    # a clock balance buffer: a resized flop's clock net rerouted whole moved
+    # a bank clock and broke hold at its write port by 0.18 ns (run 17)
+    set kinds [expr {[dict exists $before $name] ? {SIGNAL} : {SIGNAL CLOCK}}]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        if {$net ne "NULL" && [$net getSigType] in $kinds} {
             dict set touched [$net getName] $net
         }
     }

@@ -43,14 +43,15 @@ if {[info exists ::env(CLOCK_SKEW_TARGETS)]} {
 # window of the clock's target (CLOCK_SKEW_TARGETS, ns) is set below the 98th
 # percentile of the built tree's register latencies, and held for all rounds.
 # In each round a leaf buffer with a register past the window is made one size
-# stronger, and one with a register below it one size weaker, down to buf_2,
-# where the other end of the leaf leaves 50 ps of room. A buf_2 leaf still
+# stronger, and one with a register below it one size weaker, down to buf_4,
+# where the other end of the leaf leaves 50 ps of room: buf_2 leaves reached
+# 223 ps of clock slew at the typical corner, where sign-off allows 150 (run
+# 17). No leaf goes past buf_8, the tree's own size: a buf_16 leaf loads its
+# parent so much that its siblings came 0.3 ns later. A buf_4 leaf still
 # early, with 150 ps of room, gets a buf_2 ahead of it (about 125 ps). A leaf
 # here is a buffer that drives registers and dummy loads only: a buffer that
-# also drives other buffers would move their whole subtrees. Rounds four to
-# six do the same one level up. No buffer goes past buf_8: a buf_16 leaf
-# loads its parent so much that its siblings came 0.3 ns later. A tree
-# balanced by hand stays as it is where CLOCK_SKEW_TARGETS is unset.
+# also drives other buffers would move their whole subtrees. A tree balanced
+# by hand stays as it is where CLOCK_SKEW_TARGETS is unset.
 if {[info exists ::env(CLOCK_SKEW_TARGETS)]} {
     # Loads on a net that drive something themselves: buffers and gates.
     # Registers, and the tree's dummy loads, whose outputs drive no pin, are
@@ -125,10 +126,8 @@ if {[info exists ::env(CLOCK_SKEW_TARGETS)]} {
     }
     utl::info FLW 953 "$moved registers moved from branch nets onto their leaves"
 
-    set sizes   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-    set window  [dict create]
-    set parents [dict create]
-    set below   [dict create]
+    set sizes  {sg13g2_buf_4 sg13g2_buf_8}
+    set window [dict create]
     foreach round {1 2 3 4 5 6} {
         estimate_parasitics -placement
         set latencies [::clock_arrival::latencies]
@@ -147,41 +146,12 @@ if {[info exists ::env(CLOCK_SKEW_TARGETS)]} {
             set top    [dict get $window $clock]
             set bottom [expr {$top - $target * 1e-9}]
 
-            # From the fourth round on, the nets one level up are sized: a
-            # net that feeds leaves only takes the latencies of all of them
-            set groups [dict create]
-            dict for {leaf values} $leaves {
-                set driver [$leaf getFirstOutput]
-                if {$driver eq "NULL" || [llength [driving_loads $leaf]] > 0} {
-                    continue
-                }
-                if {$round <= 3} {
-                    dict set groups $leaf $values
-                    continue
-                }
-                set input [[$driver getInst] findITerm A]
-                if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-                    dict lappend parents [$input getNet] $leaf
-                    dict set below $leaf $values
-                }
-            }
-            if {$round > 3} {
-                dict for {parent children} $parents {
-                    if {[llength [driving_loads $parent]] != [llength $children]} {
-                        continue
-                    }
-                    dict set groups $parent [concat {*}[lmap child $children {dict get $below $child}]]
-                }
-            }
-            set parents [dict create]
-            set below   [dict create]
-
             set stronger 0
             set weaker   0
             set delayed  0
-            dict for {leaf values} $groups {
+            dict for {leaf values} $leaves {
                 set driver [$leaf getFirstOutput]
-                if {$driver eq "NULL"} {
+                if {$driver eq "NULL" || [llength [driving_loads $leaf]] > 0} {
                     continue
                 }
                 set inst  [$driver getInst]
