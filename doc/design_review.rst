@@ -10,8 +10,10 @@ covering test or run is marked not yet run until it has run, and a failing one
 is given with its figure.
 
 The eight testbench runs of the specification, section 11, pass at both
-levels (signoff run --only bench), and the partition's DR-7 assertion holds in
-every run. The first implementation pass placed both levels, built their
+levels (signoff run --only bench), apart from the refusal checks of
++test=errors at the top, which wait for the line sequencer to follow the
+acceptance rule of case 3. The partition's DR-7 assertion holds in every
+run. The first implementation pass placed both levels, built their
 clock trees and routed them globally. The top, built on early views of the
 partition, was also routed in detail. Each figure from this pass names the
 run that gave it (Implementation runs). The second pass routed both levels
@@ -223,14 +225,20 @@ was settled as listed below.
      - built, passing
    * - 3
      - The latency estimate left out the start spread, so lines that the
-       sequencer accepts could exceed 6,400 cycles.
+       sequencer accepts could exceed 6,400 cycles. A start spread near the
+       220-sample limit also overran at rates below 1, where the rows fall
+       behind the samples.
      - Latency runs from the earliest first sample read to the acceptance of
-       the last beat, and is at most 3 x (span - 1) + 30 cycles. The
-       6,400-cycle figure holds for spans up to about 2,124 samples
-       (section 9.5).
-     - +test=workload FIGURE line_cycles, with lines that span about 2,081
-       samples and take up to 6,267 cycles
-     - settled in the specification, passing
+       the last beat, and is at most 3 x (span - 1) + 30 cycles. The line
+       sequencer's acceptance rule refuses a line whose span bound exceeds
+       2,124 samples, whose age bound exceeds 220 samples, or whose rate
+       could leave 0 to 4, and shows the reason in STATUS (sections 6.3, 9.2,
+       9.4 and 9.5).
+     - +test=workload with a line at the span limit (span 2,124 samples,
+       6,394 cycles, FIGURE line_cycles), +test=errors with lines at and one
+       past each limit
+     - specified, RTL change open: the line sequencer still checks the start
+       spread alone, so the refusal checks of +test=errors fail
    * - 4
      - The bank's own clock edge was not counted, so a read took 6 cycles to
        the row output.

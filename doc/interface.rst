@@ -126,8 +126,9 @@ The stream follows these rules.
 7. A line starts only after a shot has started on every group of the line
    that is up. The line latency, from the arrival of the earliest first sample
    that the line reads to the acceptance of its last beat with bf_ready held
-   high, is at most 6,400 core cycles for a line that spans 2,048 samples
-   (specification, section 9.5).
+   high, is at most 6,400 core cycles for every line that the acceptance rule
+   takes (specification, section 6.3). A line that it refuses is sent as
+   error rows, ERRORS bit 0 is set, and STATUS shows the reason (section 7).
 8. Backpressure stops the line. If bf_ready stays low long enough for an
    element to fall more than 224 samples behind the newest sample of its group
    (about 672 core cycles less the rows already buffered), the line is overrun
@@ -211,17 +212,23 @@ Bits     Field  Range      Content
 A valid command is queued, up to four commands deep, and leaves the queue when
 its descriptor load starts. The STATUS fields are given below.
 
-=======  ======  ==============================================================
-Bits     Field   Content
-=======  ======  ==============================================================
-3:0      up      bit N is 1 while group N is up (partition N's line_group_up)
-6:4      queue   number of queued commands, 0 to 4
-7        active  a line is active, from the start of its load to its line_end
-11:8     tag     tag of the active line, 0 when none is active
-=======  ======  ==============================================================
+=======  =======  =============================================================
+Bits     Field    Content
+=======  =======  =============================================================
+3:0      up       bit N is 1 while group N is up (partition N's line_group_up)
+6:4      queue    number of queued commands, 0 to 4
+7        active   a line is active, from the start of its load to its line_end
+11:8     tag      tag of the active line, 0 when none is active
+14:12    refused  conditions of the acceptance rule that the latest
+                  out-of-range line failed: bit 12 span, bit 13 spread,
+                  bit 14 rate (specification, section 6.3)
+=======  =======  =============================================================
 
 After a core reset the up bits of running groups return within S + 2 core
-cycles, where S is the synchronizer depth (specification, section 2.2).
+cycles, where S is the synchronizer depth (specification, section 2.2). The
+refused bits are loaded when an out-of-range line starts, together with
+ERRORS bit 0, and hold until the next out-of-range line or a core reset.
+A line can fail more than one condition.
 
 The ERRORS bits are set by the events below and cleared by writing 1. Bits 1,
 3 and 4 count only the partitions that take part in the active line
@@ -230,8 +237,8 @@ The ERRORS bits are set by the events below and cleared by writing 1. Bits 1,
 ===  ===================  =================================================================
 Bit  Name                 Set when
 ===  ===================  =================================================================
-0    out-of-range line    a loaded line has a start spread above 224 - ALIGN_DEPTH
-                          (220 samples)
+0    out-of-range line    a loaded line fails the acceptance rule (specification,
+                          section 6.3), with the reason in STATUS bits 14:12
 1    overrun line         an overrun turns the active line to error rows
 2    group-down line      a group of the active line is down at its start or goes down
                           while it runs

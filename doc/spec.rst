@@ -33,7 +33,8 @@ partition has one parameter, ALIGN_DEPTH, the number of alignment buffer
 entries per element, and values from 4 to 12 are accepted. Its default is
 rdg_pkg::ALIGN_DEPTH, which was set to 4 from the first synthesis because that
 value brings the partition nearest 16,500 cells (section 9.8). The top never
-overrides it and takes its start spread limit from the same constant. SRAMs,
+overrides it, and the line sequencer's acceptance rule is derived for this
+value (section 9.2). SRAMs,
 clock gates, synchronizers and reset synchronizers are used only through the
 wrappers rdg_sram_2p, rdg_sram_1p, rdg_clock_gate, rdg_sync, rdg_reset_sync
 and rdg_reset_pipe.
@@ -337,8 +338,8 @@ sign-extended to 28 bits.
 
 Depth d of the element reads sample g(d), which is half g(d)[0] of pair
 p = g(d) >> 1 at address {s, g(d)[7:1]}, and expects lap bit g(d)[8].
-Descriptors whose rate leaves the range 0 to 4 during the line are outside the
-intended use. The hardware then follows the modular result.
+The line sequencer refuses a line whose rate could leave the range 0 to 4
+(section 6.3), so the rate of an accepted line never wraps.
 
 4.5 Stream beat
 ---------------
@@ -654,9 +655,8 @@ A command leaves the queue when its load starts. For each line the sequencer:
    and lane k + 16 to partition (a0 + k + 16) >> 4, which is always the next
    partition, so each partition takes at most one descriptor a cycle.
 2. Finds the participating partitions, those with at least one active lane,
-   and checks the spread of the start integer parts (start[19:8]) over the
-   active lanes. A spread above 224 - ALIGN_DEPTH (220 samples) is out of
-   range (section 8).
+   and checks the line against the acceptance rule below. A line that fails
+   it is out of range (section 8).
 3. Waits until every participating partition that is up has pulsed line_shot
    since the load finished. With no participating partition up, or for an
    out-of-range line, it does not wait.
@@ -668,6 +668,53 @@ A command leaves the queue when its load starts. For each line the sequencer:
 An ABORT while the line is loading or waiting for its shot lets the load
 finish, then starts the line at once and aborts it in the next cycle, as for
 an out-of-range line. An ABORT while it runs is passed on as line_abort.
+
+The acceptance rule guarantees that an accepted line leaves with no error row
+within 6,400 core cycles of its earliest first sample, unless a group goes
+down, the line is aborted or the stream stalls past the limit of the
+interface specification (section 5). Its figures are taken over the active
+lanes of the line, from the descriptor fields of section 4.4 in samples,
+samples per depth and samples per depth per depth, with M = rows - 1. They
+are listed below.
+
+======  =====================================================================
+Figure  Definition
+======  =====================================================================
+S       start spread, the largest start[19:8] less the smallest
+R_hi    largest rate + M x max(largest accel, 0), a bound on the highest
+        rate that any step of the line uses
+R_lo    smallest rate + M x min(smallest accel, 0), a bound on the lowest
+        rate
+P       max(R_hi, 1), the longest time that a row can take, in sample
+        periods of 3 core cycles (section 9.4)
+B       S + 1 + ceil(M x P), the span bound
+A       S + M x (P - R_lo), the age bound
+======  =====================================================================
+
+The line is accepted when all three conditions below hold. Each condition
+that fails sets its bit of the STATUS field refused (interface specification,
+section 7).
+
+=========  ===================  ===================================  ==========
+Condition  Holds when           Keeps                                STATUS bit
+=========  ===================  ===================================  ==========
+span       B <= 2,124           the line within 6,400 cycles         12
+                                (section 9.5)
+spread     A <= 220             every read inside the read window    13
+                                (section 9.2)
+rate       R_lo >= 0 and        the rate recurrence from wrapping    14
+           R_hi < 4             (section 4.4)
+=========  ===================  ===================================  ==========
+
+The arithmetic is exact. In the 2.26 format of the recurrence (section 4.4)
+R_hi, R_lo and P are integers of at most 32 bits with sign, and the rule
+needs products of M (11 bits) by the largest and smallest accel (20 bits),
+by P and by P - R_lo. The largest and smallest accel need not belong to the
+lanes of the largest and smallest rate. A line with no active lane is always
+accepted. As examples, a line of 2,048 rows at rate 1 with no accel is
+accepted with a start spread of up to 76 samples (B = 2,124), a line of 96
+rows at rate 1 up to 220 (A = 220), and a line of 81 rows at rate 0.75 up to
+200 (A = 220).
 
 6.4 Transpose crossbar
 ----------------------
@@ -754,8 +801,8 @@ change.
      - ABORT is written while the line is loading, waiting or running
      - 5
    * - out of range
-     - start spread above 224 - ALIGN_DEPTH (the line is started at once and
-       aborted in the next cycle)
+     - the line fails the acceptance rule of section 6.3 (the line is started
+       at once and aborted in the next cycle)
      - 0
 
 Lane parity and lap errors do not end the line. They set the error flag of
@@ -784,23 +831,46 @@ pair. The window therefore keeps 13 pairs between the oldest pair read and the
 pair being written, so a read never meets a write on one address, and a pair
 that passes the check cannot be overwritten before the bank reads it.
 
-9.2 Largest start spread
-------------------------
+9.2 Read age and the spread limit
+---------------------------------
 
-While the rows wait for the element with the largest delay, the element with
-the smallest delay stops reading once its ALIGN_DEPTH entries are full. Its
-next read is then older than the newest written sample by the spread, less the
-R x ALIGN_DEPTH samples that it already holds (R is its rate), plus the time
-the rows take to move on. That time is about 7 samples: one at each end for the
-pair rounding, about 2 for the pointer crossing, and about 3 (8 core cycles)
-for the latest element's read, the row and the credit's return. The read is
-allowed while this age is at most 224 samples, so the spread may reach
-217 + R x ALIGN_DEPTH samples. The line sequencer takes 224 - ALIGN_DEPTH as
-the limit, which is 220 samples with ALIGN_DEPTH 4. This limit holds for rates
-of 0.75 and above, with one sample to spare at a rate of 1. A line with a
-lower rate and a spread near the limit can overrun, and growth of the spread
-during a line is caught in the same way. Both end the line as error rows
-(section 8).
+The age of a read is the newest sample written less the sample read. A read
+is allowed while its pair is at most 112 pairs behind wp (section 5.5), so the
+age must stay below about 224 samples. Two effects make a read old. The rows
+wait for the element with the largest delay, so an element with a smaller
+delay stops reading once its ALIGN_DEPTH entries are full, and its reads are
+older by the spread between the two. And the rows can leave more slowly than
+their samples arrive (section 9.4), so every read ages while the line runs.
+
+An element reads depth d once row d - (ALIGN_DEPTH - 1) has left, because it
+holds at most ALIGN_DEPTH - 1 depths before its credit returns. Its own
+samples advance by at least R_lo a row, while each row takes at most P sample
+periods after the latest sample of some earlier row has arrived (section 6.3
+gives both bounds). Its age over a line of M + 1 rows is therefore below
+S + M x (P - R_lo) + c, where c collects the fixed parts:
+
+=========================================================  =======
+Part                                                       Samples
+=========================================================  =======
+pair rounding, one sample at each end                      2
+pointer register and crossing                              2
+eligibility, grant, bank read and credit return            3
+ALIGN_DEPTH - 1 rows of credit held, at least 1 each       -3
+total c                                                    about 4
+=========================================================  =======
+
+With c about 4, the age bound A = S + M x (P - R_lo) may reach 224 - 4 = 220
+samples. For equal rates of 1 or more and no accel A is the start spread, and
+the limit is a spread of 220 samples. Below rate 1 the spread allowed shrinks
+by 1 - R_lo samples a row, and rates or accel that differ between elements,
+which make the spread grow during the line, count the same way through R_hi
+and R_lo. A start spread near 220 samples at a rate below
+about 0.85 overruns within a few dozen rows once all four elements of a bank
+are active, so the start spread alone does not decide a line.
+
+The limit is derived for ALIGN_DEPTH 4. A larger value only lets an element
+read sooner and a bank read further ahead, so the same limit holds with more
+margin.
 
 9.3 Write queue depth
 ---------------------
@@ -819,10 +889,17 @@ bus leaves between shots (interface specification, section 4).
 Each bank reads one word of two samples a cycle, so a partition reads 8 and an
 aperture on two partitions 16 samples a core cycle. Acquisition supplies
 32 x 40 MS/s / 120 MHz = 10.7 samples a cycle to a 32-lane line. The row port
-of a partition (16 lanes in 2 cycles) matches its banks. At rates near 1 one
-read serves two depths, so each row costs 2 cycles against the 3 cycles in
-which its samples arrive. Below a rate of 2/3 the row port sets the pace at 2
-cycles a row.
+of a partition (16 lanes in 2 cycles) matches its banks. At rate 1 one read
+serves two depths, so each row costs a bank 2 cycles against the 3 cycles in
+which its samples arrive. At a rate R below 1 a pair serves 2 / R depths and
+one read at most two of them, so the four elements of a bank need up to 8/3
+reads a row. With the grant and the credit loop of the alignment buffer
+(section 5.8) the bank then cannot keep up with the samples below a rate of
+about 0.85, and the rows take close to 3 cycles each, never fewer than the
+row port's 2. Above rate 1 the samples of a row take 3 x R cycles to arrive,
+and a bank needs at most one read per element and depth. The rule of
+section 6.3 therefore takes P = max(R_hi, 1) sample periods, of 3 core cycles,
+as the longest time that a row can take.
 
 9.5 Line latency
 ----------------
@@ -849,13 +926,18 @@ contention and clock phase                                 5
 total                                                      about 30
 =========================================================  ============
 
-The latency is therefore about 3 x (span - 1) + 30 cycles, or 2 x rows + 30
-when a rate below 2/3 makes the row port the limit. The requirement's 2,048-sample
-line is a line whose span is 2,048 samples, which gives
-3 x 2,047 + 30 = 6,171 cycles, 229 inside the 6,400 limit. A wider span, from
-a start spread or a spread that grows during the line, adds 3 cycles for each
-extra sample, and spans up to 2,124 samples still meet 6,400 cycles. The
-workload run prints the longest line as FIGURE line_cycles.
+The latency is therefore about 3 x (span - 1) + 30 cycles while the samples
+set the pace. The line sequencer bounds the span by B = S + 1 + ceil(M x P)
+(section 6.3). The latest sample of row r lies at most ceil(r x P) samples
+after the largest start, and each later row takes at most P sample periods
+(section 9.4), so the last row leaves within 3 x (B - 1) + 30 cycles of the
+earliest first sample. This meets 6,400 cycles for B up to
+(6,400 - 30) / 3 + 1 = 2,124 samples, the limit of the span condition. The
+requirement's 2,048-sample line is a line whose span is 2,048 samples, which
+gives 3 x 2,047 + 30 = 6,171 cycles, 229 inside the 6,400 limit. At rate 1
+with no accel B is the span itself, so a line of 2,048 rows may start its
+elements up to 76 samples apart. The workload run includes a line at this
+limit and prints the longest line as FIGURE line_cycles.
 
 9.6 Output stream and stem
 --------------------------
@@ -1005,8 +1087,8 @@ is tested where it stands, as dut.u_part0 to dut.u_part3. The testbench runs are
 =====================  =====================================================
 Run                    Content
 =====================  =====================================================
-+test=workload         full 2,048-deep lines back to back with spans of at
-                       most 2,048 samples, apertures on two and on three
++test=workload         full 2,048-deep lines back to back, one at the span
+                       limit of 2,124 samples, apertures on two and on three
                        partitions, a shot of odd length, no row error on
                        clean data, FIGURE line_cycles and the power activity
 +test=stop_restart     each word clock stopped and restarted three times
@@ -1019,8 +1101,9 @@ Run                    Content
                        first cycle after it
 +test=backpressure     bf_ready low for 700 and for 1,600 cycles mid-line
 +test=conflict         bank-conflict stress, four elements of a bank at once
-+test=errors           parity and lap injection, out-of-range descriptors,
-                       invalid and rejected commands, ring errors
++test=errors           parity and lap injection, lines at and one past each
+                       limit of the acceptance rule with their STATUS
+                       reasons, invalid and rejected commands, ring errors
 =====================  =====================================================
 
 Besides the testbench, a scan shift simulation runs through every chain, and a

@@ -63,8 +63,10 @@ Each miss stands in signoff/pending with its figure. In short:
   diodes and three repair rounds add 7 points to the floorplan's 50.4%.
 - The top's shift-mode hold on the word bus is repaired only in its third repair round; the next pass should carry
   that minimum in the top's flow constraints from the start.
-- Specification case 3 of the second review: the line sequencer does not flag a span above 2,124 samples, for which
-  the 6,400-cycle latency no longer holds, and no workload line sits at that limit.
+- Specification case 3 of the second review: the specification's acceptance rule (section 6.3) refuses a line whose
+  span bound exceeds 2,124 samples, whose age bound exceeds 220 samples, or whose rate could leave 0 to 4, with the
+  reason in STATUS. The line sequencer still checks only the start spread, so the refusal checks of +test=errors fail
+  until its RTL follows the rule.
 - Mutant survivors that lose the reset of a register that every use loads first, and at the top survivors visible
   only in scan mode (for example a reset pipeline's scan_mode select), are listed by the mutants check and have no
   better test yet.
@@ -73,7 +75,8 @@ Each miss stands in signoff/pending with its figure. In short:
 
 The RTL is ready to freeze: every line and branch is covered at both levels, the mutation bars are met, and no run
 of either pass called for an RTL change; the open items above are in the clock trees, the floorplan and the
-constraints. The partition core is 1,127.5 x 1,912.7 um (2.157 mm2, 1:1.70), which 52% utilization gives with
+constraints. The one exception is case 3: the acceptance rule calls for a change of the line sequencer
+(rtl/top/rdg_line_seq.sv) and its STATUS field. The partition core is 1,127.5 x 1,912.7 um (2.157 mm2, 1:1.70), which 52% utilization gives with
 602,600 um2 of banks; its die is 1,148.0 x 1,936.5 um. The top's core is 5,104.3 x 2,279.3 um (11.61 mm2, die
 11.78 mm2) with the four partitions in a row, 29.9 um channels and a 450 um stem.
 
