@@ -2,6 +2,7 @@
 # rdg_model.py: transaction-level reference model of rdg_top
 # ----------------------------------------------------------------------------
 from dataclasses import asdict, dataclass, field
+from fractions import Fraction
 
 
 # ----------------------------------------------------------------------------
@@ -16,7 +17,6 @@ SAMPLE_BITS       = 14
 SAMPLE_MASK       = (1 << SAMPLE_BITS) - 1
 INDEX_MODULUS     = 8192
 READ_WINDOW       = 224
-ALIGN_DEPTH       = 8
 MAX_ROWS          = 2048
 MAX_A0            = 32
 QUEUE_ENTRIES     = 4
@@ -28,6 +28,12 @@ FRACTION_BITS     = 26
 CYCLES_PER_SAMPLE = 3
 PIPELINE_TAIL     = 30
 LATENCY_LIMIT     = 6400
+
+# Acceptance rule, rates in the 2.26 format of the recurrence
+RATE_UNIT         = 1 << FRACTION_BITS
+RATE_WEIGHT       = 1 << 8
+AGE_FIXED         = 4
+AGE_LIMIT         = READ_WINDOW - AGE_FIXED
 
 NODE_ID           = 0x5
 ID_VALUE          = 0x4A52_4447_0001_0000
@@ -46,6 +52,10 @@ ERR_PARITY        = 1 << 3
 ERR_LAP           = 1 << 4
 ERR_ABORTED       = 1 << 5
 ERR_REJECTED      = 1 << 6
+
+REFUSED_SPAN      = 1 << 0
+REFUSED_SPREAD    = 1 << 1
+REFUSED_RATE      = 1 << 2
 
 
 # ----------------------------------------------------------------------------
@@ -73,6 +83,7 @@ STATUS_FIELDS = (
     ("queue",          4,  3),
     ("active",         7,  1),
     ("tag",            8,  4),
+    ("refused",       12,  3),
 )
 
 ERRORS_FIELDS = (
@@ -144,8 +155,9 @@ def pack_errors(**flags):
     return pack_fields(ERRORS_FIELDS, {name: flags.get(name, 0) for name, _, _ in ERRORS_FIELDS})
 
 
-def pack_status(group_up, queue, active, tag):
-    return pack_fields(STATUS_FIELDS, {"group_up": group_up, "queue": queue, "active": active, "tag": tag})
+def pack_status(group_up, queue, active, tag, refused=0):
+    return pack_fields(STATUS_FIELDS, {"group_up": group_up, "queue": queue, "active": active, "tag": tag,
+                                       "refused": refused})
 
 
 # ----------------------------------------------------------------------------
@@ -200,6 +212,45 @@ class LineCommand:
 
     def valid(self):
         return self.a0 <= MAX_A0 and 1 <= self.rows <= MAX_ROWS
+
+
+# ----------------------------------------------------------------------------
+# Acceptance rule
+# ----------------------------------------------------------------------------
+
+@dataclass(frozen=True)
+class Acceptance:
+    spread:     int = 0
+    span_bound: int = 0
+    age_bound:  Fraction = Fraction(0)
+    refused:    int = 0
+
+
+def acceptance(descriptors, rows):
+    active = [descriptor for descriptor in descriptors if descriptor.active]
+    if not active:
+        return Acceptance()
+    depths = rows - 1
+
+    starts = [descriptor.start >> 8 for descriptor in active]
+    spread = max(starts) - min(starts)
+    rate_high = (RATE_WEIGHT * max(descriptor.rate for descriptor in active)
+                 + depths * max(max(descriptor.accel for descriptor in active), 0))
+    rate_low = (RATE_WEIGHT * min(descriptor.rate for descriptor in active)
+                + depths * min(min(descriptor.accel for descriptor in active), 0))
+    pace = max(rate_high, RATE_UNIT)
+
+    span_bound = spread + 1 + -(-depths * pace // RATE_UNIT)
+    age_bound = spread + Fraction(depths * (pace - rate_low), RATE_UNIT)
+
+    refused = 0
+    if span_bound > largest_span():
+        refused |= REFUSED_SPAN
+    if age_bound > AGE_LIMIT:
+        refused |= REFUSED_SPREAD
+    if rate_low < 0 or rate_high >= 4 * RATE_UNIT:
+        refused |= REFUSED_RATE
+    return Acceptance(spread, span_bound, age_bound, refused)
 
 
 # ----------------------------------------------------------------------------
@@ -332,15 +383,13 @@ class WordCapture:
 
 class Gather:
 
-    def __init__(self, align_depth=ALIGN_DEPTH):
-        if not 4 <= align_depth <= 12:
-            raise ValueError(f"ALIGN_DEPTH = {align_depth} outside 4..12")
-        self.align_depth = align_depth
+    def __init__(self):
         self.groups = [WordCapture() for _ in range(GROUPS)]
         self.group_up = [1] * GROUPS
         self.descriptors = [[0] * LANES for _ in range(SLOTS)]
         self.queue = []
         self.errors = 0
+        self.refused = 0
 
     # Register access
     def access(self, write, address, data=0):
@@ -377,7 +426,7 @@ class Gather:
 
     def status(self):
         group_up = sum(up << n for n, up in enumerate(self.group_up))
-        return pack_status(group_up, len(self.queue), 0, 0)
+        return pack_status(group_up, len(self.queue), 0, 0, self.refused)
 
     # Ring node
     def ring(self, flits):
@@ -419,9 +468,10 @@ class Gather:
                 first_error[p] = min(first_error[p], row)
                 self.errors |= flag
 
-        # Start spread and error events
-        starts = [descriptors[lane].start >> 8 for lane in active]
-        if starts and max(starts) - min(starts) > READ_WINDOW - self.align_depth:
+        # Acceptance rule and error events
+        verdict = acceptance(descriptors, command.rows)
+        if verdict.refused:
+            self.refused = verdict.refused
             for p in partitions:
                 mark(p, 0, ERR_OUT_OF_RANGE)
         else:
@@ -483,12 +533,12 @@ class Gather:
 
 def line_span(descriptors, rows):
     active = [descriptor.samples(rows) for descriptor in descriptors if descriptor.active]
-    return max(times[-1] for times in active) - min(times[0] for times in active)
+    return max(times[-1] for times in active) - min(times[0] for times in active) + 1
 
 
 def latency_bound(span):
-    return CYCLES_PER_SAMPLE * span + PIPELINE_TAIL
+    return CYCLES_PER_SAMPLE * (span - 1) + PIPELINE_TAIL
 
 
 def largest_span(limit=LATENCY_LIMIT):
-    return (limit - PIPELINE_TAIL) // CYCLES_PER_SAMPLE
+    return (limit - PIPELINE_TAIL) // CYCLES_PER_SAMPLE + 1

@@ -32,6 +32,14 @@ def load(gather, slot, lane, start, rate=RATE_ONE, accel=0, **flags):
     gather.descriptors[slot][lane] = word
 
 
+def unpack_status(gather):
+    return rdg.unpack_fields(rdg.STATUS_FIELDS, gather.status())
+
+
+def aperture(starts, rate=RATE_ONE, accel=0):
+    return [rdg.Descriptor(start=start, rate=rate, accel=accel, active=1) for start in starts]
+
+
 # ----------------------------------------------------------------------------
 # Recurrence and formats
 # ----------------------------------------------------------------------------
@@ -82,6 +90,7 @@ class TestRegisters(unittest.TestCase):
 
     def test_status_errors(self):
         self.assertEqual(rdg.pack_status(group_up=0b1011, queue=2, active=1, tag=0xC), 0xCAB)
+        self.assertEqual(rdg.pack_status(group_up=0xF, queue=0, active=0, tag=0, refused=0b101), 0x500F)
         self.assertEqual(rdg.pack_errors(overrun=1, lap=1, rejected=1), 0x52)
 
     def test_register_access(self):
@@ -302,20 +311,20 @@ class TestLines(unittest.TestCase):
         feed(gather, 0, 230)
         feed(gather, 1, 230)
         load(gather, 0, 0, 0)
-        load(gather, 0, 1, 217 << 8)
+        load(gather, 0, 1, 221 << 8)
         load(gather, 0, 20, 5 << 8)
         rows = gather.run_line(rdg.LineCommand(0, 0, 3))
         self.assertEqual([row.error for row in rows], [1, 1, 1])
         self.assertEqual(rows[2].err, [1] * 32)
         self.assertEqual(rows[2].data, [0] * 32)
         self.assertEqual(gather.errors, rdg.ERR_OUT_OF_RANGE)
+        self.assertEqual(gather.access(0, rdg.ADDR_STATUS), (0, 0x200F))
 
-        # 216 samples is the limit at ALIGN_DEPTH 8, 220 at 4
-        load(gather, 0, 1, 216 << 8 | 0xFF)
-        self.assertEqual(gather.run_line(rdg.LineCommand(0, 0, 3))[2].data[:2], [32, value(0, 218, 1)])
-        load(gather, 0, 1, 220 << 8)
-        gather.align_depth = 4
-        self.assertEqual(gather.run_line(rdg.LineCommand(0, 0, 3))[2].error, 0)
+        # 220 samples at rate 1 is the limit, and the reason holds over a good line
+        load(gather, 0, 1, 220 << 8 | 0xFF)
+        self.assertEqual(gather.run_line(rdg.LineCommand(0, 0, 3))[2].data[:2], [32, value(0, 222, 1)])
+        self.assertEqual(gather.errors, rdg.ERR_OUT_OF_RANGE)
+        self.assertEqual(unpack_status(gather)["refused"], rdg.REFUSED_SPREAD)
 
     def test_out_of_range_lanes(self):
         gather = rdg.Gather()
@@ -371,16 +380,114 @@ class TestLines(unittest.TestCase):
 class TestLatency(unittest.TestCase):
 
     def test_bound(self):
-        self.assertEqual(rdg.latency_bound(2047), 6171)
-        self.assertEqual(rdg.latency_bound(2247), 6771)
-        self.assertEqual(rdg.largest_span(), 2123)
-        self.assertEqual(rdg.latency_bound(2123), 6399)
+        self.assertEqual(rdg.latency_bound(2048), 6171)
+        self.assertEqual(rdg.latency_bound(2248), 6771)
+        self.assertEqual(rdg.largest_span(), 2124)
+        self.assertEqual(rdg.latency_bound(2124), 6399)
 
     def test_span(self):
         near = rdg.Descriptor(start=0, rate=RATE_ONE, active=1)
         far = rdg.Descriptor(start=200 << 8, rate=RATE_ONE, active=1)
-        self.assertEqual(rdg.line_span([near, far, rdg.Descriptor(start=0xFFF00)], 2048), 2247)
-        self.assertEqual(rdg.line_span([near], 2048), 2047)
+        self.assertEqual(rdg.line_span([near, far, rdg.Descriptor(start=0xFFF00)], 2048), 2248)
+        self.assertEqual(rdg.line_span([near], 2048), 2048)
+
+
+# ----------------------------------------------------------------------------
+# Acceptance rule, each limit from both sides
+# ----------------------------------------------------------------------------
+
+class TestAcceptance(unittest.TestCase):
+
+    def verdict(self, descriptors, rows):
+        return rdg.acceptance(descriptors, rows)
+
+    def test_span_at_rate_one(self):
+        at = self.verdict(aperture([2 << 8, 78 << 8 | 0xFF]), 2048)
+        past = self.verdict(aperture([2 << 8, 79 << 8]), 2048)
+        self.assertEqual((at.span_bound, at.refused), (2124, 0))
+        self.assertEqual((past.span_bound, past.refused), (2125, rdg.REFUSED_SPAN))
+
+        # The bound is the span itself here
+        self.assertEqual(rdg.line_span(aperture([2 << 8, 78 << 8 | 0xFF]), 2048), 2124)
+
+    def test_span_above_rate_one(self):
+        # 1,415 steps of 1.5 samples reach 2,122.5, so B = 0 + 1 + 2,123
+        at = self.verdict(aperture([10 << 8], rate=0x60000), 1416)
+        past = self.verdict(aperture([10 << 8], rate=0x60000), 1417)
+        self.assertEqual((at.span_bound, at.refused), (2124, 0))
+        self.assertEqual((past.span_bound, past.refused), (2125, rdg.REFUSED_SPAN))
+
+    def test_span_with_accel(self):
+        # accel 1 adds 2,047 x 2^-26 to the rate bound, so 2,047 steps round up by one
+        at = self.verdict(aperture([0, 75 << 8], accel=1), 2048)
+        past = self.verdict(aperture([0, 76 << 8], accel=1), 2048)
+        self.assertEqual((at.span_bound, at.refused), (2124, 0))
+        self.assertEqual((past.span_bound, past.refused), (2125, rdg.REFUSED_SPAN))
+
+    def test_spread_at_rate_one(self):
+        at = self.verdict(aperture([0, 220 << 8 | 0xFF]), 96)
+        past = self.verdict(aperture([0, 221 << 8]), 96)
+        self.assertEqual((at.age_bound, at.refused), (220, 0))
+        self.assertEqual((past.age_bound, past.refused), (221, rdg.REFUSED_SPREAD))
+
+        # Above rate 1 the rows are paced by the samples, so only the start spread counts
+        fast = self.verdict(aperture([0, 220 << 8], rate=0x80000), 500)
+        self.assertEqual((fast.age_bound, fast.refused), (220, 0))
+
+    def test_spread_at_low_rate(self):
+        # Rate 0.75: each row may age the reads by a quarter of a sample
+        at = self.verdict(aperture([2 << 8, 202 << 8 | 0xFF], rate=0x30000), 81)
+        past = self.verdict(aperture([2 << 8, 202 << 8 | 0xFF], rate=0x30000), 82)
+        self.assertEqual((at.age_bound, at.refused), (220, 0))
+        self.assertEqual((past.age_bound, past.refused), (rdg.Fraction(881, 4), rdg.REFUSED_SPREAD))
+
+        # Without spread a line at rate 0.5 may have 441 rows
+        self.assertEqual(self.verdict(aperture([0], rate=0x20000), 441).refused, 0)
+        self.assertEqual(self.verdict(aperture([0], rate=0x20000), 442).refused, rdg.REFUSED_SPREAD)
+
+    def test_spread_growth(self):
+        # Early lane at 0.875, late lane at 1: the spread may grow by 1/8 a row
+        early = rdg.Descriptor(start=2 << 8, rate=0x38000, active=1)
+        late = rdg.Descriptor(start=62 << 8, rate=RATE_ONE, active=1)
+        self.assertEqual(self.verdict([early, late], 1281).age_bound, 220)
+        self.assertEqual(self.verdict([early, late], 1281).refused, 0)
+        self.assertEqual(self.verdict([early, late], 1282).refused, rdg.REFUSED_SPREAD)
+
+        # Negative accel lowers the rate bound by (rows - 1) x accel: 2,047^2 x 3,523 / 2^26 is 219.99
+        steady = rdg.Descriptor(start=0, rate=RATE_ONE, active=1)
+        slowing = rdg.Descriptor(start=0, rate=RATE_ONE, accel=-3523, active=1)
+        self.assertEqual(self.verdict([slowing, steady], 2048).refused, 0)
+        slowing = rdg.Descriptor(start=0, rate=RATE_ONE, accel=-3524, active=1)
+        self.assertEqual(self.verdict([slowing, steady], 2048).refused, rdg.REFUSED_SPREAD)
+
+    def test_rate(self):
+        self.assertEqual(self.verdict(aperture([0, 10 << 8], rate=0), 16).refused, 0)
+        self.assertEqual(self.verdict(aperture([0, 10 << 8], rate=0, accel=-1), 16).refused, rdg.REFUSED_RATE)
+        # Rate 4 - 2^-18 leaves 256 units of 2^-26, which 15 steps of accel 17 keep
+        self.assertEqual(self.verdict(aperture([0, 10 << 8], rate=0xFFFFF, accel=17), 16).refused, 0)
+        self.assertEqual(self.verdict(aperture([0, 10 << 8], rate=0xFFFFF, accel=18), 16).refused, rdg.REFUSED_RATE)
+
+    def test_several_reasons(self):
+        verdict = self.verdict(aperture([0, 300 << 8]), 2048)
+        self.assertEqual(verdict.refused, rdg.REFUSED_SPAN | rdg.REFUSED_SPREAD)
+        self.assertEqual(self.verdict([rdg.Descriptor(start=300 << 8)], 2048).refused, 0)
+
+    def test_refused_line(self):
+        gather = rdg.Gather()
+        feed(gather, 0, 40)
+        load(gather, 0, 0, 0, rate=0x30000)
+        load(gather, 0, 1, 200 << 8 | 0xFF, rate=0x30000)
+        rows = gather.run_line(rdg.LineCommand(0, 0, 82))
+        self.assertEqual({row.error for row in rows}, {1})
+        self.assertEqual(gather.errors, rdg.ERR_OUT_OF_RANGE)
+        self.assertEqual(unpack_status(gather)["refused"], rdg.REFUSED_SPREAD)
+
+        # Events of a refused line count for nothing, and the next refusal replaces the reason
+        load(gather, 0, 1, 0, rate=0, accel=-1)
+        gather.errors = 0
+        gather.run_line(rdg.LineCommand(0, 0, 4), events={"overrun": {0: 1}})
+        self.assertEqual(gather.errors, rdg.ERR_OUT_OF_RANGE)
+        self.assertEqual(unpack_status(gather)["refused"], rdg.REFUSED_RATE)
 
 
 if __name__ == "__main__":
