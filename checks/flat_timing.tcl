@@ -4,6 +4,7 @@
 
 set check_label "flat_timing $env(FLAT_MODE) $env(FLAT_CORNER)"
 source [file join [file dirname [info script]] judge.tcl]
+source [file join [file dirname [info script]] sta_items.tcl]
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -18,23 +19,29 @@ foreach file [list $top_netlist $part_netlist $sdc] {
     judge [file isfile $file] "input $file"
 }
 
+# The libraries that sign-off reads: the platform's cells and descriptor
+# bank, whose cells are an older revision than the kit's own (the kit's were
+# up to 160 ps slower on one 28-stage path), and the kit's ring bank
 set libraries {}
-set stdcell   $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set platform  $env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram      $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 switch $corner {
     slow_1p08V_125C {
-        lappend libraries $stdcell/sg13g2_stdcell_slow_1p08V_125C.lib \
-                          $sram/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+        lappend libraries $platform/sg13g2_stdcell_slow_1p08V_125C.lib \
+                          $platform/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
                           $sram/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
     }
     fast_1p32V_m40C {
-        lappend libraries $stdcell/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                          $sram/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+        lappend libraries $platform/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                          $platform/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
                           $sram/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
     }
     default {
         judge 0 "no libraries for corner $corner"
     }
+}
+foreach library $libraries {
+    judge [file isfile $library] "library $library"
 }
 if {$failures} {
     finish
@@ -109,39 +116,7 @@ suppress_msg 1010
 # Annotation
 # ----------------------------------------------------------------------------
 if {$extracted} {
-    # A driver with no load (a clock tree's dummy load, a bank's unused read
-    # port) has no wire and so no parasitics; every driver of a loaded net must
-    # have them
-    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-    if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-        && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-        set loaded 0
-        set dangling 0
-        set first ""
-        foreach line [split $annotation \n] {
-            set name [string trim $line]
-            if {$name eq "" || [string match "Found *" $name]} {
-                continue
-            }
-            set pin [get_pins -quiet $name]
-            set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-            if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-                + [llength [get_ports -quiet -of_objects $net]] > 0} {
-                incr loaded
-                if {$first eq ""} {
-                    set first $name
-                }
-            } else {
-                incr dangling
-            }
-        }
-        judge [expr {$loaded + $dangling == $unannotated}] \
-            "$unannotated unannotated drivers read from the report, $dangling of them with no load"
-        judge [expr {$loaded == 0 && $partial == 0}] \
-            "$loaded loaded nets without parasitics[expr {$first eq "" ? "" : " (first $first)"}], $partial partly annotated"
-    } else {
-        judge 0 "annotation report not understood: [lindex [split $annotation \n] 0]"
-    }
+    judge_annotation
 }
 
 # ----------------------------------------------------------------------------
@@ -150,20 +125,86 @@ if {$extracted} {
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 judge [expr {[llength $clocks] > 0}] "[llength $clocks] clocks in $mode: $clocks"
 
-foreach clock $clocks {
-    foreach {check delay} {setup max hold min} {
-        # One path per path group, so they are sorted by slack: the first group
-        # (asynchronous, say) is not always the worst
-        set paths [find_timing_paths -path_delay $delay -to [get_clocks $clock] -group_path_count 1 \
-                       -endpoint_path_count 1 -sort_by_slack]
-        if {![llength $paths]} {
-            judge 0 [format "%-12s %-5s no constrained path" $clock $check]
+foreach item [worst_slacks $clocks] {
+    lassign $item clock check slack endpoint
+    if {$slack eq ""} {
+        judge 0 [format "%-12s %-5s no constrained path" $clock $check]
+    } else {
+        judge [expr {$slack >= 0.0}] [format "%-12s %-5s worst slack %8.3f ns at %s" $clock $check $slack $endpoint]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees, flat
+# ----------------------------------------------------------------------------
+# Insertion and skew of each clock over its sinks in all five blocks, from the
+# top's port, where FLAT_TREES is set (the functional mode at the slow
+# corner). The sinks are the flops' clock pins. Clock gates are part of the
+# tree and are no sinks. The ring and descriptor banks are left out of the
+# core figures, since each bank clock is set early on purpose (no later than
+# its capture flops), and their range is given as a note. The word banks'
+# A_CLK pins lie in the word window and count. The limits are nominal
+# figures, so the OCV derate is taken off.
+if {[info exists env(FLAT_TREES)] && $env(FLAT_TREES)} {
+    set_timing_derate -early 1.0
+    set_timing_derate -late  1.0
+
+    # Clock, insertion limit, skew limit, sink window
+    set trees {
+        core_clk    5.1 0.6 {}
+        g0_word_clk 4.6 0.5 {2.0 2.5}
+        g1_word_clk 4.6 0.5 {2.0 2.5}
+        g2_word_clk 4.6 0.5 {2.0 2.5}
+        g3_word_clk 4.6 0.5 {2.0 2.5}
+    }
+    foreach {clock insertion skew window} $trees {
+        set sinks  {}
+        set banks  {}
+        set blocks [dict create]
+        foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+            # A bank's other port pin comes with it, on its own clock
+            set cell [get_property [get_cells -of_objects $pin] ref_name]
+            if {[string match *lgcp* $cell] || $clock ni [lmap item [get_property $pin clocks] {get_name $item}]} {
+                continue
+            }
+            set time [get_property $pin arrival_max_rise]
+            if {$time eq "" || $time in {INF -INF}} {
+                judge 0 "$clock: no arrival at [get_full_name $pin]"
+                continue
+            }
+            set block [lindex [split [get_full_name $pin] /] 0]
+            set block [expr {[string match u_part* $block] ? $block : "top"}]
+            if {[string match RM_* $cell] && $clock eq "core_clk"} {
+                lappend banks $time
+                continue
+            }
+            lappend sinks $time
+            dict lappend blocks $block $time
+        }
+        if {![llength $sinks]} {
+            judge 0 "$clock: no sinks"
             continue
         }
-        set path     [lindex $paths 0]
-        set slack    [get_property $path slack]
-        set endpoint [get_full_name [get_property $path endpoint]]
-        judge [expr {$slack >= 0.0}] [format "%-12s %-5s worst slack %8.3f ns at %s" $clock $check $slack $endpoint]
+        dict for {block times} $blocks {
+            puts [format "note: %-12s %-7s %5d sinks %.3f to %.3f ns" $clock $block [llength $times] \
+                      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        }
+        if {[llength $banks]} {
+            puts [format "note: %-12s banks   %5d clock pins %.3f to %.3f ns, left out" $clock [llength $banks] \
+                      [tcl::mathfunc::min {*}$banks] [tcl::mathfunc::max {*}$banks]]
+        }
+        set earliest [tcl::mathfunc::min {*}$sinks]
+        set latest   [tcl::mathfunc::max {*}$sinks]
+        judge [expr {$latest <= $insertion}] \
+            [format "%-12s insertion %.3f ns over %d sinks (target at most %.1f)" $clock $latest [llength $sinks] $insertion]
+        judge [expr {$latest - $earliest <= $skew}] \
+            [format "%-12s skew %.3f ns, sinks %.3f to %.3f (target at most %.1f)" $clock \
+                 [expr {$latest - $earliest}] $earliest $latest $skew]
+        if {[llength $window]} {
+            lassign $window low high
+            judge [expr {$earliest >= $low && $latest <= $high}] \
+                [format "%-12s every sink between %.3f and %.3f ns (target %.1f to %.1f)" $clock $earliest $latest $low $high]
+        }
     }
 }
 
