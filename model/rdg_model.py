@@ -35,6 +35,11 @@ RATE_WEIGHT       = 1 << 8
 AGE_FIXED         = 4
 AGE_LIMIT         = READ_WINDOW - AGE_FIXED
 
+# Shot set: pulses of one set at most SHOT_WINDOW core cycles apart, which
+# leaves the shots at most SHOT_SKEW samples apart at the pins
+SHOT_WINDOW       = 16
+SHOT_SKEW         = 6
+
 NODE_ID           = 0x5
 ID_VALUE          = 0x4A52_4447_0001_0000
 
@@ -232,16 +237,19 @@ def acceptance(descriptors, rows):
         return Acceptance()
     depths = rows - 1
 
+    # The rate of the last row is never used
+    steps = max(rows - 2, 0)
+
     starts = [descriptor.start >> 8 for descriptor in active]
     spread = max(starts) - min(starts)
     rate_high = (RATE_WEIGHT * max(descriptor.rate for descriptor in active)
-                 + depths * max(max(descriptor.accel for descriptor in active), 0))
+                 + steps * max(max(descriptor.accel for descriptor in active), 0))
     rate_low = (RATE_WEIGHT * min(descriptor.rate for descriptor in active)
-                + depths * min(min(descriptor.accel for descriptor in active), 0))
+                + steps * min(min(descriptor.accel for descriptor in active), 0))
     pace = max(rate_high, RATE_UNIT)
 
-    span_bound = spread + 1 + -(-depths * pace // RATE_UNIT)
-    age_bound = spread + Fraction(depths * (pace - rate_low), RATE_UNIT)
+    span_bound = spread + SHOT_SKEW + 1 + -(-depths * pace // RATE_UNIT)
+    age_bound = spread + SHOT_SKEW + Fraction(depths * (pace - rate_low), RATE_UNIT)
 
     refused = 0
     if span_bound > largest_span():
@@ -409,6 +417,8 @@ class Gather:
         if address == ADDR_ERRORS:
             if write:
                 self.errors &= ~data
+                if data & ERR_OUT_OF_RANGE:
+                    self.refused = 0
             return 0, 0 if write else self.errors
 
         if address == ADDR_STATUS and not write:
@@ -471,7 +481,7 @@ class Gather:
         # Acceptance rule and error events
         verdict = acceptance(descriptors, command.rows)
         if verdict.refused:
-            self.refused = verdict.refused
+            self.refused |= verdict.refused
             for p in partitions:
                 mark(p, 0, ERR_OUT_OF_RANGE)
         else:
@@ -525,6 +535,32 @@ class Gather:
         if parity_error or lap_error:
             return 0, 1
         return slot & SAMPLE_MASK, 0
+
+
+# ----------------------------------------------------------------------------
+# Shot set
+# ----------------------------------------------------------------------------
+
+# Pulses are the core cycles of each partition's line_shot pulses. A line
+# takes the first set in which every partition that it waits for has pulsed
+# after the load, each at most SHOT_WINDOW cycles after the set's first pulse.
+# The result gives each partition the position of its pulse, or None when no
+# set completes.
+def shot_set(pulses, partitions, load_end, window=SHOT_WINDOW):
+    events = sorted((cycle, p, n) for p in partitions for n, cycle in enumerate(pulses.get(p, []))
+                    if cycle > load_end)
+    chosen = {}
+    first = None
+    for cycle, p, n in events:
+        if first is not None and cycle - first > window:
+            chosen = {}
+            first = None
+        if first is None:
+            first = cycle
+        chosen[p] = n
+        if len(chosen) == len(partitions):
+            return chosen
+    return None
 
 
 # ----------------------------------------------------------------------------

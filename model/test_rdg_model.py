@@ -320,9 +320,9 @@ class TestLines(unittest.TestCase):
         self.assertEqual(gather.errors, rdg.ERR_OUT_OF_RANGE)
         self.assertEqual(gather.access(0, rdg.ADDR_STATUS), (0, 0x200F))
 
-        # 220 samples at rate 1 is the limit, and the reason holds over a good line
-        load(gather, 0, 1, 220 << 8 | 0xFF)
-        self.assertEqual(gather.run_line(rdg.LineCommand(0, 0, 3))[2].data[:2], [32, value(0, 222, 1)])
+        # 214 samples at rate 1 is the limit, and the reason holds over a good line
+        load(gather, 0, 1, 214 << 8 | 0xFF)
+        self.assertEqual(gather.run_line(rdg.LineCommand(0, 0, 3))[2].data[:2], [32, value(0, 216, 1)])
         self.assertEqual(gather.errors, rdg.ERR_OUT_OF_RANGE)
         self.assertEqual(unpack_status(gather)["refused"], rdg.REFUSED_SPREAD)
 
@@ -402,75 +402,80 @@ class TestAcceptance(unittest.TestCase):
         return rdg.acceptance(descriptors, rows)
 
     def test_span_at_rate_one(self):
-        at = self.verdict(aperture([2 << 8, 78 << 8 | 0xFF]), 2048)
-        past = self.verdict(aperture([2 << 8, 79 << 8]), 2048)
+        at = self.verdict(aperture([2 << 8, 72 << 8 | 0xFF]), 2048)
+        past = self.verdict(aperture([2 << 8, 73 << 8]), 2048)
         self.assertEqual((at.span_bound, at.refused), (2124, 0))
         self.assertEqual((past.span_bound, past.refused), (2125, rdg.REFUSED_SPAN))
 
-        # The bound is the span itself here
-        self.assertEqual(rdg.line_span(aperture([2 << 8, 78 << 8 | 0xFF]), 2048), 2124)
+        # The bound is the span and the shot skew here
+        self.assertEqual(rdg.line_span(aperture([2 << 8, 72 << 8 | 0xFF]), 2048), 2124 - rdg.SHOT_SKEW)
 
     def test_span_above_rate_one(self):
-        # 1,415 steps of 1.5 samples reach 2,122.5, so B = 0 + 1 + 2,123
-        at = self.verdict(aperture([10 << 8], rate=0x60000), 1416)
-        past = self.verdict(aperture([10 << 8], rate=0x60000), 1417)
+        # 1,411 steps of 1.5 samples reach 2,116.5, so B = 0 + 6 + 1 + 2,117
+        at = self.verdict(aperture([10 << 8], rate=0x60000), 1412)
+        past = self.verdict(aperture([10 << 8], rate=0x60000), 1413)
         self.assertEqual((at.span_bound, at.refused), (2124, 0))
         self.assertEqual((past.span_bound, past.refused), (2125, rdg.REFUSED_SPAN))
 
     def test_span_with_accel(self):
-        # accel 1 adds 2,047 x 2^-26 to the rate bound, so 2,047 steps round up by one
-        at = self.verdict(aperture([0, 75 << 8], accel=1), 2048)
-        past = self.verdict(aperture([0, 76 << 8], accel=1), 2048)
+        # accel 1 adds 2,046 x 2^-26 to the rate bound, so 2,047 steps round up by one
+        at = self.verdict(aperture([0, 69 << 8], accel=1), 2048)
+        past = self.verdict(aperture([0, 70 << 8], accel=1), 2048)
         self.assertEqual((at.span_bound, at.refused), (2124, 0))
         self.assertEqual((past.span_bound, past.refused), (2125, rdg.REFUSED_SPAN))
 
     def test_spread_at_rate_one(self):
-        at = self.verdict(aperture([0, 220 << 8 | 0xFF]), 96)
-        past = self.verdict(aperture([0, 221 << 8]), 96)
+        at = self.verdict(aperture([0, 214 << 8 | 0xFF]), 96)
+        past = self.verdict(aperture([0, 215 << 8]), 96)
         self.assertEqual((at.age_bound, at.refused), (220, 0))
         self.assertEqual((past.age_bound, past.refused), (221, rdg.REFUSED_SPREAD))
 
         # Above rate 1 the rows are paced by the samples, so only the start spread counts
-        fast = self.verdict(aperture([0, 220 << 8], rate=0x80000), 500)
+        fast = self.verdict(aperture([0, 214 << 8], rate=0x80000), 500)
         self.assertEqual((fast.age_bound, fast.refused), (220, 0))
 
     def test_spread_at_low_rate(self):
         # Rate 0.75: each row may age the reads by a quarter of a sample
-        at = self.verdict(aperture([2 << 8, 202 << 8 | 0xFF], rate=0x30000), 81)
-        past = self.verdict(aperture([2 << 8, 202 << 8 | 0xFF], rate=0x30000), 82)
+        at = self.verdict(aperture([2 << 8, 196 << 8 | 0xFF], rate=0x30000), 81)
+        past = self.verdict(aperture([2 << 8, 196 << 8 | 0xFF], rate=0x30000), 82)
         self.assertEqual((at.age_bound, at.refused), (220, 0))
         self.assertEqual((past.age_bound, past.refused), (rdg.Fraction(881, 4), rdg.REFUSED_SPREAD))
 
-        # Without spread a line at rate 0.5 may have 441 rows
-        self.assertEqual(self.verdict(aperture([0], rate=0x20000), 441).refused, 0)
-        self.assertEqual(self.verdict(aperture([0], rate=0x20000), 442).refused, rdg.REFUSED_SPREAD)
+        # Without spread a line at rate 0.5 may have 429 rows
+        self.assertEqual(self.verdict(aperture([0], rate=0x20000), 429).refused, 0)
+        self.assertEqual(self.verdict(aperture([0], rate=0x20000), 430).refused, rdg.REFUSED_SPREAD)
 
     def test_spread_growth(self):
         # Early lane at 0.875, late lane at 1: the spread may grow by 1/8 a row
         early = rdg.Descriptor(start=2 << 8, rate=0x38000, active=1)
-        late = rdg.Descriptor(start=62 << 8, rate=RATE_ONE, active=1)
+        late = rdg.Descriptor(start=56 << 8, rate=RATE_ONE, active=1)
         self.assertEqual(self.verdict([early, late], 1281).age_bound, 220)
         self.assertEqual(self.verdict([early, late], 1281).refused, 0)
         self.assertEqual(self.verdict([early, late], 1282).refused, rdg.REFUSED_SPREAD)
 
-        # Negative accel lowers the rate bound by (rows - 1) x accel: 2,047^2 x 3,523 / 2^26 is 219.99
+        # Negative accel lowers the rate bound by (rows - 2) x accel: 2,047 x 2,046 x 3,429 / 2^26 is 213.999
         steady = rdg.Descriptor(start=0, rate=RATE_ONE, active=1)
-        slowing = rdg.Descriptor(start=0, rate=RATE_ONE, accel=-3523, active=1)
+        slowing = rdg.Descriptor(start=0, rate=RATE_ONE, accel=-3429, active=1)
         self.assertEqual(self.verdict([slowing, steady], 2048).refused, 0)
-        slowing = rdg.Descriptor(start=0, rate=RATE_ONE, accel=-3524, active=1)
+        slowing = rdg.Descriptor(start=0, rate=RATE_ONE, accel=-3430, active=1)
         self.assertEqual(self.verdict([slowing, steady], 2048).refused, rdg.REFUSED_SPREAD)
 
     def test_rate(self):
         self.assertEqual(self.verdict(aperture([0, 10 << 8], rate=0), 16).refused, 0)
         self.assertEqual(self.verdict(aperture([0, 10 << 8], rate=0, accel=-1), 16).refused, rdg.REFUSED_RATE)
-        # Rate 4 - 2^-18 leaves 256 units of 2^-26, which 15 steps of accel 17 keep
-        self.assertEqual(self.verdict(aperture([0, 10 << 8], rate=0xFFFFF, accel=17), 16).refused, 0)
-        self.assertEqual(self.verdict(aperture([0, 10 << 8], rate=0xFFFFF, accel=18), 16).refused, rdg.REFUSED_RATE)
+        # The rate of the last row is never used, so two rows never see the accel
+        self.assertEqual(self.verdict(aperture([0, 10 << 8], rate=0, accel=-1), 2).refused, 0)
+        # Rate 4 - 2^-18 leaves 256 units of 2^-26, which 14 steps of accel 18 keep
+        self.assertEqual(self.verdict(aperture([0, 10 << 8], rate=0xFFFFF, accel=18), 16).refused, 0)
+        self.assertEqual(self.verdict(aperture([0, 10 << 8], rate=0xFFFFF, accel=19), 16).refused, rdg.REFUSED_RATE)
 
     def test_several_reasons(self):
         verdict = self.verdict(aperture([0, 300 << 8]), 2048)
         self.assertEqual(verdict.refused, rdg.REFUSED_SPAN | rdg.REFUSED_SPREAD)
         self.assertEqual(self.verdict([rdg.Descriptor(start=300 << 8)], 2048).refused, 0)
+
+        # A spread past 2,123 fails the span condition even for one row
+        self.assertEqual(self.verdict(aperture([0, 3000 << 8]), 1).refused, rdg.REFUSED_SPAN | rdg.REFUSED_SPREAD)
 
     def test_refused_line(self):
         gather = rdg.Gather()
@@ -482,12 +487,41 @@ class TestAcceptance(unittest.TestCase):
         self.assertEqual(gather.errors, rdg.ERR_OUT_OF_RANGE)
         self.assertEqual(unpack_status(gather)["refused"], rdg.REFUSED_SPREAD)
 
-        # Events of a refused line count for nothing, and the next refusal replaces the reason
+        # Events of a refused line count for nothing, and the reasons gather until ERRORS bit 0 is cleared
         load(gather, 0, 1, 0, rate=0, accel=-1)
         gather.errors = 0
         gather.run_line(rdg.LineCommand(0, 0, 4), events={"overrun": {0: 1}})
         self.assertEqual(gather.errors, rdg.ERR_OUT_OF_RANGE)
-        self.assertEqual(unpack_status(gather)["refused"], rdg.REFUSED_RATE)
+        self.assertEqual(unpack_status(gather)["refused"], rdg.REFUSED_SPREAD | rdg.REFUSED_RATE)
+        gather.access(1, rdg.ADDR_ERRORS, rdg.ERR_OVERRUN)
+        self.assertEqual(unpack_status(gather)["refused"], rdg.REFUSED_SPREAD | rdg.REFUSED_RATE)
+        gather.access(1, rdg.ADDR_ERRORS, rdg.ERR_OUT_OF_RANGE)
+        self.assertEqual(unpack_status(gather)["refused"], 0)
+
+
+# ----------------------------------------------------------------------------
+# Shot set
+# ----------------------------------------------------------------------------
+
+class TestShotSet(unittest.TestCase):
+
+    def test_together(self):
+        self.assertEqual(rdg.shot_set({0: [100], 1: [108]}, [0, 1], 50), {0: 0, 1: 0})
+        self.assertEqual(rdg.shot_set({0: [100], 1: [116]}, [0, 1], 50), {0: 0, 1: 0})
+
+    def test_load_ends_between_pulses(self):
+        # Group 1 about 10 cycles behind group 0, shots 444 cycles apart: the pulse
+        # of group 0 falls inside the load, so both groups take the next shot
+        pulses = {0: [98, 542], 1: [108, 552]}
+        self.assertEqual(rdg.shot_set(pulses, [0, 1], 100), {0: 1, 1: 1})
+        self.assertEqual(rdg.shot_set(pulses, [0, 1], 90), {0: 0, 1: 0})
+
+    def test_skew_past_window(self):
+        self.assertIsNone(rdg.shot_set({0: [100, 544], 1: [117, 561]}, [0, 1], 50))
+        self.assertEqual(rdg.shot_set({0: [100, 544], 1: [117, 560]}, [0, 1], 50), {0: 1, 1: 1})
+
+    def test_partitions_waited_for(self):
+        self.assertEqual(rdg.shot_set({0: [100], 2: [101]}, [2], 50), {2: 0})
 
 
 if __name__ == "__main__":
