@@ -36,14 +36,24 @@ module rdg_line_seq (
   input  logic             last_issued,
 
   output logic             out_of_range_event,
+  output logic [2:0]       refused,
   output logic             group_down_event,
   output logic             aborted_event
 );
 
-  localparam int SPREAD_LIMIT = 224 - rdg_pkg::ALIGN_DEPTH;
+  // Acceptance rule limits, in samples
+  localparam logic [12:0] SPAN_ROOM   = 13'd2123;
+  localparam logic [12:0] AGE_LIMIT   = 13'd220;
+  localparam logic [12:0] SHOT_SKEW   = 13'd6;
+  localparam logic [31:0] RATE_UNIT   = 32'h0400_0000;
 
-  // Reads take 16 cycles; the last spread result is ready five cycles later
-  localparam logic [4:0] LOAD_LAST = 5'd21;
+  // Pulses of one shot set lie at most this many cycles apart
+  localparam logic [4:0]  SHOT_WINDOW = 5'd16;
+
+  // Reads take 16 cycles; the extremes are final at count 19 and the rule's
+  // four products and compares take six more cycles
+  localparam logic [4:0]  LOAD_EXTREMES = 5'd19;
+  localparam logic [4:0]  LOAD_LAST     = 5'd25;
 
   typedef enum logic [2:0] {
     STATE_IDLE = 3'd0,
@@ -77,10 +87,26 @@ module rdg_line_seq (
   logic              spread_any_q;
   logic [11:0]       spread_min_q;
   logic [11:0]       spread_max_q;
-  logic              out_of_range_q;
+  logic [19:0]       pair_rate_min_q;
+  logic [19:0]       pair_rate_max_q;
+  logic [19:0]       pair_accel_min_q;
+  logic [19:0]       pair_accel_max_q;
+  logic [19:0]       rate_min_q;
+  logic [19:0]       rate_max_q;
+  logic [19:0]       accel_min_q;
+  logic [19:0]       accel_max_q;
+
+  logic [10:0]       multiplier_a_q;
+  logic [31:0]       multiplier_b_q;
+  logic [42:0]       product_q;
+  logic [30:0]       rate_high_q;
+  logic [31:0]       rate_low_q;
+  logic              span_fail_q;
+  logic [2:0]        refused_q;
 
   logic [3:0]        part_mask_q;
   logic [3:0]        shot_seen_q;
+  logic [4:0]        shot_age_q;
   logic              abort_pending_q;
   logic              abort_after_start_q;
   logic              aborted_q;
@@ -110,6 +136,26 @@ module rdg_line_seq (
   logic              start_ready;
   logic              starting;
   logic              group_down_now;
+  logic [3:0]        shot_new;
+  logic              shot_expired;
+  logic [19:0]       rate_a;
+  logic [19:0]       rate_b;
+  logic [19:0]       accel_a;
+  logic [19:0]       accel_b;
+  logic              rate_a_below_b;
+  logic              accel_a_below_b;
+  logic [10:0]       steps;
+  logic [18:0]       accel_up;
+  logic [19:0]       accel_down;
+  logic [30:0]       pace;
+  logic [31:0]       pace_margin;
+  logic [12:0]       skewed_spread;
+  logic [12:0]       span_room;
+  logic [12:0]       age_room;
+  logic              span_fail;
+  logic              spread_fail;
+  logic              rate_fail;
+  logic              out_of_range;
 
   // --------------------------------------------------------------------------
   // Line queue
@@ -159,7 +205,7 @@ module rdg_line_seq (
   // --------------------------------------------------------------------------
 
   assign line_live      = (state_q == STATE_LOAD) | (state_q == STATE_WAIT) | (state_q == STATE_RUN);
-  assign start_ready    = out_of_range_q | abort_pending_q | (&(~part_mask_q | ~group_up | shot_seen_q));
+  assign start_ready    = out_of_range | abort_pending_q | (&(~part_mask_q | ~group_up | shot_seen_q));
   assign starting       = (state_q == STATE_WAIT) & start_ready;
   assign group_down_now = |(part_mask_q & ~group_up);
 
@@ -202,14 +248,26 @@ module rdg_line_seq (
     end
   end
 
-  // Shots count only once the descriptors are in
+  // Shot set
+  // Shots count only once the descriptors are in. A set whose pulses do not
+  // all arrive within SHOT_WINDOW cycles of its first is dropped, so that a
+  // line never binds its partitions to different shots when the load ends
+  // between their pulses.
+  assign shot_new     = line_shot & part_mask_q;
+  assign shot_expired = (shot_age_q == SHOT_WINDOW);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       shot_seen_q <= '0;
-    end else if (state_q == STATE_LOAD) begin
-      shot_seen_q <= '0;
+      shot_age_q  <= '0;
+    end else if ((state_q == STATE_LOAD) | shot_expired) begin
+      shot_seen_q <= (state_q == STATE_LOAD) ? 4'd0 : shot_new;
+      shot_age_q  <= '0;
     end else begin
-      shot_seen_q <= shot_seen_q | line_shot;
+      shot_seen_q <= shot_seen_q | shot_new;
+      if (shot_seen_q != 4'd0) begin
+        shot_age_q <= shot_age_q + 5'd1;
+      end
     end
   end
 
@@ -236,11 +294,12 @@ module rdg_line_seq (
           group_down_q <= 1'b1;
         end
       end
-      abort_after_start_q <= starting & (out_of_range_q | abort_pending_q);
+      abort_after_start_q <= starting & (out_of_range | abort_pending_q);
     end
   end
 
-  assign out_of_range_event = starting & out_of_range_q;
+  assign out_of_range_event = starting & out_of_range;
+  assign refused            = starting ? refused_q : 3'd0;
   assign group_down_event   = (starting | (state_q == STATE_RUN)) & group_down_now & ~group_down_q;
   assign aborted_event      = abort_request & line_live;
 
@@ -340,12 +399,18 @@ module rdg_line_seq (
   assign desc_valid = desc_valid_q;
 
   // --------------------------------------------------------------------------
-  // Start spread check
+  // Acceptance rule
   // --------------------------------------------------------------------------
 
-  assign start_a   = bank_a_data[19:8];
-  assign start_b   = bank_b_data[19:8];
-  assign a_below_b = (start_a < start_b);
+  assign start_a         = bank_a_data[19:8];
+  assign start_b         = bank_b_data[19:8];
+  assign rate_a          = bank_a_data[39:20];
+  assign rate_b          = bank_b_data[39:20];
+  assign accel_a         = bank_a_data[59:40];
+  assign accel_b         = bank_b_data[59:40];
+  assign a_below_b       = (start_a < start_b);
+  assign rate_a_below_b  = (rate_a < rate_b);
+  assign accel_a_below_b = ($signed(accel_a) < $signed(accel_b));
 
   // Pair of the cycle
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -358,14 +423,26 @@ module rdg_line_seq (
 
   always_ff @(posedge core_clk) begin
     if (active_a & active_b) begin
-      pair_min_q <= a_below_b ? start_a : start_b;
-      pair_max_q <= a_below_b ? start_b : start_a;
+      pair_min_q       <= a_below_b ? start_a : start_b;
+      pair_max_q       <= a_below_b ? start_b : start_a;
+      pair_rate_min_q  <= rate_a_below_b ? rate_a : rate_b;
+      pair_rate_max_q  <= rate_a_below_b ? rate_b : rate_a;
+      pair_accel_min_q <= accel_a_below_b ? accel_a : accel_b;
+      pair_accel_max_q <= accel_a_below_b ? accel_b : accel_a;
     end else if (active_a) begin
-      pair_min_q <= start_a;
-      pair_max_q <= start_a;
+      pair_min_q       <= start_a;
+      pair_max_q       <= start_a;
+      pair_rate_min_q  <= rate_a;
+      pair_rate_max_q  <= rate_a;
+      pair_accel_min_q <= accel_a;
+      pair_accel_max_q <= accel_a;
     end else begin
-      pair_min_q <= start_b;
-      pair_max_q <= start_b;
+      pair_min_q       <= start_b;
+      pair_max_q       <= start_b;
+      pair_rate_min_q  <= rate_b;
+      pair_rate_max_q  <= rate_b;
+      pair_accel_min_q <= accel_b;
+      pair_accel_max_q <= accel_b;
     end
   end
 
@@ -375,10 +452,18 @@ module rdg_line_seq (
       spread_any_q <= 1'b0;
       spread_min_q <= '1;
       spread_max_q <= '0;
+      rate_min_q   <= '1;
+      rate_max_q   <= '0;
+      accel_min_q  <= 20'h7FFFF;
+      accel_max_q  <= 20'h80000;
     end else if (pop) begin
       spread_any_q <= 1'b0;
       spread_min_q <= '1;
       spread_max_q <= '0;
+      rate_min_q   <= '1;
+      rate_max_q   <= '0;
+      accel_min_q  <= 20'h7FFFF;
+      accel_max_q  <= 20'h80000;
     end else if (pair_any_q) begin
       spread_any_q <= 1'b1;
       if (pair_min_q < spread_min_q) begin
@@ -387,18 +472,86 @@ module rdg_line_seq (
       if (pair_max_q > spread_max_q) begin
         spread_max_q <= pair_max_q;
       end
+      if (pair_rate_min_q < rate_min_q) begin
+        rate_min_q <= pair_rate_min_q;
+      end
+      if (pair_rate_max_q > rate_max_q) begin
+        rate_max_q <= pair_rate_max_q;
+      end
+      if ($signed(pair_accel_min_q) < $signed(accel_min_q)) begin
+        accel_min_q <= pair_accel_min_q;
+      end
+      if ($signed(pair_accel_max_q) > $signed(accel_max_q)) begin
+        accel_max_q <= pair_accel_max_q;
+      end
     end
   end
 
-  assign spread = spread_max_q - spread_min_q;
+  // Figures in the 2.26 rate format
+  // The rate of the last row is never used, so the accel counts over rows - 2
+  // steps. Every product is unsigned: the accel goes in as its positive or
+  // negated negative part.
+  assign spread      = spread_max_q - spread_min_q;
+  assign steps       = (last_depth_q == 11'd0) ? 11'd0 : last_depth_q - 11'd1;
+  assign accel_up    = accel_max_q[19] ? 19'd0 : accel_max_q[18:0];
+  assign accel_down  = accel_min_q[19] ? 20'(-accel_min_q) : 20'd0;
+  assign pace        = (rate_high_q > RATE_UNIT[30:0]) ? rate_high_q : RATE_UNIT[30:0];
+  assign pace_margin = {1'b0, pace} - rate_low_q;
+
+  // One multiplier with registered inputs and output, one product a cycle:
+  // M x accel_up, M x accel_down, M x P, then M x (P - R_lo)
+  always_ff @(posedge core_clk) begin
+    case (load_count_q)
+      LOAD_EXTREMES: begin
+        multiplier_a_q <= steps;
+        multiplier_b_q <= {13'd0, accel_up};
+      end
+      LOAD_EXTREMES + 5'd1: begin
+        multiplier_b_q <= {12'd0, accel_down};
+      end
+      LOAD_EXTREMES + 5'd3: begin
+        multiplier_a_q <= last_depth_q;
+        multiplier_b_q <= {1'b0, pace};
+      end
+      default: begin
+        multiplier_b_q <= pace_margin;
+      end
+    endcase
+    product_q <= multiplier_a_q * multiplier_b_q;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (load_count_q == LOAD_EXTREMES + 5'd2) begin
+      rate_high_q <= {3'd0, rate_max_q, 8'd0} + product_q[30:0];
+    end
+    if (load_count_q == LOAD_EXTREMES + 5'd3) begin
+      rate_low_q <= {4'd0, rate_min_q, 8'd0} - product_q[31:0];
+    end
+  end
+
+  // Limits, with the skew of the shot set counted into the spread
+  assign skewed_spread = {1'b0, spread} + SHOT_SKEW;
+  assign span_room     = SPAN_ROOM - skewed_spread;
+  assign age_room      = AGE_LIMIT - skewed_spread;
+  assign span_fail     = (skewed_spread > SPAN_ROOM) | (product_q > {5'd0, span_room[11:0], 26'd0});
+  assign spread_fail   = (skewed_spread > AGE_LIMIT) | (product_q > {9'd0, age_room[7:0], 26'd0});
+  assign rate_fail     = rate_low_q[31] | (rate_high_q[30:28] != 3'd0);
+
+  always_ff @(posedge core_clk) begin
+    if (load_count_q == LOAD_EXTREMES + 5'd5) begin
+      span_fail_q <= span_fail;
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      out_of_range_q <= 1'b0;
-    end else begin
-      out_of_range_q <= spread_any_q & (spread > 12'(SPREAD_LIMIT));
+      refused_q <= '0;
+    end else if (load_count_q == LOAD_LAST) begin
+      refused_q <= {3{spread_any_q}} & {rate_fail, spread_fail, span_fail_q};
     end
   end
+
+  assign out_of_range = |refused_q;
 
   // --------------------------------------------------------------------------
   // Crossbar and status

@@ -32,6 +32,7 @@ module rdg_registers
   input  logic        line_active,
   input  logic [3:0]  line_tag,
   input  logic [3:0]  group_up,
+  input  logic [2:0]  refused,
   input  logic [5:0]  error_events
 );
 
@@ -63,6 +64,7 @@ module rdg_registers
   logic                    response_error_q;
   logic [63:0]             response_data_q;
   logic [6:0]              errors_q;
+  logic [2:0]              refused_q;
 
   logic                    settled;
   logic                    is_desc;
@@ -148,7 +150,7 @@ module rdg_registers
       decode_error = command_write_q & is_line_cmd & (~command_valid | queue_full);
     end else if (is_status) begin
       decode_error = command_write_q;
-      decode_data  = {52'd0, line_tag, line_active, queue_count, group_up};
+      decode_data  = {49'd0, refused_q, line_tag, line_active, queue_count, group_up};
     end else if (is_errors) begin
       decode_data = {57'd0, errors_q};
     end else if (is_id) begin
@@ -264,11 +266,14 @@ module rdg_registers
   // ERRORS register
   // --------------------------------------------------------------------------
 
+  // Refusal reasons gather until ERRORS bit 0 is cleared
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      errors_q <= '0;
+      errors_q  <= '0;
+      refused_q <= '0;
     end else begin
-      errors_q <= (errors_q & ~errors_clear) | {line_reject, error_events};
+      errors_q  <= (errors_q & ~errors_clear) | {line_reject, error_events};
+      refused_q <= (refused_q & ~{3{errors_clear[0]}}) | refused;
     end
   end
 

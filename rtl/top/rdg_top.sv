@@ -93,6 +93,7 @@ module rdg_top
   logic              forced_error;
   logic              last_issued;
   logic              out_of_range_event;
+  logic [2:0]        refused;
   logic              group_down_event;
   logic              aborted_event;
   logic              overrun_event;
@@ -222,6 +223,7 @@ module rdg_top
     .line_active     (line_active),
     .line_tag        (line_tag),
     .group_up        (group_up),
+    .refused         (refused),
     .error_events    (error_events)
   );
 
@@ -274,6 +276,7 @@ module rdg_top
     .forced_error       (forced_error),
     .last_issued        (last_issued),
     .out_of_range_event (out_of_range_event),
+    .refused            (refused),
     .group_down_event   (group_down_event),
     .aborted_event      (aborted_event)
   );
