@@ -51,9 +51,9 @@ module rdg_line_seq (
   localparam logic [4:0]  SHOT_WINDOW = 5'd16;
 
   // Reads take 16 cycles; the extremes are final at count 19 and the rule's
-  // four products and compares take six more cycles
+  // four products and compares take eleven more cycles
   localparam logic [4:0]  LOAD_EXTREMES = 5'd19;
-  localparam logic [4:0]  LOAD_LAST     = 5'd25;
+  localparam logic [4:0]  LOAD_LAST     = 5'd30;
 
   typedef enum logic [2:0] {
     STATE_IDLE = 3'd0,
@@ -97,10 +97,12 @@ module rdg_line_seq (
   logic [19:0]       accel_max_q;
 
   logic [10:0]       multiplier_a_q;
-  logic [31:0]       multiplier_b_q;
+  logic [15:0]       multiplier_b_q;
+  logic [26:0]       half_q;
   logic [42:0]       product_q;
   logic [30:0]       rate_high_q;
   logic [31:0]       rate_low_q;
+  logic [30:0]       pace_q;
   logic              span_fail_q;
   logic [2:0]        refused_q;
 
@@ -496,37 +498,63 @@ module rdg_line_seq (
   assign accel_up    = accel_max_q[19] ? 19'd0 : accel_max_q[18:0];
   assign accel_down  = accel_min_q[19] ? 20'(-accel_min_q) : 20'd0;
   assign pace        = (rate_high_q > RATE_UNIT[30:0]) ? rate_high_q : RATE_UNIT[30:0];
-  assign pace_margin = {1'b0, pace} - rate_low_q;
+  assign pace_margin = {1'b0, pace_q} - rate_low_q;
 
-  // One multiplier with registered inputs and output, one product a cycle:
-  // M x accel_up, M x accel_down, M x P, then M x (P - R_lo)
+  // One 11 x 16 multiplier with registered inputs and output takes each
+  // 32-bit operand in two halves, low half first, and the product register
+  // adds the high half two cycles after its inputs. The products are
+  // N x accel_up, N x accel_down, M x P, then M x (P - R_lo).
   always_ff @(posedge core_clk) begin
     case (load_count_q)
       LOAD_EXTREMES: begin
         multiplier_a_q <= steps;
-        multiplier_b_q <= {13'd0, accel_up};
+        multiplier_b_q <= accel_up[15:0];
       end
       LOAD_EXTREMES + 5'd1: begin
-        multiplier_b_q <= {12'd0, accel_down};
+        multiplier_b_q <= {13'd0, accel_up[18:16]};
+      end
+      LOAD_EXTREMES + 5'd2: begin
+        multiplier_b_q <= accel_down[15:0];
       end
       LOAD_EXTREMES + 5'd3: begin
+        multiplier_b_q <= {12'd0, accel_down[19:16]};
+      end
+      LOAD_EXTREMES + 5'd5: begin
         multiplier_a_q <= last_depth_q;
-        multiplier_b_q <= {1'b0, pace};
+        multiplier_b_q <= pace[15:0];
+      end
+      LOAD_EXTREMES + 5'd6: begin
+        multiplier_b_q <= {1'b0, pace[30:16]};
+      end
+      LOAD_EXTREMES + 5'd7: begin
+        multiplier_b_q <= pace_margin[15:0];
       end
       default: begin
-        multiplier_b_q <= pace_margin;
+        multiplier_b_q <= pace_margin[31:16];
       end
     endcase
-    product_q <= multiplier_a_q * multiplier_b_q;
+    half_q <= multiplier_a_q * multiplier_b_q;
   end
 
   always_ff @(posedge core_clk) begin
-    if (load_count_q == LOAD_EXTREMES + 5'd2) begin
+    case (load_count_q)
+      LOAD_EXTREMES + 5'd2, LOAD_EXTREMES + 5'd4, LOAD_EXTREMES + 5'd7, LOAD_EXTREMES + 5'd9: begin
+        product_q <= {16'd0, half_q};
+      end
+      default: begin
+        product_q <= product_q + {half_q, 16'd0};
+      end
+    endcase
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (load_count_q == LOAD_EXTREMES + 5'd4) begin
       rate_high_q <= {3'd0, rate_max_q, 8'd0} + product_q[30:0];
     end
-    if (load_count_q == LOAD_EXTREMES + 5'd3) begin
+    if (load_count_q == LOAD_EXTREMES + 5'd6) begin
       rate_low_q <= {4'd0, rate_min_q, 8'd0} - product_q[31:0];
     end
+    pace_q <= pace;
   end
 
   // Limits, with the skew of the shot set counted into the spread
@@ -538,7 +566,7 @@ module rdg_line_seq (
   assign rate_fail     = rate_low_q[31] | (rate_high_q[30:28] != 3'd0);
 
   always_ff @(posedge core_clk) begin
-    if (load_count_q == LOAD_EXTREMES + 5'd5) begin
+    if (load_count_q == LOAD_EXTREMES + 5'd9) begin
       span_fail_q <= span_fail;
     end
   end
