@@ -9,11 +9,10 @@ architecture, and the fix is part of the Jacaranda-RDG specification. A
 covering test or run is marked not yet run until it has run, and a failing one
 is given with its figure.
 
-The eight testbench runs of the specification, section 11, pass at both
-levels (signoff run --only bench), apart from the refusal checks of
-+test=errors at the top, which wait for the line sequencer to follow the
-acceptance rule of case 3. The partition's DR-7 assertion holds in every
-run. The first implementation pass placed both levels, built their
+The nine testbench runs of the specification, section 11, pass at both
+levels (signoff run --only bench on commit ee83f27), the refusal checks of
+the acceptance rule of case 3 included. The partition's DR-7 assertion
+holds in every run. The first implementation pass placed both levels, built their
 clock trees and routed them globally. The top, built on early views of the
 partition, was also routed in detail. Each figure from this pass names the
 run that gave it (Implementation runs). The second pass routed both levels
@@ -235,11 +234,10 @@ was settled as listed below.
        2,124 samples, whose age bound exceeds 220 samples, or whose rate
        could leave 0 to 4, and shows the reason in STATUS (sections 6.3, 9.2,
        9.4 and 9.5).
-     - +test=workload with a line at the span limit (span 2,124 samples,
-       6,394 cycles, FIGURE line_cycles), +test=errors with lines at and one
-       past each limit
-     - specified, RTL change open: the line sequencer still checks the start
-       spread alone, so the refusal checks of +test=errors fail
+     - +test=workload with a line at the span bound of 2,124 samples (span
+       2,118 samples, 6,376 cycles, FIGURE line_cycles), +test=errors with
+       lines at and one past each limit
+     - built, passing (section 3 gives the review of the rule)
    * - 4
      - The bank's own clock edge was not counted, so a read took 6 cycles to
        the row output.
@@ -254,3 +252,121 @@ was settled as listed below.
        the synchronized acknowledge are both low (sections 2.5 and 6.1).
      - +test=ring_reset in mid-request
      - built, passing
+
+3 Review of the acceptance rule
+===============================
+
+The acceptance rule of case 3 was reviewed before its RTL was written. The
+review worked cases by hand, with the reference model and in simulations of
+the RTL of commit ad1eed1, whose line sequencer then checked the start spread
+alone. Overrun was taken at a pair distance of 113. Each finding was settled
+as listed below. Sections are those of the specification unless the
+interface specification is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 25 8 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The promise held only "unless the stream stalls past the limit", put
+       at about 672 cycles, while a line at A = 220 has no room for a stall.
+       96 rows at rate 1 with S = 220 and bf_ready low for 30 cycles at row
+       48 overran in three groups.
+     - high
+     - Both guarantees of section 6.3 are stated with bf_ready held high.
+       Interface specification, section 5, rule 8, gives the line's own
+       allowance of about 3 x (220 - A) cycles of low bf_ready in total.
+     - +test=errors runs the limit lines with bf_ready high, and
+       +test=backpressure the overrun after a long stall
+   * - 2
+     - The skew between the groups' shots was not bounded. With S = 220 at
+       rate 1 and group 1's shot held back 200 ns, group 0 overran from
+       row 3. The span-limit line took 6,413 cycles with the same skew.
+     - high
+     - The line sequencer takes only shot sets whose pulses lie within 16
+       core cycles (finding 3), so the bound shots start at most 150 ns,
+       6 samples, apart. The rule counts this skew Q into S for both bounds
+       (sections 6.3, 9.2 and 9.5). The bus rule of 100 ns (interface
+       specification, section 4, rule 8) keeps the line from waiting. This
+       costs 6 samples of every limit and no further logic, where a
+       measured skew would make the verdict wait for the shots.
+     - +test=errors, the rate-0.75 line at A = 220 with group 2 90 ns late
+   * - 3
+     - A load that ends between two groups' shot pulses dropped the first
+       group's pulse and counted the second, so the line bound partition 0
+       to shot n + 1 and partition 1 to shot n. Lanes 16 to 31 carried the
+       previous shot with no error row.
+     - high
+     - RTL: the line sequencer keeps a shot set only while its pulses lie
+       within 16 core cycles of the first, and drops it otherwise (section
+       6.3, step 3, interface specification, section 8). Added to the
+       reference model as shot_set.
+     - +test=conflict, shot sweep: 26 trigger times across the end of the
+       load with group 1 60 to 90 ns behind (bench of commit ee83f27). 2 of
+       26 lines were wrong on the line sequencer of commit ad1eed1, none
+       on that of commit b3a832b.
+   * - 4
+     - The shot length was not part of the promise. A 96-row line bound to a
+       50-sample shot reads the next shot's samples for depths 50 to 95 with
+       no error.
+     - medium
+     - The guarantee requires the bound shot to last to the line's last
+       sample and its odd partner (section 6.3, interface specification,
+       section 4, rule 9). A short shot is not detected.
+     - worked case only, no run
+   * - 5
+     - The rule refuses lines that the requirement covers and the RTL
+       delivers, such as a 32-lane focus from 5 mm depth (B = 2,363,
+       A = 589) that ran clean in 6,165 cycles.
+     - medium
+     - None. The tighter span bound for R_hi <= 1 needs two products for
+       every lane during the load, which is not cheap. Section 6.3 states
+       the conservatism with a worked profile and the range of rate and
+       accel accepted at 2,048 rows.
+     - worked case only, with the reference model's figures
+   * - 6
+     - The rate condition counted M steps of accel, though the rate of the
+       last row is never used. 16 rows at rate 4 - 2^-18 with accel 18 were
+       refused although no used rate wraps.
+     - low
+     - R_hi and R_lo take N = rows - 2 steps (section 6.3). The line with
+       accel 18 is accepted and the one with accel 19 refused, and 2 rows at
+       rate 0 with accel -1 are accepted.
+     - +test=errors, reference model, TestAcceptance.test_rate
+   * - 7
+     - The widths were wrong: P - R_lo needs 32 bits unsigned, and
+       2,123 - S is negative for S above 2,123. Only the STATUS reasons
+       went wrong.
+     - low
+     - Section 6.3 gives every width and takes S + Q above a limit as a
+       failure without the compare. The RTL uses unsigned products.
+     - reference model, TestAcceptance.test_several_reasons (S = 3,000,
+       one row, span and spread)
+   * - 8
+     - The fixed part c of the age bound was not a derivation, and the limit
+       of 220 had no margin: lines at A = 220 reached pair distance 112 of
+       112, and A = 222 overran.
+     - low
+     - Section 9.2 presents 220 as measured, with no margin of its own. The
+       shot skew Q is the margin of a line whose groups start together.
+     - +test=errors, the rate-0.75 line at A = 220 with one group late.
+       The pair distance is not visible at the ports and is not measured.
+   * - 9
+     - STATUS held the reasons of the latest refused line only, so two
+       refusals back to back showed the second alone.
+     - low
+     - RTL: the reasons gather in STATUS bits 14:12 until ERRORS bit 0 is
+       cleared (interface specification, section 7).
+     - +test=errors, two refusals back to back and the clear
+   * - 10
+     - An example called lines with rate 1 centre and rate 0.5 edge lanes
+       runnable. Their lanes drift 1,023.5 samples apart, so they overrun.
+     - low
+     - The example of section 6.3 is a linear convergence (rate 1 - 0.1w),
+       which the RTL delivers and the rule refuses.
+     - worked case only, with the reference model's figures

@@ -99,6 +99,14 @@ A group sends its samples on its word bus as follows.
    down. A line that reads it then sends error rows for it (section 5), so the
    reset should wait until the last line that reads the group has ended. The
    first line bound to a shot after the restart is intact.
+8. The groups that one line reads start each shot within 100 ns of each
+   other. The line sequencer takes a shot for a line only when the shot
+   pulses of all its groups reach the core within 16 core cycles (133 ns) of
+   the first, so a line whose groups are further apart waits (section 8).
+9. The shot that a line is bound to lasts, on every group, at least to the
+   last sample that the line reads from the group and that sample's odd
+   partner. A shorter shot is not detected, and the line reads the next
+   shot's samples in its place.
 
 The sample values are stored as received and are not interpreted.
 
@@ -127,12 +135,15 @@ The stream follows these rules.
    that is up. The line latency, from the arrival of the earliest first sample
    that the line reads to the acceptance of its last beat with bf_ready held
    high, is at most 6,400 core cycles for every line that the acceptance rule
-   takes (specification, section 6.3). A line that it refuses is sent as
-   error rows, ERRORS bit 0 is set, and STATUS shows the reason (section 7).
-8. Backpressure stops the line. If bf_ready stays low long enough for an
-   element to fall more than 224 samples behind the newest sample of its group
-   (about 672 core cycles less the rows already buffered), the line is overrun
-   and its remaining rows are error rows (specification, section 8).
+   takes, while the word buses keep rules 8 and 9 of section 4 (specification,
+   section 6.3). A line that it refuses is sent as error rows, ERRORS bit 0
+   is set, and STATUS shows the reason (section 7).
+8. Backpressure stops the line and adds its length to the latency. A line
+   with age bound A (specification, section 6.3) stays free of error rows for
+   about 3 x (220 - A) core cycles of low bf_ready in total, so none at
+   A = 220. A longer stall lets an element fall more than 224 samples behind
+   the newest sample of its group, and the line is overrun and its remaining
+   rows are error rows (specification, section 8).
 
 6 Register ring
 ===============
@@ -219,16 +230,18 @@ Bits     Field    Content
 6:4      queue    number of queued commands, 0 to 4
 7        active   a line is active, from the start of its load to its line_end
 11:8     tag      tag of the active line, 0 when none is active
-14:12    refused  conditions of the acceptance rule that the latest
-                  out-of-range line failed: bit 12 span, bit 13 spread,
-                  bit 14 rate (specification, section 6.3)
+14:12    refused  conditions of the acceptance rule that out-of-range
+                  lines failed since ERRORS bit 0 was last cleared: bit 12
+                  span, bit 13 spread, bit 14 rate (specification,
+                  section 6.3)
 =======  =======  =============================================================
 
 After a core reset the up bits of running groups return within S + 2 core
 cycles, where S is the synchronizer depth (specification, section 2.2). The
-refused bits are loaded when an out-of-range line starts, together with
-ERRORS bit 0, and hold until the next out-of-range line or a core reset.
-A line can fail more than one condition.
+refused bits of an out-of-range line are set when it starts, together with
+ERRORS bit 0, and are added to those already set. A write of 1 to ERRORS
+bit 0 clears them, and so does a core reset. A line can fail more than one
+condition.
 
 The ERRORS bits are set by the events below and cleared by writing 1. Bits 1,
 3 and 4 count only the partitions that take part in the active line
@@ -283,6 +296,14 @@ given below.
      - a ring access during a core reset
      - No access is made. The request is answered with error 1 once the core
        reset ends.
+   * - line
+     - shots on the line's groups while its load ends
+     - The line takes a shot only when every participating group that is up
+       has pulsed its shot after the load, each pulse at most 16 core cycles
+       after the first. A pulse that comes during the load, or a set that is
+       not complete within 16 cycles, is dropped, and the line waits for the
+       next set. Every group of the line is then bound to one shot, either
+       the shot that arrives across the end of the load or the next.
    * - line
      - a line command for a group that is down
      - The command is accepted. The line does not wait for that group's shot,

@@ -657,9 +657,12 @@ A command leaves the queue when its load starts. For each line the sequencer:
 2. Finds the participating partitions, those with at least one active lane,
    and checks the line against the acceptance rule below. A line that fails
    it is out of range (section 8).
-3. Waits until every participating partition that is up has pulsed line_shot
-   since the load finished. With no participating partition up, or for an
-   out-of-range line, it does not wait.
+3. Waits for a shot set. Every participating partition that is up must
+   pulse line_shot after the load has finished, each pulse at most 16 core
+   cycles after the first pulse of the set. A set that is not complete by
+   then is dropped, and the next pulse starts a new one. With no
+   participating partition up, or for an out-of-range line, it does not
+   wait.
 4. Sends line_start with the rows to every participating partition, and
    collects the rows through the crossbar.
 5. Sends line_end to the participating partitions after the packetizer has
@@ -669,31 +672,65 @@ An ABORT while the line is loading or waiting for its shot lets the load
 finish, then starts the line at once and aborts it in the next cycle, as for
 an out-of-range line. An ABORT while it runs is passed on as line_abort.
 
-The acceptance rule guarantees that an accepted line leaves with no error row
-within 6,400 core cycles of its earliest first sample, unless a group goes
-down, the line is aborted or the stream stalls past the limit of the
-interface specification (section 5). Its figures are taken over the active
-lanes of the line, from the descriptor fields of section 4.4 in samples,
-samples per depth and samples per depth per depth, with M = rows - 1. They
-are listed below.
+Each partition binds the line to its latest shot base at line_start
+(section 5.10). The shot set keeps these bases on one shot. Without the
+window, a load that ends between two groups' pulses drops the first group's
+pulse and counts the second, so the first group is bound to the next shot and
+the second to the previous one. The window and the cycles that line_start
+takes to reach a partition add up to less than the 200 ns between shot
+starts (interface specification, section 4), so no partition takes a second
+shot base between its pulse and line_start. A group that starts its shots more than the window after
+the others never completes a set, and the line waits until it is aborted.
+
+The pulses of a set are at most 16 core cycles apart, and the delay from a
+group's word_sof to its pulse varies by up to 2 core cycles with the phase
+of the shot crossing (section 5.4). The shots bound to one line therefore start at most 18 core cycles
+(150 ns) apart at the pins, which is 6 sample periods. A later shot on one
+group delays its samples as a later start would, so the rule counts this
+skew Q into the start spread. The sequencer bounds the skew itself, so the
+bound holds whatever the word buses do. Measuring the skew of each line
+instead would make the verdict wait for the shots, after the load.
+
+The acceptance rule guarantees that an accepted line leaves with no error
+row within 6,400 core cycles of its earliest first sample while the
+following hold:
+
+* bf_ready is held high,
+* the shot bound on every group lasts at least to the last sample that the
+  line reads from it, and to that sample's odd partner,
+* no group of the line goes down, and the line is not aborted.
+
+A stall of bf_ready delays the line by its length, and uses up the margin of
+the age bound. In total about 3 x (220 - A) core cycles of low bf_ready are
+allowed before an element overruns, so none at A = 220. A shot that ends
+before the line's last sample is not detected. The index runs on into the
+next shot (section 5.3), whose samples pass the lane checks.
+
+The figures of the rule are taken over the active lanes of the line, from
+the descriptor fields of section 4.4 in samples, samples per depth and
+samples per depth per depth. M = rows - 1 is the number of steps between the
+rows, and N = max(rows - 2, 0) the number of rate steps that they use,
+because the rate of the last row is computed but never used. The figures are
+listed below.
 
 ======  =====================================================================
 Figure  Definition
 ======  =====================================================================
 S       start spread, the largest start[19:8] less the smallest
-R_hi    largest rate + M x max(largest accel, 0), a bound on the highest
+Q       shot skew, 6 samples
+R_hi    largest rate + N x max(largest accel, 0), a bound on the highest
         rate that any step of the line uses
-R_lo    smallest rate + M x min(smallest accel, 0), a bound on the lowest
+R_lo    smallest rate + N x min(smallest accel, 0), a bound on the lowest
         rate
 P       max(R_hi, 1), the longest time that a row can take, in sample
         periods of 3 core cycles (section 9.4)
-B       S + 1 + ceil(M x P), the span bound
-A       S + M x (P - R_lo), the age bound
+B       S + Q + 1 + ceil(M x P), the span bound
+A       S + Q + M x (P - R_lo), the age bound
 ======  =====================================================================
 
-The line is accepted when all three conditions below hold. Each condition
-that fails sets its bit of the STATUS field refused (interface specification,
-section 7).
+The line is accepted when all three conditions below hold. Each condition is
+evaluated for every line, and each one that fails sets its bit of the STATUS
+field refused (interface specification, section 7).
 
 =========  ===================  ===================================  ==========
 Condition  Holds when           Keeps                                STATUS bit
@@ -706,15 +743,43 @@ rate       R_lo >= 0 and        the rate recurrence from wrapping    14
            R_hi < 4             (section 4.4)
 =========  ===================  ===================================  ==========
 
-The arithmetic is exact. In the 2.26 format of the recurrence (section 4.4)
-R_hi, R_lo and P are integers of at most 32 bits with sign, and the rule
-needs products of M (11 bits) by the largest and smallest accel (20 bits),
-by P and by P - R_lo. The largest and smallest accel need not belong to the
-lanes of the largest and smallest rate. A line with no active lane is always
-accepted. As examples, a line of 2,048 rows at rate 1 with no accel is
-accepted with a start spread of up to 76 samples (B = 2,124), a line of 96
-rows at rate 1 up to 220 (A = 220), and a line of 81 rows at rate 0.75 up to
-200 (A = 220).
+The arithmetic is exact, in the 2.26 format of the recurrence (section 4.4),
+where the rate field counts 2^8 and the accel field 1. R_hi is unsigned of
+31 bits and R_lo signed of 32 bits. P - R_lo is never negative, because
+R_lo <= R_hi <= P, and fits 32 bits unsigned. The accel enters the products
+as its positive part and as its negated negative part, so every product is
+unsigned: N by up to 20 bits, and M by P and by P - R_lo, of up to 43 bits.
+The span condition compares M x P with (2,123 - S - Q) x 2^26 and the spread
+condition M x (P - R_lo) with (220 - S - Q) x 2^26. S + Q above 2,123 or above
+220 fails its condition without the compare, so no bound is negative. The
+largest and smallest accel need not belong to the lanes of the largest and
+smallest rate. A line with no active lane is always accepted.
+
+The sequencer keeps the smallest and largest start, rate and accel over the
+active lanes as the descriptors are read. After the reads it computes the
+figures in eleven cycles with one 11 x 16-bit multiplier, whose inputs and
+product are registered. Each operand of up to 32 bits is multiplied in two
+halves, and the high half's product is added two cycles after the low
+half's, so no path holds more than one multiplier or one adder. The three
+results are registered, and a load takes 31 cycles.
+
+As examples, a line of 2,048 rows at rate 1 with no accel is accepted with a
+start spread of up to 70 samples (B = 2,124), a line of 96 rows at rate 1 up
+to 214 (A = 220), and a line of 81 rows at rate 0.75 up to 194 (A = 220).
+
+The rule is conservative. It takes the largest rate and accel of any lanes
+together, and assumes that the lane with the latest start is also the
+fastest. Lines whose late lanes are slow and catch up, as dynamic receive
+focus gives, are therefore refused although they run. A linear convergence
+over 2,048 rows at a0 0, with lane weight w = abs(2k - 31) / 31, start
+2 + 200w samples and rate 1 - 0.1w, has a real span of 2,041 samples but
+gets B = 2,248 and A = 404.7. It is refused for span and spread, and the rule
+accepts this profile only up to 200 rows. A tighter span bound for R_hi <= 1,
+from the largest per-lane last sample, would accept a 2,048-row focus of
+32 lanes at 0.3 mm pitch, but needs two products for every lane during the
+load, and is not used. At 2,048 rows the rule accepts only lanes whose
+rate + 2,046 x accel stays between about 0.9 + S / 2,047 and
+(2,117 - S) / 2,047.
 
 6.4 Transpose crossbar
 ----------------------
@@ -846,29 +911,30 @@ An element reads depth d once row d - (ALIGN_DEPTH - 1) has left, because it
 holds at most ALIGN_DEPTH - 1 depths before its credit returns. Its own
 samples advance by at least R_lo a row, while each row takes at most P sample
 periods after the latest sample of some earlier row has arrived (section 6.3
-gives both bounds). Its age over a line of M + 1 rows is therefore below
-S + M x (P - R_lo) + c, where c collects the fixed parts:
+gives both bounds). Its age over a line of M + 1 rows therefore grows from
+the start spread by at most M x (P - R_lo), plus a fixed part for pair
+rounding, the pointer crossing, the grant and the credit loop. These parts
+partly cancel, because the pointer crossing delays both the row that frees
+the credit and the wp that judges the read, so the fixed part is not derived.
+The limit of 220 samples on A is measured on the RTL of commit ad1eed1
+instead, in the review of the acceptance rule (Jacaranda-RDG design review,
+section 3). Lines at
+S + M x (P - R_lo) = 220, with the shots of all groups starting together,
+reached a pair distance of 112, the largest that is read, and none reached
+113. Lines at 222 overran at rate 0.75. The limit therefore has no margin of
+its own, and the margin of an accepted line is the shot skew Q of section 6.3
+that its groups do not use. The testbench keeps a line at A = 220 at rate
+0.75 whose late group starts its shots 90 ns late.
 
-=========================================================  =======
-Part                                                       Samples
-=========================================================  =======
-pair rounding, one sample at each end                      2
-pointer register and crossing                              2
-eligibility, grant, bank read and credit return            3
-ALIGN_DEPTH - 1 rows of credit held, at least 1 each       -3
-total c                                                    about 4
-=========================================================  =======
+For equal rates of 1 or more and no accel A is S + Q, and the start spread
+may reach 214 samples. Below rate 1 the spread allowed shrinks by 1 - R_lo
+samples a row, and rates or accel that differ between elements, which make
+the spread grow during the line, count the same way through R_hi and R_lo.
+A start spread near the limit at a rate below about 0.85 overruns within a
+few dozen rows once all four elements of a bank are active, so the start
+spread alone does not decide a line.
 
-With c about 4, the age bound A = S + M x (P - R_lo) may reach 224 - 4 = 220
-samples. For equal rates of 1 or more and no accel A is the start spread, and
-the limit is a spread of 220 samples. Below rate 1 the spread allowed shrinks
-by 1 - R_lo samples a row, and rates or accel that differ between elements,
-which make the spread grow during the line, count the same way through R_hi
-and R_lo. A start spread near 220 samples at a rate below
-about 0.85 overruns within a few dozen rows once all four elements of a bank
-are active, so the start spread alone does not decide a line.
-
-The limit is derived for ALIGN_DEPTH 4. A larger value only lets an element
+The limit is measured for ALIGN_DEPTH 4. A larger value only lets an element
 read sooner and a bank read further ahead, so the same limit holds with more
 margin.
 
@@ -927,17 +993,23 @@ total                                                      about 30
 =========================================================  ============
 
 The latency is therefore about 3 x (span - 1) + 30 cycles while the samples
-set the pace. The line sequencer bounds the span by B = S + 1 + ceil(M x P)
-(section 6.3). The latest sample of row r lies at most ceil(r x P) samples
-after the largest start, and each later row takes at most P sample periods
-(section 9.4), so the last row leaves within 3 x (B - 1) + 30 cycles of the
-earliest first sample. This meets 6,400 cycles for B up to
-(6,400 - 30) / 3 + 1 = 2,124 samples, the limit of the span condition. The
-requirement's 2,048-sample line is a line whose span is 2,048 samples, which
-gives 3 x 2,047 + 30 = 6,171 cycles, 229 inside the 6,400 limit. At rate 1
-with no accel B is the span itself, so a line of 2,048 rows may start its
-elements up to 76 samples apart. The workload run includes a line at this
-limit and prints the longest line as FIGURE line_cycles.
+set the pace. The line sequencer bounds the span by
+B = S + Q + 1 + ceil(M x P) (section 6.3). The latest sample of row r lies
+at most ceil(r x P) samples after the largest start, each later row takes at
+most P sample periods (section 9.4), and the shots of the line's groups start
+at most Q sample periods apart. The last row therefore leaves within
+3 x (B - 1) + 30 cycles of the earliest first sample. This meets 6,400
+cycles for B up to (6,400 - 30) / 3 + 1 = 2,124 samples, the limit of the
+span condition. The requirement's 2,048-sample line is a line whose span is
+2,048 samples, which gives 3 x 2,047 + 30 = 6,171 cycles, 229 inside the
+6,400 limit. At rate 1 with no accel B is the span plus Q, so a line of
+2,048 rows may start its elements up to 70 samples apart. The workload run
+includes this line, whose span is 2,118 samples, and prints the longest line
+as FIGURE line_cycles: 6,376 cycles, or 3 x (span - 1) + 25, with the groups'
+shots starting together (signoff run --only bench on commit ee83f27).
+The review of the acceptance rule measured 6,393 to 6,399 cycles on lines of
+span 2,124 (Jacaranda-RDG design review, section 3), so the span limit has a
+margin of one cycle.
 
 9.6 Output stream and stem
 --------------------------
@@ -1156,7 +1228,7 @@ is tested where it stands, as dut.u_part0 to dut.u_part3. The testbench runs are
 Run                    Content
 =====================  =====================================================
 +test=workload         full 2,048-deep lines back to back, one at the span
-                       limit of 2,124 samples, apertures on two and on three
+                       bound of 2,124 samples, apertures on two and on three
                        partitions, a shot of odd length, no row error on
                        clean data, FIGURE line_cycles and the power activity
 +test=stop_restart     each word clock stopped and restarted three times
@@ -1170,10 +1242,14 @@ Run                    Content
 +test=scan_reset       each reset port released in scan capture, acting on
                        the first edge after the release
 +test=backpressure     bf_ready low for 700 and for 1,600 cycles mid-line
-+test=conflict         bank-conflict stress, four elements of a bank at once
++test=conflict         bank-conflict stress, four elements of a bank at once,
+                       shots triggered at 26 times across the end of the
+                       load with group 1 60 to 90 ns behind group 0
 +test=errors           parity and lap injection, lines at and one past each
                        limit of the acceptance rule with their STATUS
-                       reasons, invalid and rejected commands, ring errors
+                       reasons, gathered and cleared, a line at the age
+                       limit with one group 90 ns late, invalid and rejected
+                       commands, ring errors
 =====================  =====================================================
 
 Besides the testbench, a scan shift simulation runs through every chain, and a

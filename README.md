@@ -64,10 +64,13 @@ Each miss stands in signoff/pending with its figure. In short:
   diodes and three repair rounds add 7 points to the floorplan's 50.4%.
 - The top's shift-mode hold on the word bus is repaired only in its third repair round; the next pass should carry
   that minimum in the top's flow constraints from the start.
-- Specification case 3 of the second review: the specification's acceptance rule (section 6.3) refuses a line whose
-  span bound exceeds 2,124 samples, whose age bound exceeds 220 samples, or whose rate could leave 0 to 4, with the
-  reason in STATUS. The line sequencer still checks only the start spread, so the refusal checks of +test=errors fail
-  until its RTL follows the rule.
+- The line sequencer changed after the release build, for specification case 3 of the second review and finding 3
+  of the review of the acceptance rule (design review, section 3). It refuses a line by the acceptance rule
+  (specification, section 6.3) with the reasons in STATUS, and binds every group of a line to one shot. The signed-off
+  top of run 10 holds the line sequencer from before the change, so the top must be built and signed off again; the
+  partition is unchanged. Synthesized alone with Yosys, the new line sequencer has 359 more flops and 4,326 more
+  cells (about 53,700 um2, from 36,400), most of them in its 11 x 16-bit multiplier, and its longest path is 6.0 ns
+  at the slow corner.
 - Five mutants of the sign-off draw survive, each argued in the Jacaranda-RDG top-level testbench, section 6. The
   partition's three lost resets reach no port of rdg_top, but two of them (the shot receiver's refill count, and
   shot_valid of the word capture in scan mode) are read before their first load and stand without a test. The
@@ -76,10 +79,10 @@ Each miss stands in signoff/pending with its figure. In short:
 
 ## RTL freeze
 
-The RTL is ready to freeze: every line and branch is covered at both levels, the mutation bars are met, and no run
-of either pass called for an RTL change; the open items above are in the clock trees, the floorplan and the
-constraints. The one exception is case 3: the acceptance rule calls for a change of the line sequencer
-(rtl/top/rdg_line_seq.sv) and its STATUS field. The partition core is 1,127.5 x 1,912.7 um (2.157 mm2, 1:1.70), which 52% utilization gives with
+The RTL is ready to freeze: every line and branch is covered at both levels, the mutation bars are met, and the open
+items above are in the clock trees, the floorplan and the constraints. The one RTL change since the release build is
+that of the line sequencer (rtl/top/rdg_line_seq.sv), the registers and the top, for the acceptance rule and the shot
+set. The partition core is 1,127.5 x 1,912.7 um (2.157 mm2, 1:1.70), which 52% utilization gives with
 602,600 um2 of banks; its die is 1,148.0 x 1,936.5 um. The top's core is 5,104.3 x 2,279.3 um (11.61 mm2, die
 11.78 mm2) with the four partitions in a row, 29.9 um channels and a 450 um stem.
 
