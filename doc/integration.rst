@@ -469,7 +469,7 @@ each word clock by about 1.2 ns ahead of its partition.
 ------------------------
 
 ``make -j2 -k signoff`` builds both levels from a clean checkout and signs
-them off. It takes about three hours on 15 cores. The steps are these.
+them off. It takes about six hours on 15 cores, most of it the top's DRC. The steps are these.
 
 1. The partition is built to GDS (flow variant base) and repaired on its
    routed database in two rounds, each on sign-off's parasitics of the

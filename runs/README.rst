@@ -251,3 +251,12 @@ in nanoseconds. Area is the standard-cell area without the banks.
      - 0
      - not run
      - 622,983
+   * - part_08_closure (run 19)
+     - rdg_part
+     - leaves buf_4 to buf_8, two repair rounds, GDS, sign-off: FAIL (one setup endpoint, clock slew, capacitance)
+     - -0.029
+     - -0.03
+     - passed
+     - 0
+     - see record
+     - 561,203

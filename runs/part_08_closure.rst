@@ -52,18 +52,18 @@ outline sized for 52% of the finished cell area with a growth factor of 1.18
 (1,155.4 by 1,965.6 um core, 2.334 mm² die). The cell area by stage is given
 below.
 
-=================================  =============  ==========
+=================================  =============  ===========
 Stage                              Cell area      Utilization
                                    (um²)
-=================================  =============  ==========
+=================================  =============  ===========
 synthesis                          418,100
 floorplan, scan flops in           505,700        49%
-placement, legalized (ties shared) 501,100        49%
+placement, ties shared             501,100        49%
 clock trees and their repair       543,300        51%
 global route and its repair        554,900        51%
 detailed route                     555,500        51%
 repair round on the routed layout  559,100        51.3%
-=================================  =============  ==========
+=================================  =============  ===========
 
 The clock trees hold about 36,000 um² of buffers against 78,000 in run 16.
 Global route ended with no overflow at -0.096 ns of setup (one endpoint) and
@@ -112,3 +112,80 @@ incremental route::
 
 Both changes were taken back. Leaves stay at buf_8 or below (run 19), but
 without the slew limit.
+
+Run 19
+------
+
+Run 19 is run 17's flow with the fixes above: leaves between buf_4 and buf_8,
+clock nets rerouted only under new cells, and a pass in the repair round that
+buffers every driver still over a slew or capacitance limit. It ran on the
+flow of commit 05f03fd. The leaf balance ended at 2.704 to 3.121 ns on
+placement estimates (run 17: 2.705 to 3.180 ns). Global route ended at
+-0.109 ns of setup and +0.051 ns of hold, and the routed layout read -0.396 ns
+and -0.077 ns at sign-off's corners.
+
+The repair rounds read as below, each line at sign-off's corners after the
+round's own reroute.
+
+=======  ==============  ==============  =====================================
+Round    Setup (ns)      Hold (ns)       Cells new or resized, nets rerouted
+=======  ==============  ==============  =====================================
+routed   -0.396          -0.077
+1        -0.444          -0.214          197, 410
+2        -0.002          +0.032          68, 138
+3        -0.002 (before  +0.050 (before  23, 43
+         its reroute)    its reroute)
+=======  ==============  ==============  =====================================
+
+The first round's own cells undid it. It put a buf_8 beside 91 weak drivers
+on long nets, and once routed one of them sped up a bank's write data, which
+needs 0.96 ns of hold at the slow corner::
+
+    0.163    1.978 ^ eco_drive_buf9055/X (sg13g2_buf_8)
+    0.198    2.176 ^ wire5562/X (sg13g2_buf_2)
+    0.001    2.178 ^ g_bank[1].u_bank.u_bank/A_DIN[24] (RM_IHPSG13_2P_512x32_c2_bm_bist)
+    0.960    2.392   library hold time
+            -0.214   slack (VIOLATED)
+
+The second round repaired that, so the partition's flow now takes two rounds
+(``flow/flow.mk``). The third gained nothing: the last endpoint is a clock
+gate's enable from the row_ready port, whose gate is clocked about 0.8 ns
+before the flops it gates.
+
+``signoff run`` on round 2 (variant r19eco2) failed::
+
+    fail setup/func/slow_1p08V_125C: -0.02924 ns (at least 0), row_ready to u_row_output.u_skid_gate.u_gate/GATE; 1 of 9552 endpoints miss
+    fail slew/func/typ_1p20V_25C: 263.6 ps (at most 150), u_row_output.skid_data[2]$_DFF_P_/CLK; 39 of 4626 pins over
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst fanout9169/X 339.4 fF (at most 300), output5424/X 308.5 fF (at most 300)
+
+Hold, LVS, IR, gatesim, mutants and the rest passed. The clock slew miss is a
+leaf that the balance weakened to buf_4 over flops spread along the row
+output: holding leaves at buf_4 did not cure it, so the balance has to check
+each weakened leaf's slew at the typical corner. The corner report read
+-0.002 ns where sign-off read -0.029 ns on the enable from row_ready: the
+report reads the port budgets as the flow wrote them, and sign-off counts them
+again from the mean register arrival of the routed tree.
+
+Figures
+-------
+
+The table sets the three runs beside run 16.
+
+=============================  ==========  ==========  ==========  ==========
+Figure                         Run 16      Run 17      Run 18      Run 19
+=============================  ==========  ==========  ==========  ==========
+cells at sign-off (um²)        631,900     559,100                 561,200
+utilization                    57.2%       51.3%                   51.4%
+clock tree buffers (um²)       78,000      36,000
+flow against sign-off, setup   +0.64 ns    0.00 ns                 0.00 ns
+repair rounds                  3           1           none        2
+sign-off setup (ns)            +0.131      +0.005                  -0.029
+sign-off hold (ns)             +0.053      -0.180                  passed
+power, test=workload (mW)      40.52       34.02
+core flop spread (ns, slow,    0.59        0.89
+sign-off's parasitics)
+=============================  ==========  ==========  ==========  ==========
+
+Run 18 stopped at global route. Run 19's figures come from its second round.
+The routed pictures are ``runs/pictures/part_run19_routed.png`` and, at the
+top, ``runs/pictures/top_run11_routed.png``.

@@ -68,18 +68,18 @@ Flat checks
 The project's own checks on both levels' netlists and sign-off parasitics
 (``make checks-flat checks-targets checks-scan checks-xprop``):
 
-=====================================  ====================  =======================
+=====================================  =====================  =======================
 Check                                  Run 10 on part run 16  Run 11 on part run 17
-=====================================  ====================  =======================
-flat setup, func slow                  +0.125 ns             +0.085 ns
-flat hold, func fast                   +0.042 ns             -0.045 ns (bank write)
-core_clk flat skew                     0.929 ns              0.927 ns
-core_clk top flops                     3.169 to 3.467 ns     3.720 to 3.998 ns
-core_clk partition flops (widest)      3.508 to 4.098 ns     3.682 to 4.538 ns
-word windows 2.0 to 2.5 ns             2.085 to 2.387 ns     2.025 to 2.532 ns
-partition utilization                  57.2%                 51.3%
-scan shift, four-state reset           pass                  pass
-=====================================  ====================  =======================
+=====================================  =====================  =======================
+flat setup, func slow                  +0.125 ns              +0.085 ns
+flat hold, func fast                   +0.042 ns              -0.045 ns (bank write)
+core_clk flat skew                     0.929 ns               0.927 ns
+core_clk top flops                     3.169 to 3.467 ns      3.720 to 3.998 ns
+core_clk partition flops (widest)      3.508 to 4.098 ns      3.682 to 4.538 ns
+word windows 2.0 to 2.5 ns             2.085 to 2.387 ns      2.025 to 2.532 ns
+partition utilization                  57.2%                  51.3%
+scan shift, four-state reset           pass                   pass
+=====================================  =====================  =======================
 
 The run-10 column is the release build read again with the flat check of
 this commit, which reads the platform's cell Liberty as sign-off does.

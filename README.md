@@ -6,7 +6,7 @@ front-end group each into per-element sample rings and read them back at per-ele
 (rdg_top, two 512x64 single-port descriptor SRAMs) steers the samples into 32 aperture lanes and sends one depth row
 per beat to the beamformer on a 466-bit valid/ready stream. Descriptors and control arrive over a register ring.
 
-![Top level after detailed route and its repair rounds (top run 10)](runs/pictures/top_run10_routed.png)
+![Top level after detailed route and its repair round (top run 11)](runs/pictures/top_run11_routed.png)
 
 The specification is doc/spec.rst, the port and register view doc/interface.rst, the synchronizer MTBF table
 doc/mtbf.rst, the design review table doc/design_review.rst, and the integration guide for the chip (outline,
@@ -15,76 +15,85 @@ stop-restart run in runs/stop_restart.rst.
 
 ## Status
 
-**Both levels are signed off by `signoff` (SIGNOFF PASS); two targets and the flat timing, which the project's
-own checks judge, are still missed.** Both levels are routed to GDS at full size by `make signoff` from committed
-files. The partition's whole `signoff run` passes 29 checks (part_07_route, run 16), the top's 31, with DRC and
-LVS clean on the merged GDS (top_08_release, run 10). The own checks find the core clock's flat skew, the
-partition's final utilization, and a few picoseconds of flat setup and hold inside one partition short. The
-figures below come from the release build of commit a4688f6 (the partition's flow inputs have not changed since
-b54ab7a).
+**Not signed off.** The last whole sign-off (SIGNOFF PASS at both levels) was the release build of commit a4688f6,
+with partition run 16 and top run 10. Since then the RTL gained the line sequencer's acceptance rule and its shot
+set, and the flow was changed at the causes of that build's misses: a buf_8 clock tree, shared tie cells, wires
+estimated at sign-off's corner capacitance, an outline sized for 52% of the finished partition, the shift-mode word
+bus in the top's flow constraints, and the top's core clock balanced on extracted parasitics. The new flow has been
+run stage by stage (partition runs 17 to 19, top run 11 on partition run 17), not yet as one clean `make signoff`,
+and neither level has passed a whole sign-off run with it. The misses of those runs are listed below with their
+causes, and the fixes already committed for them have not yet been run through sign-off.
 
-The table gives each target with its measured figure, the run that made it and the commit of the sources.
+The table gives each target with its best measured figure, the run that made it and the commit of the sources.
+Partition run 17 and top run 11 ran on the flow of commit 25d0727 with the leaf balance then allowing buf_2 to
+buf_16 leaves (runs/part_08_closure.rst); partition run 19 ran on the flow of commit 05f03fd and the RTL before the
+acceptance rule.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Longest 2,048-deep line | 6,400 core cycles | 6,267 | bench test=workload, a4688f6 |
-| Synchronizer MTBF, each crossing | 100 years | 7.0e14 years or more; 1.1e14 for all 24 | mtbf/mtbf.py, c2a3a47 |
-| Line and branch coverage | 90% | 100% and 100% at both levels | signoff run, a4688f6 |
-| Mutants caught | the locked bars | pass at both levels, top 30 of 30 and 18 of 20, partition 27 of 30 and 20 of 20 | signoff run, 2268046 |
-| Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks | part_07 run 16, a4688f6 |
-| Partition setup / hold (slow / fast) | 0 ns | +0.131 / +0.053 ns | part_07 run 16 |
-| Partition static IR drop, VDD / VSS | 2.0% | 0.135% / 0.097% | part_07 run 16 |
-| Partition DRC / LVS / antenna | clean | clean | part_07 run 16 |
-| Partition power, test=workload | | 40.52 mW | part_07 run 16 |
-| Partition outline | 1:1.7 | 1,148.0 x 1,936.5 um die (1:1.687) | make checks-targets, a4688f6 |
-| Partition utilization | 52% | 50.4% at the floorplan, 57.2% at sign-off (miss) | make checks-targets, a4688f6 |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 31 checks | top run 10, a4688f6 |
-| Top setup / hold (slow / fast) | 0 ns | +0.311 / +0.066 ns | top run 10 |
-| Top static IR drop, VDD / VSS | 1.0% | 0.65% / 0.60% | top run 10 |
-| Top power, test=workload | | 222.2 mW | top run 10 |
-| Top plain channels | 30 um | 29.9 um and 29.9 um | make checks-targets, a4688f6 |
-| Core clock insertion / skew, flat | 5.1 / 0.6 ns | 4.02 / 0.863 ns (skew misses) | make checks-targets, a4688f6 |
-| Word clock insertion / skew, flat | 4.6 / 0.5 ns | 2.34 / 0.303 ns | make checks-targets, a4688f6 |
-| Every word sink, flat | 2.0 to 2.5 ns | 2.03 to 2.34 ns | make checks-targets, a4688f6 |
-| Flat timing, both modes, slow and fast | 0 ns | setup -0.037 ns (func, slow), hold -0.008 ns (fast, both modes); shift slow passes | make checks-flat, a4688f6 |
-| Scan shift through every chain | all chains | all pass (partition, top, whole) | make checks-scan, a4688f6 |
-| No control output unknown after reset | none | none of 59 | make checks-xprop, a4688f6 |
+| Longest 2,048-deep line, at the span bound | 6,400 core cycles | 6,376 | bench test=workload, ee83f27 |
+| Synchronizer MTBF, each crossing | 100 years | 7.0e14 years or more; 1.1e14 for all 24 | mtbf/mtbf.py, c2a3a47 (no crossing since) |
+| Line and branch coverage | 90% | 100% and 100% at both levels | signoff run --only coverage, ee83f27 |
+| Mutants caught | the locked bars | pass: top 30 of 30 and 18 of 20, partition 27 of 30 and 20 of 20 | signoff run --only mutants, ee83f27 |
+| Stop-restart, full 2,048-sample lines | no sample lost | 12 restarts, 12 first lines intact | make stop-restart-full, ee83f27 |
+| Partition sign-off, whole run | SIGNOFF PASS | FAIL: hold, clock slew, electrical (record out of date) | part_08 run 17 |
+| Partition setup / hold | 0 ns | +0.005 / -0.180 ns (bank write data, slow) | part_08 run 17 |
+| Partition static IR drop | 2.0% | 0.055% | part_08 run 17 |
+| Partition DRC / LVS / antenna | clean | clean | part_08 run 17 |
+| Partition power, test=workload | | 34.02 mW (40.52 in run 16) | part_08 run 17 |
+| Partition outline | 1:1.7, at most 2.45 mm2 | 1,175.4 x 1,985.6 um die (1:1.689, 2.334 mm2) | make checks-targets, part_08 run 17 |
+| Partition utilization | 52% within 2 points | 51.3% at sign-off (57.2% in run 16) | make checks-targets, part_08 run 17 |
+| Partition cell growth, scan netlist to sign-off | | 1.14 (1.25 in run 16), one tree of 36,000 um2 | part_08 run 17 |
+| Top sign-off, whole run | SIGNOFF PASS | FAIL: electrical, levels; DRC not run | top_09 run 11 |
+| Top setup / hold, both modes | 0 ns | +0.251 / +0.077 ns | top_09 run 11 |
+| Top static IR drop | 1.0% | 0.64% | top_09 run 11 |
+| Top power, test=workload | | 198.4 mW | top_09 run 11 |
+| Top outline | at most 13.0 mm2 | 5,233.8 x 2,348.5 um die (12.29 mm2) | top_09 run 11 |
+| Top plain channels | 30 um | 29.9 um and 29.9 um | make checks-targets, top run 11 |
+| Core clock insertion / skew, flat | 5.1 / 0.6 ns | 4.54 / 0.927 ns (skew misses) | make checks-flat, top run 11 on part run 17 |
+| Word clock skew and window, flat | 0.5 ns, 2.0 to 2.5 ns | 0.500 ns, 2.025 to 2.532 ns (misses by 32 ps) | make checks-flat, top run 11 on part run 17 |
+| Flat setup / hold, both modes | 0 ns | +0.085 / -0.158 ns (the partition's bank write hold) | make checks-flat, top run 11 on part run 17 |
+| Scan shift through every chain | all chains | all pass | make checks-scan, top run 11 on part run 17 |
+| No control output unknown after reset | none | none | make checks-xprop, top run 11 on part run 17 |
 
 ## Open
 
-Each miss stands in signoff/pending with its figure. In short:
+The own checks' misses stand in signoff/pending with their figures. In short:
 
-- Flat core clock skew is 0.863 ns against 0.6: the top's own registers are clocked at 3.16 ns and the partitions'
-  at up to 4.02 ns, and the partition alone spreads 0.610 ns (which its own sign-off does not judge; it judges the
-  port registers, 0.157 ns). The next pass needs a partition core tree under 0.5 ns and the top's register tree
-  delayed to the partitions' mean.
-- Flat timing misses setup by 0.037 ns inside u_part1 and hold by 0.008 ns into u_part1's descriptor input; both
-  levels meet their own sign-off. The partition needs more setup margin against the top's core tree.
-- The partition's utilization at sign-off is 57.2% against 52% (within 5 points): the clock tree, repairs, antenna
-  diodes and three repair rounds add 7 points to the floorplan's 50.4%.
-- The top's shift-mode hold on the word bus is repaired only in its third repair round; the next pass should carry
-  that minimum in the top's flow constraints from the start.
-- The line sequencer changed after the release build, for specification case 3 of the second review and finding 3
-  of the review of the acceptance rule (design review, section 3). It refuses a line by the acceptance rule
-  (specification, section 6.3) with the reasons in STATUS, and binds every group of a line to one shot. The signed-off
-  top of run 10 holds the line sequencer from before the change, so the top must be built and signed off again; the
-  partition is unchanged. Synthesized alone with Yosys, the new line sequencer has 359 more flops and 4,326 more
-  cells (about 53,700 um2, from 36,400), most of them in its 11 x 16-bit multiplier, and its longest path is 6.0 ns
-  at the slow corner.
-- Five mutants of the sign-off draw survive, each argued in the Jacaranda-RDG top-level testbench, section 6. The
-  partition's three lost resets reach no port of rdg_top, but two of them (the shot receiver's refill count, and
-  shot_valid of the word capture in scan mode) are read before their first load and stand without a test. The
-  top's survivor in a reset pipeline's scan_mode select is caught by the scan reset run, and a bank read enabled in
-  scan mode still survives.
+- **Partition hold at a bank's write data (-0.180 ns, run 17).** The repair round rerouted every clock net of a
+  resized flop, which moved a bank clock; clock nets are now rerouted only under new cells. The round's own new
+  cells still broke hold by 0.21 ns once routed, so the partition now takes two rounds; run 19 ended its second at
+  -0.029 ns of setup on one endpoint (a clock gate's enable from row_ready) and met hold.
+- **Clock slew at the typical corner (223 ps in run 17, 264 ps in run 19, limit 150 ps).** The core tree's leaf
+  balance weakens early leaves, and weakened leaves with spread-out flops miss the slew limit. The balance must
+  check the slew of each leaf it weakens.
+- **Electrical:** two to three drivers over 300 fF and a few pins over 2.5 ns of slew at each level, on long nets
+  rerouted after the repairs. A pass in the repair round now buffers every driver over a limit on the extracted
+  layout; run 19 still left two loads of 339 and 309 fF (one at an output port's buffer).
+- **Flat core clock skew 0.927 ns (limit 0.6).** The top's flops and the four partition pins are balanced (within
+  0.05 ns), but one partition's flops spread 0.89 ns behind its pin at sign-off, against 0.48 ns in the tree step's
+  estimate. Three attempts at the partition's tree (the stock tree with weakened leaves, a leaf balance with
+  stronger and weaker leaves, and that balance with leaves held to buf_4 to buf_8) missed; the next is to balance
+  the partition's leaves again on sign-off's parasitics in its repair round, as the top now does for its pins.
+- **Flow-to-sign-off correlation.** The flow's final report now reads its routed extraction at sign-off's corners
+  and agrees with sign-off exactly. The repair at global route still sees 0.4 ns less setup than the routed
+  extraction.
+- **The top has not been run on the new RTL or the latest partition flow**, and its DRC (about 2 h 45 min) was not
+  run in top run 11.
+- **No clean `make signoff` and no release 1.0.** The release waits for a clean build that signs off both levels.
+- Mutant survivors: the partition's three lost resets and two top survivors stand with their arguments in the
+  testbench document, section 6; two of the partition's (refill, and shot_valid in scan mode) are read before their
+  first load but reach no port of rdg_top, so no test could be written.
+- Acceptance rule: a shot shorter than its line is a stated condition that no logic detects, and the age bound of
+  220 rests on measurement with no margin (design review, third review).
 
 ## RTL freeze
 
-The RTL is ready to freeze: every line and branch is covered at both levels, the mutation bars are met, and the open
-items above are in the clock trees, the floorplan and the constraints. The one RTL change since the release build is
-that of the line sequencer (rtl/top/rdg_line_seq.sv), the registers and the top, for the acceptance rule and the shot
-set. The partition core is 1,127.5 x 1,912.7 um (2.157 mm2, 1:1.70), which 52% utilization gives with
-602,600 um2 of banks; its die is 1,148.0 x 1,936.5 um. The top's core is 5,104.3 x 2,279.3 um (11.61 mm2, die
-11.78 mm2) with the four partitions in a row, 29.9 um channels and a 450 um stem.
+The RTL is frozen since commit 28caed7. It has changed once since, for the line sequencer's acceptance rule and shot
+set, for the reasons that its commits name (a failing test and the review's finding 3). The partition's outline is
+set by the floorplan step from the scan netlist's cell area, a growth factor of 1.18 and 52% utilization (section
+9.8 of the specification): core 1,155.4 x 1,965.6 um, die 1,175.4 x 1,985.6 um (2.334 mm2). The top's core is
+5,213.8 x 2,328.5 um (die 12.29 mm2) with the four partitions in a row, 29.9 um channels and a 450 um stem.
 
 ## Tools
 
@@ -101,8 +110,8 @@ partition's flow through placement with its floorplan and scan check, `signoff r
 failing cases of the project's own checks (about 12 minutes). `make -j2 -k signoff` rebuilds both levels to GDS,
 with the timing repair rounds on each routed database, runs `signoff run` at each level, the project's own
 checks on the final netlists and the bench's stop-restart run on lines of 2,048 rows (`make stop-restart-full`,
-about 70 s), in all about three hours on 15 cores; each level's verdict is kept in build/signoff/NAME.status, and
-the target fails if either failed or the stop-restart run failed. Once both levels have passed, it builds the
+about 70 s), in all about six hours on 15 cores, most of it the top's DRC; each level's verdict is kept in
+build/signoff/NAME.status, and the target fails if either failed or the stop-restart run failed. Once both levels have passed, it builds the
 hand-off views below. `make mtbf` repeats the synchronizer measurement (about two minutes). `make pin-maps
 PART_RUN=... TOP_RUN=...` rewrites the integration guide's outline and pin tables from the signed-off databases.
 
