@@ -158,7 +158,8 @@ before the flops it gates.
     fail slew/func/typ_1p20V_25C: 263.6 ps (at most 150), u_row_output.skid_data[2]$_DFF_P_/CLK; 39 of 4626 pins over
     fail capacitance/func/slow_1p08V_125C: 2 pins over; worst fanout9169/X 339.4 fF (at most 300), output5424/X 308.5 fF (at most 300)
 
-Hold, LVS, IR, gatesim, mutants and the rest passed. The clock slew miss is a
+Hold, DRC (52 minutes), LVS, antenna, IR, gatesim, mutants and the rest
+passed, and the record failed, since these figures are not yet recorded. The clock slew miss is a
 leaf that the balance weakened to buf_4 over flops spread along the row
 output: holding leaves at buf_4 did not cure it, so the balance has to check
 each weakened leaf's slew at the typical corner. The corner report read

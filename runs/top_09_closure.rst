@@ -39,7 +39,10 @@ clock pins as below::
     [INFO FLW-0981] delaybuf_0_core_clk/A: 3 cells, arrival 1.381 ns, target 1.343 ns
     [INFO FLW-0982] Top registers' median 4.063 ns, partition registers 3.619 to 4.432 ns
 
-It then repaired 157 cells and rerouted 301 nets with no marker left. Its
+It then repaired 157 cells and rerouted 301 nets with no marker left. The
+round's script was changed on disk while it ran, and the round stopped with a
+Tcl error after it had written its database; its final report, GDS and corner
+report were then run by hand with the make target's commands. Its
 final slack at sign-off's corners was +0.277 ns of setup and +0.100 ns of
 hold.
 
