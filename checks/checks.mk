@@ -24,7 +24,6 @@ CHECK_PART_ODB     = $(CHECKS_WORK)/rdg_part_$(CHECK_PART_STAGE).odb
 CHECK_TOP_ODB      = $(CHECKS_WORK)/rdg_top_$(CHECK_TOP_STAGE).odb
 CHECK_PART_NETLIST = $(CHECKS_WORK)/rdg_part_$(CHECK_PART_STAGE).v
 CHECK_TOP_NETLIST  = $(CHECKS_WORK)/rdg_top_$(CHECK_TOP_STAGE).v
-CHECK_PART_VIEW    = $(CHECKS_WORK)/rdg_part_slow.lib
 
 FLAT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 FLAT_MODES   = func shift
@@ -45,7 +44,6 @@ OPENROAD_RUN = timeout $(CHECK_TIMEOUT) openroad -no_init -threads $(CHECK_THREA
 # The back-end runs keep writing their results, so each check reads copies
 checks-inputs: checks-part-inputs
 	cp -p $(CHECK_TOP_RESULTS)/$(CHECK_TOP_STAGE).odb $(CHECK_TOP_ODB)
-	cp -p $(CHECK_PART_RESULTS)/rdg_part_slow.lib $(CHECK_PART_VIEW)
 	NETLIST_ODB=$(CHECK_TOP_ODB) NETLIST_FILE=$(CHECK_TOP_NETLIST) \
 	    openroad -no_init -exit $(CHECKS_ROOT)/checks/write_netlist.tcl > $(CHECKS_WORK)/netlist_top.log
 
