@@ -76,11 +76,25 @@ if {[info exists ::env(CLOCK_SKEW_TARGETS)]} {
         return $found
     }
 
+    # A buf_2 fed from a clock net, placed at x y; returns the net it drives
+    set ::clock_delays 0
+    proc clock_delay_buffer {block source x y} {
+        set index  $::clock_delays
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "clock_delay_$index"]
+        set net    [odb::dbNet_create $block "clock_delay_net_$index"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm X] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr ::clock_delays
+        return $net
+    }
+
     # Registers on a net that also drives leaf buffers arrive one level early.
     # Each moves to the nearest of those leaves that has room under the
     # fanout limit of eight, or else gets a buf_2 of its own.
     set moved 0
-    set added 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
             continue
@@ -110,14 +124,7 @@ if {[info exists ::env(CLOCK_SKEW_TARGETS)]} {
                 }
             }
             if {$best eq ""} {
-                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "clock_delay_$added"]
-                set best   [odb::dbNet_create $block "clock_delay_net_$added"]
-                $best setSigType CLOCK
-                [$buffer findITerm A] connect $net
-                [$buffer findITerm X] connect $best
-                $buffer setLocation $x $y
-                $buffer setPlacementStatus PLACED
-                incr added
+                set best [clock_delay_buffer $block $net $x $y]
             }
             $iterm disconnect
             $iterm connect $best
@@ -172,18 +179,10 @@ if {[info exists ::env(CLOCK_SKEW_TARGETS)]} {
                         $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index - 1}]]]
                         incr weaker
                     } elseif {$late < $top - 150e-12} {
-                        set input  [$inst findITerm A]
-                        set source [$input getNet]
-                        set delay  [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "clock_delay_$added"]
-                        set net    [odb::dbNet_create $block "clock_delay_net_$added"]
-                        $net setSigType CLOCK
+                        set input [$inst findITerm A]
+                        set net   [clock_delay_buffer $block [$input getNet] {*}[$inst getLocation]]
                         $input disconnect
-                        [$delay findITerm A] connect $source
-                        [$delay findITerm X] connect $net
                         $input connect $net
-                        $delay setLocation {*}[$inst getLocation]
-                        $delay setPlacementStatus PLACED
-                        incr added
                         incr delayed
                     }
                 }
