@@ -199,7 +199,7 @@ top-feeds-check:
 # clock balance
 define ECO_ROUND
 $$(ECO_RESULTS_$(1))/$(3)/6_final.odb: $$(ECO_RESULTS_$(1))/$(2)/6_final.odb $$(ROOT)/flow/scripts/eco.tcl \
-                                       $$(ROOT)/flow/scripts/eco_clock_top.tcl
+                                       $$(ROOT)/flow/scripts/eco_clock_top.tcl $$(ROOT)/flow/scripts/clock_view.tcl
 	cd $$(ROOT) && $$(SIGNOFF) run signoff/rdg_$(1).toml --only parasitics -D $(1)_variant=$(2) \
 	    --out $$(ROOT)/build/signoff/rdg_$(1).$(2)
 	$$(ORFS_$(1)) FLOW_VARIANT=$(3) run RUN_SCRIPT=$$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \

@@ -93,29 +93,18 @@ foreach pin $pins {
 # ----------------------------------------------------------------------------
 # The partitions' registers sit between the view's shortest and longest clock
 # tree paths behind their pin, read here from the slow view
+source [file join [file dirname [info script]] clock_view.tcl]
 foreach lib $::env(SLOW_LIB_FILES) {
     if {[string match *rdg_part* $lib]} {
-        set stream [open $lib]
-        set text   [read $stream]
-        close $stream
+        set view $lib
     }
 }
-set core_pin [string range $text [string first {pin("core_clk")} $text] end]
-regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $core_pin -> shortest
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $core_pin -> longest
+lassign [view_tree_latency $view core_clk] shortest longest
 set centre [expr {$latest + ($shortest + $longest) / 2.0}]
 
 # The register tree hangs below the tree builder's own delay chain, whose
 # first buffer takes the extra delay in front of it
-set arrivals {}
-foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock==1"] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "rdg_part"} {
-        continue
-    }
-    lappend arrivals [get_property $pin arrival_max_rise]
-}
-set arrivals [lsort -real $arrivals]
-set median   [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set median [top_register_median]
 set shortfall [expr {$centre - $median}]
 utl::info FLW 972 [format "Top registers: median %.3f ns, partition registers %.3f to %.3f ns" \
     $median [expr {$latest + $shortest}] [expr {$latest + $longest}]]
@@ -135,9 +124,7 @@ if {[$block findITerm $chain_head] eq "NULL"} {
 # short, since its word logic sits under its pins, so each word clock is
 # delayed ahead of its partition's pin until the tree's centre meets the
 # window's centre.
-set word_pin [string range $text [string first {pin("word_clk")} $text] end]
-regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $word_pin -> word_shortest
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $word_pin -> word_longest
+lassign [view_tree_latency $view word_clk] word_shortest word_longest
 lassign $::env(WORD_SINK_WINDOW) window_low window_high
 set word_target [expr {($window_low + $window_high - $word_shortest - $word_longest) / 2.0}]
 utl::info FLW 975 [format "Word tree %.3f to %.3f ns behind the pin, pin target %.3f ns" \

@@ -33,12 +33,8 @@ proc eco_delay_pin {block pin target step} {
 }
 
 # Partition registers behind the pin, from the slow view
-set view [open $::env(ECO_PART_VIEW)]
-set text [read $view]
-close $view
-set core_pin [string range $text [string first {pin("core_clk")} $text] end]
-regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $core_pin -> shortest
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $core_pin -> longest
+source [file join [file dirname [info script]] clock_view.tcl]
+lassign [view_tree_latency $::env(ECO_PART_VIEW) core_clk] shortest longest
 set middle [expr {($shortest + $longest) / 2.0}]
 
 set pins {}
@@ -48,19 +44,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc eco_top_median {} {
-    set arrivals {}
-    foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock==1"] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] ne "rdg_part"} {
-            lappend arrivals [get_property $pin arrival_max_rise]
-        }
-    }
-    set arrivals [lsort -real $arrivals]
-    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-}
-
 set latest [tcl::mathfunc::max {*}[lmap pin $pins {eco_arrival $pin}]]
-set median [eco_top_median]
+set median [top_register_median]
 set target [expr {max($latest, $median - $middle)}]
 utl::info FLW 980 [format "Partition pins latest %.3f ns, top registers' median %.3f ns, registers %.3f to %.3f ns behind the pin" \
     $latest $median $shortest $longest]
@@ -77,5 +62,5 @@ if {[$block findITerm $head] eq "NULL"} {
     eco_delay_pin $block $head [expr {[eco_arrival $head] + $shortfall}] $step
 }
 utl::info FLW 982 [format "Top registers' median %.3f ns, partition registers %.3f to %.3f ns" \
-    [eco_top_median] [expr {$target + $shortest}] [expr {$target + $longest}]]
+    [top_register_median] [expr {$target + $shortest}] [expr {$target + $longest}]]
 global_connect
