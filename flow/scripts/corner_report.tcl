@@ -8,8 +8,9 @@
 # corner and 0.88 at the fast one (C_UNIT of its SPEF), so the flow's SPEF is
 # read again here under those units, one copy a corner.
 source $::env(SCRIPTS_DIR)/load.tcl
-# A top that stops at the final report has only its fill step's constraints
-load_design 6_final.odb [expr {[file exists $::env(RESULTS_DIR)/6_final.sdc] ? "6_final.sdc" : "6_1_fill.sdc"}]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
 
 set spef $::env(RESULTS_DIR)/6_final.spef
 foreach {corner scale} {slow 1.12 fast 0.88} {
@@ -25,6 +26,11 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
     close $copy
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
 }
+# The constraints are read on the extracted tree, so that the port budgets
+# count from the register that sign-off picks (see eco.tcl)
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 utl::info FLW 985 [format "Routed at sign-off's corners: setup %.3f ns, hold %.3f ns, setup TNS %.2f ns" \
     [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \

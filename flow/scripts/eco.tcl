@@ -14,9 +14,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set source $::env(ECO_SOURCE)
 read_db  $source/6_final.odb
-# The final report's step writes no constraints of its own, and a top that
-# stopped at the final report has only those of its fill step
-read_sdc [expr {[file exists $source/6_final.sdc] ? "$source/6_final.sdc" : "$source/6_1_fill.sdc"}]
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
     source $::env(PLATFORM_DIR)/derate.tcl
 }
@@ -25,7 +22,6 @@ if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
-set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -34,6 +30,15 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 set spef $::env(ECO_SPEF_DIR)
 read_spef -corner slow $spef/slow_1p08V_125C.spef
 read_spef -corner fast $spef/fast_1p32V_m40C.spef
+
+# The constraints are read on the extracted tree. The port budgets count from
+# the register nearest the mean clock arrival, and written constraints name
+# the one that the flow last saw: sign-off picks it again on its extraction,
+# and read -0.029 ns where the written budget read -0.002 ns on a clock gate's
+# enable from row_ready (run 19).
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 proc eco_report {what} {
     utl::info FLW 990 [format "%s: setup %.3f ns, hold %.3f ns, setup TNS %.2f ns" $what \

@@ -133,6 +133,127 @@ if {[info exists ::env(CLOCK_SKEW_TARGETS)]} {
     }
     utl::info FLW 953 "$moved registers moved from branch nets onto their leaves"
 
+    # The tree builder clusters registers under leaf buffers only on a net
+    # of more than 200 sinks. Below a clock gate it builds a bare H-tree,
+    # whose leaves take a fixed share of the registers each: one leaf of the
+    # row output's gates served registers from y = 151 to 1,576 um, the
+    # gate's subtree had 1,065 um of average sink wire, and those registers
+    # reached 264 ps of clock slew at the typical corner, where sign-off
+    # allows 150 (run 19). Within each gate's subtree the registers are dealt
+    # out again, nearest pair first, to leaves of at most eight loads, and
+    # each leaf then moves to the middle of its registers; three passes.
+    proc subtree_leaves {net} {
+        set children [driving_loads $net]
+        if {[llength $children] == 0} {
+            return [list $net]
+        }
+        set leaves {}
+        foreach child $children {
+            set output [$child findITerm X]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend leaves {*}[subtree_leaves [$output getNet]]
+            }
+        }
+        return $leaves
+    }
+
+    set regrouped 0
+    set trees     0
+    foreach gate [$block getInsts] {
+        set output [$gate findITerm GCLK]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set leaves [subtree_leaves [$output getNet]]
+        if {[llength $leaves] < 2} {
+            continue
+        }
+        # Registers of the subtree, and each leaf's room once its dummy
+        # loads are counted
+        set registers {}
+        set room      {}
+        foreach leaf $leaves {
+            set dummies 0
+            foreach iterm [$leaf getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+                    lappend registers $iterm
+                } else {
+                    incr dummies
+                }
+            }
+            lappend room [expr {8 - $dummies}]
+        }
+        set places {}
+        foreach leaf $leaves {
+            lappend places [[[$leaf getFirstOutput] getInst] getLocation]
+        }
+        foreach pass {1 2 3} {
+            set pairs {}
+            set r 0
+            foreach iterm $registers {
+                lassign [[$iterm getInst] getLocation] x y
+                set l 0
+                foreach place $places {
+                    lassign $place leaf_x leaf_y
+                    lappend pairs [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $r $l]
+                    incr l
+                }
+                incr r
+            }
+            set owner [lrepeat [llength $registers] -1]
+            set count [lrepeat [llength $leaves] 0]
+            foreach pair [lsort -integer -index 0 $pairs] {
+                lassign $pair distance r l
+                if {[lindex $owner $r] < 0 && [lindex $count $l] < [lindex $room $l]} {
+                    lset owner $r $l
+                    lset count $l [expr {[lindex $count $l] + 1}]
+                }
+            }
+            # Each leaf to the middle of its registers
+            set sums [lrepeat [llength $leaves] {0 0}]
+            foreach iterm $registers l $owner {
+                lassign [[$iterm getInst] getLocation] x y
+                lassign [lindex $sums $l] sum_x sum_y
+                lset sums $l [list [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+            }
+            set l 0
+            foreach sum $sums n $count {
+                if {$n > 0} {
+                    lset places $l [list [expr {[lindex $sum 0] / $n}] [expr {[lindex $sum 1] / $n}]]
+                }
+                incr l
+            }
+        }
+        # A leaf's dummy loads go with it
+        foreach leaf $leaves place $places n $count {
+            if {$n == 0} {
+                continue
+            }
+            [[$leaf getFirstOutput] getInst] setLocation {*}$place
+            foreach iterm [$leaf getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [$inst findITerm CLK] eq "NULL"} {
+                    $inst setLocation {*}$place
+                }
+            }
+        }
+        foreach iterm $registers l $owner {
+            set target [lindex $leaves $l]
+            if {[$iterm getNet] ne $target} {
+                $iterm disconnect
+                $iterm connect $target
+                incr regrouped
+            }
+        }
+        incr trees
+    }
+    detailed_placement
+    utl::info FLW 955 "$regrouped registers of $trees gated subtrees dealt out again to their nearest leaves"
+
     set sizes  {sg13g2_buf_4 sg13g2_buf_8}
     set window [dict create]
     foreach round {1 2 3 4 5 6} {
