@@ -12,8 +12,10 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
+# The scales are those of layer_rc.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set spef $::env(RESULTS_DIR)/6_final.spef
-foreach {corner scale} {slow 1.12 fast 0.88} {
+foreach {corner scale} $::signoff_c_scales {
     set source [open $spef]
     set copy   [open $::env(RESULTS_DIR)/6_final_$corner.spef w]
     while {[gets $source line] >= 0} {

@@ -8,10 +8,12 @@
 # -0.56 ns in the flow and -1.20 ns at sign-off on the same layout. Every
 # capacitance of the platform's table is scaled here for the corner that
 # times with it; a session without those corners keeps the nominal table.
+# corner_report.tcl reads the same scales from here.
+set ::signoff_c_scales {slow 1.12 fast 0.88}
 set platform_rc $::env(PLATFORM_DIR)/setRC.tcl
 source $platform_rc
 
-set scales  {slow 1.12 fast 0.88}
+set scales  $::signoff_c_scales
 set channel [open $platform_rc]
 set lines   [split [read $channel] "\n"]
 close $channel
