@@ -83,12 +83,6 @@ export PRE_DETAIL_PLACE_TCL          = $(PROJECT)/flow/scripts/place_repair.tcl
 export TIE_SHARE_BIN                 = 60
 export TIE_SHARE_CELLS               = sg13g2_tiehi L_HI sg13g2_tielo L_LO
 export POST_DETAIL_PLACE_TCL         = $(PROJECT)/flow/scripts/connect_supplies.tcl
-# repair_design works on wire estimates that the routed extraction exceeds on
-# long nets: run 19 left buf_1 port buffers on 1,300 um nets at 308 fF and
-# 1.94 ns, and a fanout buffer at 339 fF, where sign-off allows 300 fF. It
-# repairs here to 20% inside the limits of capacitance and slew.
-export CAP_MARGIN                    = 20
-export SLEW_MARGIN                   = 20
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -111,6 +105,10 @@ export CLOCK_SKEW_TARGETS     = core_clk 0.30 word_clk 0.30
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/scripts/global_route_setup.tcl
+# Run 19 left buf_1 port buffers on 1,300 um nets at 308 fF and 1.94 ns, and
+# a fanout buffer at 339 fF, where sign-off allows 300 fF: repair_design
+# works 20% inside the limits from global route on (global_route_setup.tcl)
+export GRT_REPAIR_MARGIN      = 20
 
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 
