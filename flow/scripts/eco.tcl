@@ -67,9 +67,15 @@ if {[env_var_exists_and_non_empty ECO_PART_VIEW]} {
     eco_report "Clock balanced"
 }
 
-# Nets that the repair rebuffers get no wire, so the resizer estimates them
-# from placement, and the rest keep their extracted parasitics
+# Nets that the repair rebuffers get no wire and no estimate (EST-0027), so
+# the resizer sees them as free of wire: it split a 1.6 mm net at the top
+# with a buf_1, and another at the partition, which then drove 400 and 339 fF
+# once routed, where buf_1 allows 300 (top run 11, partition run 19). Its new
+# buffers are therefore buf_4 at least; the rest keep their extracted
+# parasitics.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 
 # Load pins of a net, as the timer names them
 proc eco_load_pins {net} {
