@@ -107,8 +107,9 @@ export MAX_ROUTING_LAYER      = Metal5
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/scripts/global_route_setup.tcl
 # Run 19 left buf_1 port buffers on 1,300 um nets at 308 fF and 1.94 ns, and
 # a fanout buffer at 339 fF, where sign-off allows 300 fF: repair_design
-# works 20% inside the limits from global route on (global_route_setup.tcl)
-export GRT_REPAIR_MARGIN      = 20
+# works 20% inside the limits from global route on (grt_margins.tcl)
+export GRT_CAP_MARGIN         = 20
+export GRT_SLEW_MARGIN        = 20
 
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 

@@ -101,6 +101,11 @@ export HOLD_SLACK_MARGIN      = 0.10
 # the slew limit after repair at global route
 export CAP_MARGIN             = 20
 export SLEW_MARGIN            = 20
+# From global route on, slew is repaired to half the library's limit
+# (1.25 ns at the slow corner): top run 12 routed with a weak gate at 1.4 to
+# 2.4 ns on each of its worst paths, -1.27 ns in all (grt_margins.tcl)
+export GRT_CAP_MARGIN         = 20
+export GRT_SLEW_MARGIN        = 50
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -60,3 +60,6 @@ utl::info FLW 960 "Partition antenna diodes: $::diode_count, of which $loads bes
 global_connect
 detailed_placement
 check_placement -verbose
+
+# Repair margins from here on
+source [file join [file dirname [info script]] grt_margins.tcl]

@@ -23,16 +23,5 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-# ----------------------------------------------------------------------------
-# Repair margins
-# ----------------------------------------------------------------------------
-# repair_design works on wire estimates that the routed extraction exceeds on
-# long nets, so from global route on it may repair inside the limits of
-# capacitance and slew by GRT_REPAIR_MARGIN percent. Before the tree they
-# stay unset: on the partition they changed the placement enough that the
-# tree builder's arrivals came 0.3 ns later at the 98th percentile (run 20's
-# first tree step), and the leaf balance then added 2,000 delay buffers.
-if {[env_var_exists_and_non_empty GRT_REPAIR_MARGIN]} {
-    set ::env(CAP_MARGIN)  $::env(GRT_REPAIR_MARGIN)
-    set ::env(SLEW_MARGIN) $::env(GRT_REPAIR_MARGIN)
-}
+# Repair margins from here on
+source [file join [file dirname [info script]] grt_margins.tcl]
