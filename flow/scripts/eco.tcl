@@ -117,9 +117,21 @@ proc eco_strong_drivers {limit} {
                 continue
             }
             set slew [get_property $pin slew_max]
-            if {$slew ne "" && $slew > $limit} {
-                lappend picks [list $inst $net $slew]
+            if {$slew eq "" || $slew <= $limit} {
+                continue
             }
+            # A stronger drive speeds the net up, and the new net has no
+            # parasitics for the hold repair to see: a buf_8 beside the
+            # driver of a bank's write data broke its hold (0.98 ns at the
+            # slow corner) by 0.16 to 0.21 ns once routed (partition runs 19
+            # and 20). A driver with less than 0.3 ns of hold is left to the
+            # repairs below.
+            set hold [get_property $pin slack_min]
+            if {$hold ne "" && $hold < 0.3} {
+                utl::info FLW 993 [format "%s: slew %.3f ns, hold %.3f ns, left as it is" [$inst getName] $slew $hold]
+                continue
+            }
+            lappend picks [list $inst $net $slew]
         }
     }
     foreach pick $picks {
