@@ -71,11 +71,13 @@ if {[env_var_exists_and_non_empty ECO_PART_VIEW]} {
 # the resizer sees them as free of wire: it split a 1.6 mm net at the top
 # with a buf_1, and another at the partition, which then drove 400 and 339 fF
 # once routed, where buf_1 allows 300 (top run 11, partition run 19). Its new
-# buffers are therefore buf_4 at least; the rest keep their extracted
-# parasitics.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# buffers are therefore buf_4 at least, and no delay cell either, which it
+# took as the smallest buffer left and put on a 125 fF net for 1.38 ns
+# (partition run 20, round 2). The rest keep their extracted parasitics.
+set eco_small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use $eco_small_buffers
 repair_design
-unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+unset_dont_use $eco_small_buffers
 
 # Load pins of a net, as the timer names them
 proc eco_load_pins {net} {
