@@ -186,6 +186,30 @@ if {[env_var_exists_and_non_empty ECO_BLOCK_SLEW]} {
 }
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+
+# A clock gate's enable that the setup repair leaves gets a buf_8 beside its
+# driver for the long net to the gate: the gate of the row output's skid
+# register, moved to its subtree, was driven by a nor2_2 over 88 fF at
+# 0.6 ns of slew from row_ready, and the repair gave up on it at -0.065 ns
+# (partition run 20, round 2).
+proc eco_gate_enables {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set gate [$inst findITerm GATE]
+        if {$gate eq "NULL" || [$gate getNet] eq "NULL"} {
+            continue
+        }
+        set pin   [sta::find_pin "[$inst getName]/GATE"]
+        set slack [get_property $pin slack_max]
+        set driver [[$gate getNet] getFirstOutput]
+        if {$slack eq "" || $slack >= 0 || $driver eq "NULL"} {
+            continue
+        }
+        eco_buffer_loads [list $pin] {*}[[$driver getInst] getLocation] eco_gate
+        utl::info FLW 996 [format "%s/GATE: setup %.3f ns, buf_8 beside its driver %s" \
+            [$inst getName] $slack [[$driver getInst] getName]]
+    }
+}
+eco_gate_enables
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Slew and capacitance that the extraction still puts over the library's
