@@ -183,9 +183,9 @@ top-feeds-check:
 # round its GDS, follow from the stock steps. Both levels are signed off and
 # viewed from the variant eco. The flow estimates wires at sign-off's corners
 # (flow/scripts/layer_rc.tcl), so the top needs one round. The partition
-# needs two: its first round's new cells are placed on estimates, and their
-# routes broke 0.21 ns of hold at a bank's write data and 0.43 ns of setup
-# (runs/part_08_closure.rst, run 19).
+# takes two: its routed layout reads up to 0.8 ns worse than its global
+# route, the first round leaves a few picoseconds on each side and the
+# second meets both (runs/part_09_leaf_regroup.rst, run 20).
 #
 # The top's round also puts a strong buffer at each partition output whose net
 # reaches more than 2.0 ns of slew at a load (the release build's routed top
