@@ -260,3 +260,12 @@ in nanoseconds. Area is the standard-cell area without the banks.
      - 0
      - see record
      - 561,203
+   * - part_09_leaf_regroup (run 20)
+     - rdg_part
+     - gated subtrees regrouped at their leaves, repair margins from global route, two repair rounds, GDS, whole sign-off: PASS
+     - +0.069
+     - 0.00
+     - +0.039
+     - 0
+     - 0
+     - 559,884

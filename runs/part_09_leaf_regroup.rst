@@ -114,3 +114,47 @@ detailed route                     557,100
 repair round 1                     559,600
 repair round 2                     559,900
 =================================  =============
+
+Sign-off
+--------
+
+``signoff run signoff/rdg_part.toml -D part_variant=r20eco`` on six threads
+passed every check (runs/excerpts/part_run20_signoff.txt)::
+
+    PASS  slack        42 of 42 items passed, 165 s
+    PASS  clocks       16 of 16 items passed, 573 s
+    PASS  electrical   19 of 19 items passed, 163 s
+    PASS  drc          3 of 3 items passed, 3360 s
+    PASS  lvs          10 of 10 items passed, 482 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rdg_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures were recorded by a run of every check but DRC, LVS, gatesim and
+mutants with ``--record`` beside it (runs/signoff.csv).
+
+The table sets run 20 beside runs 17 and 19, at sign-off.
+
+=============================  ==========  ==========  ==========
+Figure                         Run 17      Run 19      Run 20
+=============================  ==========  ==========  ==========
+setup (ns)                     +0.005      -0.029      +0.069
+hold (ns)                      -0.180      passed      +0.039
+clock slew, typical (ps)       223         264         95
+loads over 300 fF              3           2           0
+repair rounds                  1           2           2
+cell area (um²)                559,100     561,200     559,900
+utilization                    51.3%       51.4%       51.3%
+power, test=workload (mW)      34.02                   33.30
+static IR drop                 0.055%                  0.051%
+core clock skew (ns)                                   0.903
+=============================  ==========  ==========  ==========
+
+The partition's own core skew of 0.903 ns is sign-off's figure over its
+registers, banks included; it passes at this level and counts against the flat
+limit of 0.6 ns (signoff/pending). The routed picture is
+``runs/pictures/part_run20_routed.png``.
+
+Not done here: the partition was not rebuilt from synthesis in one piece, as
+``make signoff`` builds it, and run 20's repair rounds ran from the flow of
+commit 0d923a7 while its tree and route ran from 4558059; the stages in
+between changed only the repair round's script.

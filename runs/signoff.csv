@@ -1,18 +1,18 @@
 name,figure,value
-rdg_part,bench_line_cycles,6267
-rdg_part,cell_area_um2,631872
-rdg_part,core_area_um2,2.15658e+06
-rdg_part,die_area_um2,2.22306e+06
-rdg_part,excepted_endpoints,135
+rdg_part,bench_line_cycles,6376
+rdg_part,cell_area_um2,559884
+rdg_part,core_area_um2,2.26567e+06
+rdg_part,die_area_um2,2.33379e+06
+rdg_part,excepted_endpoints,133
 rdg_part,exceptions,17
-rdg_part,hold_slack_ns,0.052701
+rdg_part,hold_slack_ns,0.038993
 rdg_part,max_delays_ns,38
 rdg_part,period_ns,8.333
-rdg_part,power_mw,40.5205
-rdg_part,setup_slack_ns,0.130634
+rdg_part,power_mw,33.3012
+rdg_part,setup_slack_ns,0.068589
 rdg_part,synth_cells,26322
-rdg_part,timed_endpoints,20336
-rdg_part,wire_length_um,2.39815e+06
+rdg_part,timed_endpoints,20335
+rdg_part,wire_length_um,2.24027e+06
 rdg_top,bench_line_cycles,6267
 rdg_top,cell_area_um2,612719
 rdg_top,core_area_um2,1.16141e+07
