@@ -51,9 +51,9 @@ module rdg_line_seq (
   localparam logic [4:0]  SHOT_WINDOW = 5'd16;
 
   // Reads take 16 cycles; the extremes are final at count 19 and the rule's
-  // four products and compares take eleven more cycles
-  localparam logic [4:0]  LOAD_EXTREMES = 5'd19;
-  localparam logic [4:0]  LOAD_LAST     = 5'd30;
+  // four products and compares take thirteen more cycles
+  localparam logic [5:0]  LOAD_EXTREMES = 6'd19;
+  localparam logic [5:0]  LOAD_LAST     = 6'd32;
 
   typedef enum logic [2:0] {
     STATE_IDLE = 3'd0,
@@ -74,7 +74,7 @@ module rdg_line_seq (
   logic [11:0]       rows_q;
   logic [3:0]        tag_q;
   logic [10:0]       last_depth_q;
-  logic [4:0]        load_count_q;
+  logic [5:0]        load_count_q;
 
   logic              read_valid_q1;
   logic              read_valid_q2;
@@ -98,6 +98,9 @@ module rdg_line_seq (
 
   logic [10:0]       multiplier_a_q;
   logic [15:0]       multiplier_b_q;
+  logic [26:0]       multiplier_rows [44];
+  logic [26:0]       multiplier_sum_q;
+  logic [26:0]       multiplier_carry_q;
   logic [26:0]       half_q;
   logic [42:0]       product_q;
   logic [30:0]       rate_high_q;
@@ -225,7 +228,7 @@ module rdg_line_seq (
         end
 
         STATE_LOAD: begin
-          load_count_q <= load_count_q + 5'd1;
+          load_count_q <= load_count_q + 6'd1;
           if (load_count_q == LOAD_LAST) begin
             state_q <= STATE_WAIT;
           end
@@ -336,7 +339,7 @@ module rdg_line_seq (
   // Descriptor load
   // --------------------------------------------------------------------------
 
-  assign load_read = (state_q == STATE_LOAD) & ~load_count_q[4];
+  assign load_read = (state_q == STATE_LOAD) & (load_count_q[5:4] == 2'd0);
   assign load_addr = {slot_q, load_count_q[3:0]};
 
   // Bank read latency: macro, then the capture flops at its pins
@@ -500,45 +503,66 @@ module rdg_line_seq (
   assign pace        = (rate_high_q > RATE_UNIT[30:0]) ? rate_high_q : RATE_UNIT[30:0];
   assign pace_margin = {1'b0, pace_q} - rate_low_q;
 
-  // One 11 x 16 multiplier with registered inputs and output takes each
-  // 32-bit operand in two halves, low half first, and the product register
-  // adds the high half two cycles after its inputs. The products are
-  // N x accel_up, N x accel_down, M x P, then M x (P - R_lo).
+  // One 11 x 16 multiplier with registered inputs takes each 32-bit operand
+  // in two halves, low half first. It takes two cycles, because the whole
+  // multiply in one cycle missed setup once routed: its rows are reduced to a
+  // sum and a carry word, which are registered before their add into half_q.
+  // The product register adds the high half three cycles after its inputs.
+  // The products are N x accel_up, N x accel_down, M x P, then M x (P - R_lo).
   always_ff @(posedge core_clk) begin
     case (load_count_q)
       LOAD_EXTREMES: begin
         multiplier_a_q <= steps;
         multiplier_b_q <= accel_up[15:0];
       end
-      LOAD_EXTREMES + 5'd1: begin
+      LOAD_EXTREMES + 6'd1: begin
         multiplier_b_q <= {13'd0, accel_up[18:16]};
       end
-      LOAD_EXTREMES + 5'd2: begin
+      LOAD_EXTREMES + 6'd2: begin
         multiplier_b_q <= accel_down[15:0];
       end
-      LOAD_EXTREMES + 5'd3: begin
+      LOAD_EXTREMES + 6'd3: begin
         multiplier_b_q <= {12'd0, accel_down[19:16]};
       end
-      LOAD_EXTREMES + 5'd5: begin
+      LOAD_EXTREMES + 6'd6: begin
         multiplier_a_q <= last_depth_q;
         multiplier_b_q <= pace[15:0];
       end
-      LOAD_EXTREMES + 5'd6: begin
+      LOAD_EXTREMES + 6'd7: begin
         multiplier_b_q <= {1'b0, pace[30:16]};
       end
-      LOAD_EXTREMES + 5'd7: begin
+      LOAD_EXTREMES + 6'd8: begin
         multiplier_b_q <= pace_margin[15:0];
       end
       default: begin
         multiplier_b_q <= pace_margin[31:16];
       end
     endcase
-    half_q <= multiplier_a_q * multiplier_b_q;
+    multiplier_sum_q   <= multiplier_rows[42];
+    multiplier_carry_q <= multiplier_rows[43];
+    half_q             <= multiplier_sum_q + multiplier_carry_q;
+  end
+
+  // Carry-save rows
+  // Each step adds the three oldest rows into a sum and a carry row, so the
+  // 16 rows of the array end as rows 42 and 43 after 14 steps. Carries out of
+  // bit 26 are dropped, since the product fits 27 bits.
+  always_comb begin
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      multiplier_rows[bit_index] = (27'(multiplier_a_q) << bit_index) & {27{multiplier_b_q[bit_index]}};
+    end
+    for (int step = 0; step < 14; step++) begin
+      multiplier_rows[16 + 2 * step] = multiplier_rows[3 * step] ^ multiplier_rows[3 * step + 1]
+                                     ^ multiplier_rows[3 * step + 2];
+      multiplier_rows[17 + 2 * step] = ((multiplier_rows[3 * step] & multiplier_rows[3 * step + 1])
+                                     | (multiplier_rows[3 * step] & multiplier_rows[3 * step + 2])
+                                     | (multiplier_rows[3 * step + 1] & multiplier_rows[3 * step + 2])) << 1;
+    end
   end
 
   always_ff @(posedge core_clk) begin
     case (load_count_q)
-      LOAD_EXTREMES + 5'd2, LOAD_EXTREMES + 5'd4, LOAD_EXTREMES + 5'd7, LOAD_EXTREMES + 5'd9: begin
+      LOAD_EXTREMES + 6'd3, LOAD_EXTREMES + 6'd5, LOAD_EXTREMES + 6'd9, LOAD_EXTREMES + 6'd11: begin
         product_q <= {16'd0, half_q};
       end
       default: begin
@@ -548,10 +572,10 @@ module rdg_line_seq (
   end
 
   always_ff @(posedge core_clk) begin
-    if (load_count_q == LOAD_EXTREMES + 5'd4) begin
+    if (load_count_q == LOAD_EXTREMES + 6'd5) begin
       rate_high_q <= {3'd0, rate_max_q, 8'd0} + product_q[30:0];
     end
-    if (load_count_q == LOAD_EXTREMES + 5'd6) begin
+    if (load_count_q == LOAD_EXTREMES + 6'd7) begin
       rate_low_q <= {4'd0, rate_min_q, 8'd0} - product_q[31:0];
     end
     pace_q <= pace;
@@ -566,7 +590,7 @@ module rdg_line_seq (
   assign rate_fail     = rate_low_q[31] | (rate_high_q[30:28] != 3'd0);
 
   always_ff @(posedge core_clk) begin
-    if (load_count_q == LOAD_EXTREMES + 5'd9) begin
+    if (load_count_q == LOAD_EXTREMES + 6'd11) begin
       span_fail_q <= span_fail;
     end
   end
