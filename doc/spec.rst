@@ -757,11 +757,13 @@ smallest rate. A line with no active lane is always accepted.
 
 The sequencer keeps the smallest and largest start, rate and accel over the
 active lanes as the descriptors are read. After the reads it computes the
-figures in eleven cycles with one 11 x 16-bit multiplier, whose inputs and
-product are registered. Each operand of up to 32 bits is multiplied in two
-halves, and the high half's product is added two cycles after the low
-half's, so no path holds more than one multiplier or one adder. The three
-results are registered, and a load takes 31 cycles.
+figures in thirteen cycles with one 11 x 16-bit multiplier of two stages,
+whose inputs and product are registered. The first stage reduces the rows of
+the multiply to a sum and a carry word, which are registered, and the second
+adds them. Each operand of up to 32 bits is multiplied in two halves, and the
+high half's product is added three cycles after its inputs, so no path holds
+more than one stage of the multiplier or one adder. The three results are
+registered, and a load takes 33 cycles.
 
 As examples, a line of 2,048 rows at rate 1 with no accel is accepted with a
 start spread of up to 70 samples (B = 2,124), a line of 96 rows at rate 1 up
