@@ -55,10 +55,6 @@ export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
-# The line sequencer's 11 x 16 multiplier, mapped as an array, is a chain of
-# about 50 gates from its operand registers to half_q, and missed setup by
-# 0.39 ns after top run 12's repair round: it is mapped Booth-encoded
-export SYNTH_ARGS             = -booth
 
 # ----------------------------------------------------------------------------
 # Floorplan
