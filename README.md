@@ -15,44 +15,42 @@ stop-restart run in runs/stop_restart.rst.
 
 ## Status
 
-**Not signed off.** The last whole sign-off (SIGNOFF PASS at both levels) was the release build of commit a4688f6,
-with partition run 16 and top run 10. Since then the RTL gained the line sequencer's acceptance rule and its shot
-set, and the flow was changed at the causes of that build's misses: a buf_8 clock tree, shared tie cells, wires
-estimated at sign-off's corner capacitance, an outline sized for 52% of the finished partition, the shift-mode word
-bus in the top's flow constraints, and the top's core clock balanced on extracted parasitics. The new flow has been
-run stage by stage (partition runs 17 to 19, top run 11 on partition run 17), not yet as one clean `make signoff`,
-and neither level has passed a whole sign-off run with it. The misses of those runs are listed below with their
-causes, and the fixes already committed for them have not yet been run through sign-off.
+**Partition signed off; top not yet.** Partition run 20 passed a whole `signoff run` (SIGNOFF PASS, 30 checks, on
+the flow of commit 0d923a7): the tree step now deals the registers below each clock gate out to their nearest
+leaves, `repair_design` works 20% inside its limits from global route on, and the repair round reads the
+constraints on the extracted tree and uses no buf_1, buf_2 or delay cell as a buffer (runs/part_09_leaf_regroup.rst).
+The top has been built on the new RTL over partition run 20's views (runs/top_10_line_sequencer.rst): top run 12's
+repair round ended at -0.390 ns of setup in the line sequencer's multiply, which the RTL now does in two cycles,
+and top run 14 on that RTL had not finished its sign-off when these figures were written. Neither level has been
+built in one clean `make signoff` with this flow, and there is no release 1.0 yet.
 
 The table gives each target with its best measured figure, the run that made it and the commit of the sources.
-Partition run 17 and top run 11 ran on the flow of commit 25d0727 with the leaf balance then allowing buf_2 to
-buf_16 leaves (runs/part_08_closure.rst); partition run 19 ran on the flow of commit 05f03fd and the RTL before the
-acceptance rule.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Longest 2,048-deep line, at the span bound | 6,400 core cycles | 6,376 | bench test=workload, ee83f27 |
+| Longest 2,048-deep line, at the span bound | 6,400 core cycles | 6,376 | bench test=workload, b8b06fe |
 | Synchronizer MTBF, each crossing | 100 years | 7.0e14 years or more; 1.1e14 for all 24 | mtbf/mtbf.py, c2a3a47 (no crossing since) |
-| Line and branch coverage | 90% | 100% and 100% at both levels | signoff run --only coverage, ee83f27 |
-| Mutants caught | the locked bars | pass: top 30 of 30 and 18 of 20, partition 27 of 30 and 20 of 20 | signoff run --only mutants, ee83f27 |
+| Line and branch coverage | 90% | 100% and 100% at both levels | signoff run --only coverage, b8b06fe (top), 0d923a7 (partition) |
+| Mutants caught | the locked bars | pass: top 30 of 30 and 18 of 20, partition 27 of 30 and 20 of 20 | signoff run --only mutants, b8b06fe (top), 0d923a7 (partition) |
 | Stop-restart, full 2,048-sample lines | no sample lost | 12 restarts, 12 first lines intact | make stop-restart-full, ee83f27 |
-| Partition sign-off, whole run | SIGNOFF PASS | FAIL: hold, clock slew, electrical (record out of date) | part_08 run 17 |
-| Partition setup / hold | 0 ns | +0.005 / -0.180 ns (bank write data, slow) | part_08 run 17 |
-| Partition static IR drop | 2.0% | 0.055% | part_08 run 17 |
-| Partition DRC / LVS / antenna | clean | clean | part_08 run 17 |
-| Partition power, test=workload | | 34.02 mW (40.52 in run 16) | part_08 run 17 |
-| Partition outline | 1:1.7, at most 2.45 mm2 | 1,175.4 x 1,985.6 um die (1:1.689, 2.334 mm2) | make checks-targets, part_08 run 17 |
-| Partition utilization | 52% within 2 points | 51.3% at sign-off (57.2% in run 16) | make checks-targets, part_08 run 17 |
-| Partition cell growth, scan netlist to sign-off | | 1.14 (1.25 in run 16), one tree of 36,000 um2 | part_08 run 17 |
-| Top sign-off, whole run | SIGNOFF PASS | FAIL: electrical, levels; DRC not run | top_09 run 11 |
-| Top setup / hold, both modes | 0 ns | +0.251 / +0.077 ns | top_09 run 11 |
-| Top static IR drop | 1.0% | 0.64% | top_09 run 11 |
-| Top power, test=workload | | 198.4 mW | top_09 run 11 |
-| Top outline | at most 13.0 mm2 | 5,233.8 x 2,348.5 um die (12.29 mm2) | top_09 run 11 |
-| Top plain channels | 30 um | 29.9 um and 29.9 um | make checks-targets, top run 11 |
-| Core clock insertion / skew, flat | 5.1 / 0.6 ns | 4.54 / 0.927 ns (skew misses) | make checks-flat, top run 11 on part run 17 |
-| Word clock skew and window, flat | 0.5 ns, 2.0 to 2.5 ns | 0.500 ns, 2.025 to 2.532 ns (misses by 32 ps) | make checks-flat, top run 11 on part run 17 |
-| Flat setup / hold, both modes | 0 ns | +0.085 / -0.158 ns (the partition's bank write hold) | make checks-flat, top run 11 on part run 17 |
+| Partition sign-off, whole run | SIGNOFF PASS | **PASS**, 30 checks | part_09 run 20, 0d923a7 |
+| Partition setup / hold, both modes | 0 ns | +0.069 / +0.039 ns | part_09 run 20, 0d923a7 |
+| Partition clock slew, typical | 150 ps | 95 ps | part_09 run 20, 0d923a7 |
+| Partition static IR drop | 2.0% | 0.051% | part_09 run 20, 0d923a7 |
+| Partition DRC / LVS / antenna | clean | clean | part_09 run 20, 0d923a7 |
+| Partition power, test=workload | | 33.30 mW | part_09 run 20, 0d923a7 |
+| Partition outline | 1:1.7, at most 2.45 mm2 | 1,175.4 x 1,985.6 um die (1:1.689, 2.334 mm2) | make checks-targets, part_09 run 20 |
+| Partition utilization | 52% within 2 points | 51.3% at sign-off | make checks-targets, part_09 run 20 |
+| Partition repair rounds on the routed layout | at most one | two (the first ends at -0.065 / -0.001 ns) | part_09 run 20, 0d923a7 |
+| Top sign-off, whole run | SIGNOFF PASS | FAIL on run 12's round: slack (-0.390 ns, the multiply), macros, LVS, record; DRC not run | top_10 run 12b, 0d923a7 |
+| Top setup / hold, both modes | 0 ns | -0.390 / +0.067 ns | top_10 run 12b, 0d923a7 |
+| Top electrical, clocks | clean | pass | top_10 run 12b, 0d923a7 |
+| Top static IR drop | 1.0% | 0.50% | top_10 run 12b, 0d923a7 |
+| Top outline | at most 13.0 mm2 | 5,233.8 x 2,348.5 um die (12.29 mm2) | top_10 run 12 |
+| Top plain channels | 30 um | 29.9 um and 29.9 um | make checks-targets, top run 12 on part run 20 |
+| Core clock insertion / skew, flat | 5.1 / 0.6 ns | 4.66 / 0.973 ns (skew misses) | make checks-flat, top run 12 on part run 20 |
+| Word clock skew and window, flat | 0.5 ns, 2.0 to 2.5 ns | 0.494 ns, 2.020 to 2.520 ns (misses by 20 ps) | make checks-flat, top run 12 on part run 20 |
+| Flat setup / hold, both modes | 0 ns | -0.390 ns (the multiply) / +0.055 ns | make checks-flat, top run 12 on part run 20 |
 | Scan shift through every chain | all chains | all pass | make checks-scan, top run 11 on part run 17 |
 | No control output unknown after reset | none | none | make checks-xprop, top run 11 on part run 17 |
 
@@ -60,27 +58,22 @@ acceptance rule.
 
 The own checks' misses stand in signoff/pending with their figures. In short:
 
-- **Partition hold at a bank's write data (-0.180 ns, run 17).** The repair round rerouted every clock net of a
-  resized flop, which moved a bank clock; clock nets are now rerouted only under new cells. The round's own new
-  cells still broke hold by 0.21 ns once routed, so the partition now takes two rounds; run 19 ended its second at
-  -0.029 ns of setup on one endpoint (a clock gate's enable from row_ready) and met hold.
-- **Clock slew at the typical corner (223 ps in run 17, 264 ps in run 19, limit 150 ps).** The core tree's leaf
-  balance weakens early leaves, and weakened leaves with spread-out flops miss the slew limit. The balance must
-  check the slew of each leaf it weakens.
-- **Electrical:** two to three drivers over 300 fF and a few pins over 2.5 ns of slew at each level, on long nets
-  rerouted after the repairs. A pass in the repair round now buffers every driver over a limit on the extracted
-  layout; run 19 still left two loads of 339 and 309 fF (one at an output port's buffer).
-- **Flat core clock skew 0.927 ns (limit 0.6).** The top's flops and the four partition pins are balanced (within
-  0.05 ns), but one partition's flops spread 0.89 ns behind its pin at sign-off, against 0.48 ns in the tree step's
-  estimate. Three attempts at the partition's tree (the stock tree with weakened leaves, a leaf balance with
-  stronger and weaker leaves, and that balance with leaves held to buf_4 to buf_8) missed; the next is to balance
-  the partition's leaves again on sign-off's parasitics in its repair round, as the top now does for its pins.
-- **Flow-to-sign-off correlation.** The flow's final report now reads its routed extraction at sign-off's corners
-  and agrees with sign-off exactly. The repair at global route still sees 0.4 ns less setup than the routed
-  extraction.
-- **The top has not been run on the new RTL or the latest partition flow**, and its DRC (about 2 h 45 min) was not
-  run in top run 11.
+- **The top on the two-cycle multiply (top run 14)** has to pass its repair round and a whole sign-off, DRC
+  included (about 2 h 45 min), with the partition's sign-off beside it for the check of levels and for LVS.
+- **Flat core clock skew 0.973 ns (limit 0.6).** The partition pins are balanced within 0.06 ns and the top's
+  registers sit inside the partitions' window, but the partition's own registers spread 2.36 to 3.30 ns on
+  sign-off's extraction, where the tree step's estimate gave 2.72 to 3.12 ns. Four attempts at the partition's tree
+  missed, the last the regrouping of run 20, which cured the clock slew but not the spread. The latest registers
+  hang on three leaves of the ungated tree, the earliest on gated leaves of the align buffers. The next step is to
+  balance those leaves on sign-off's parasitics in the partition's repair round, as the top does for its pins.
+- **Word windows, flat: 2.020 to 2.520 ns (window 2.0 to 2.5 ns),** 20 ps late at the latest word sink.
+- **Two repair rounds at the partition.** The routed layout reads up to 0.8 ns worse than its global route, on a
+  few long nets whose weak drivers the repair at global route did not see, although the estimated wire
+  capacitance agrees with the extraction within 1 to 8%. The top's slew margin of 50% at global route took top
+  run 12 from -1.27 to -0.53 ns routed; the partition still repairs at 20%.
 - **No clean `make signoff` and no release 1.0.** The release waits for a clean build that signs off both levels.
+  A clean build of commit f1a475d (before partition run 20's fixes) was started and had not finished when this was
+  written.
 - Mutant survivors: the partition's three lost resets and two top survivors stand with their arguments in the
   testbench document, section 6; two of the partition's (refill, and shot_valid in scan mode) are read before their
   first load but reach no port of rdg_top, so no test could be written.
@@ -89,8 +82,9 @@ The own checks' misses stand in signoff/pending with their figures. In short:
 
 ## RTL freeze
 
-The RTL is frozen since commit 28caed7. It has changed once since, for the line sequencer's acceptance rule and shot
-set, for the reasons that its commits name (a failing test and the review's finding 3). The partition's outline is
+The RTL is frozen since commit 28caed7. It has changed twice since, for the reasons that its commits name: the line
+sequencer's acceptance rule and shot set (a failing test and the review's finding 3), and the line sequencer's
+multiply in two cycles (top run 12's sign-off, setup -0.390 ns into half_q). The partition's outline is
 set by the floorplan step from the scan netlist's cell area, a growth factor of 1.18 and 52% utilization (section
 9.8 of the specification): core 1,155.4 x 1,965.6 um, die 1,175.4 x 1,985.6 um (2.334 mm2). The top's core is
 5,213.8 x 2,328.5 um (die 12.29 mm2) with the four partitions in a row, 29.9 um channels and a 450 um stem.
