@@ -1166,10 +1166,25 @@ rules and the fast corner with 12% less. Every stage of the flow estimates
 wires with the same scaling (``layer_rc.tcl``), and the flow's last report
 reads its routed extraction under both scalings (``corner_report.tcl``), so
 the flow's routed slack is sign-off's. The timing repair at global route
-still reads its wires from the global route, which came 0.41 ns short of the
-routed extraction on partition run 17, so repair rounds on the routed
-database remain (``eco.tcl``): one at the top, and two in the partition,
-whose first round's new cells are themselves placed on estimates.
+still reads its wires from the global route, which came 0.68 ns short of the
+routed extraction on partition run 20, so repair rounds on the routed
+database remain (``eco.tcl``): one at the top, and two in the partition.
+
+From global route on, ``repair_design`` works inside the library's limits by
+the margins below (``grt_margins.tcl``). The slew margin at the top halves the
+limit, since weak gates inside the limit, at 1.4 to 2.4 ns, made the worst
+routed paths of top run 12.
+
+=========  ==================  ==============
+Level      Capacitance margin  Slew margin
+=========  ==================  ==============
+rdg_part   20%                 20%
+rdg_top    20%                 50%
+=========  ==================  ==============
+
+The repair round's own new nets have no parasitics when it repairs them, so it
+uses buf_4 and stronger for its buffers and puts no strong buffer beside a
+driver with less than 0.3 ns of hold.
 
 9.13 Core clock tree
 --------------------
@@ -1196,7 +1211,13 @@ extraction and routing against the tree's estimate   0.15
 The partition's tree is balanced leaf by leaf after it is built
 (``post_cts.tcl``): late leaves get stronger buffers, early ones weaker
 buffers or a buffer ahead, and flops left one level above their leaves are
-moved onto them. The top balances its four partition pins and the head of its
+moved onto them. Below each clock gate the tree builder makes a bare H-tree,
+since it clusters registers only on nets of more than 200 sinks, so the
+registers of each gate's subtree are first dealt out to their nearest leaves
+(at most eight loads each) and the leaves moved to their registers. On
+partition run 20 the spread was still 2.36 to 3.30 ns on sign-off's
+extraction, against 2.72 to 3.12 ns estimated, so the budget above is not met
+(signoff/pending). The top balances its four partition pins and the head of its
 own register tree twice, on placement estimates when the tree is built and on
 sign-off's parasitics in its repair round (``eco_clock_top.tcl``), with the
 top's median flop placed at the middle of the partitions' flops.
