@@ -269,3 +269,21 @@ in nanoseconds. Area is the standard-cell area without the banks.
      - 0
      - 0
      - 559,884
+   * - top_10_line_sequencer (run 12b)
+     - rdg_top
+     - new RTL on part run 17's views, slew repaired to half the limit from global route, one repair round on part run 20's views, sign-off without DRC: FAIL (slack, macros, LVS, record)
+     - -0.390
+     - -2.02
+     - +0.067
+     - 0
+     - not run
+     - 686,997
+   * - top_10_line_sequencer (run 14)
+     - rdg_top
+     - two-cycle multiply on part run 20's views; stopped in global route (GRT-0116, 1,363 overflow)
+     - +0.009 (tree step)
+     - 0.00
+     - +0.100
+     - 1,363
+     -
+     -

@@ -54,3 +54,25 @@ at 6,376, and coverage and mutants pass at the top. On the synthesized netlist
 without wires, the slowest path into the multiply's registers fell from
 4.52 to 3.75 ns. Run 14 ran from synthesis on partition run 20's views; its
 tree step ended at +0.009 ns of setup.
+
+Its global route then failed with congestion, where run 12's had none::
+
+    Metal2          338430        141891           41.93%             0 /  1 / 179
+    Metal3          588599        215853           36.67%             3 /  0 / 826
+    Metal4          578047        169765           29.37%             0 /  3 / 72
+    Metal5          758616        159942           21.08%             4 /  0 / 284
+    Total          2370954        695594           29.34%             7 /  5 / 1363
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The synthesized area is the same as run 12's (9,534,253 against 9,531,426 um²
+with the banks), but the placement is not: its wire length came 11% longer
+(HPWL 4.21 m against 3.78 m after legalization), global placement took 3,005
+iterations against 1,364, and the routed estimate 5.97 m against 5.04 m. The
+placement pictures (``runs/pictures/top_run12_placed.png`` and
+``top_run14_placed.png``) show the top's pins on its north edge in other
+places and the cells of the north band spread wider. The cause has not been
+found, and run 14 stopped there.
+
+Scan shift through every chain and the four-state reset check passed on
+partition run 20 with top run 12's round (``make checks-scan checks-xprop``).
+Not run: the top's DRC, and any sign-off of the top on the two-cycle multiply.

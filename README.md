@@ -6,7 +6,7 @@ front-end group each into per-element sample rings and read them back at per-ele
 (rdg_top, two 512x64 single-port descriptor SRAMs) steers the samples into 32 aperture lanes and sends one depth row
 per beat to the beamformer on a 466-bit valid/ready stream. Descriptors and control arrive over a register ring.
 
-![Top level after detailed route and its repair round (top run 11)](runs/pictures/top_run11_routed.png)
+![Top level after detailed route and its repair round (top run 12b)](runs/pictures/top_run12_routed.png)
 
 The specification is doc/spec.rst, the port and register view doc/interface.rst, the synchronizer MTBF table
 doc/mtbf.rst, the design review table doc/design_review.rst, and the integration guide for the chip (outline,
@@ -21,7 +21,7 @@ leaves, `repair_design` works 20% inside its limits from global route on, and th
 constraints on the extracted tree and uses no buf_1, buf_2 or delay cell as a buffer (runs/part_09_leaf_regroup.rst).
 The top has been built on the new RTL over partition run 20's views (runs/top_10_line_sequencer.rst): top run 12's
 repair round ended at -0.390 ns of setup in the line sequencer's multiply, which the RTL now does in two cycles,
-and top run 14 on that RTL had not finished its sign-off when these figures were written. Neither level has been
+and top run 14 on that RTL stopped in global route with 1,363 overflowed edges, where run 12 had none. Neither level has been
 built in one clean `make signoff` with this flow, and there is no release 1.0 yet.
 
 The table gives each target with its best measured figure, the run that made it and the commit of the sources.
@@ -51,14 +51,16 @@ The table gives each target with its best measured figure, the run that made it 
 | Core clock insertion / skew, flat | 5.1 / 0.6 ns | 4.66 / 0.973 ns (skew misses) | make checks-flat, top run 12 on part run 20 |
 | Word clock skew and window, flat | 0.5 ns, 2.0 to 2.5 ns | 0.494 ns, 2.020 to 2.520 ns (misses by 20 ps) | make checks-flat, top run 12 on part run 20 |
 | Flat setup / hold, both modes | 0 ns | -0.390 ns (the multiply) / +0.055 ns | make checks-flat, top run 12 on part run 20 |
-| Scan shift through every chain | all chains | all pass | make checks-scan, top run 11 on part run 17 |
-| No control output unknown after reset | none | none | make checks-xprop, top run 11 on part run 17 |
+| Scan shift through every chain | all chains | all pass | make checks-scan, top run 12b on part run 20 |
+| No control output unknown after reset | none | none | make checks-xprop, RTL of b486884 |
 
 ## Open
 
 The own checks' misses stand in signoff/pending with their figures. In short:
 
-- **The top on the two-cycle multiply (top run 14)** has to pass its repair round and a whole sign-off, DRC
+- **The top on the two-cycle multiply.** Top run 14 placed the same netlist area with 11% more wire length than
+  run 12 and its pins on the north edge elsewhere, and its global route overflowed (1,363 edges, 826 of them on
+  Metal3); the cause is not yet found. The top then has to pass its repair round and a whole sign-off, DRC
   included (about 2 h 45 min), with the partition's sign-off beside it for the check of levels and for LVS.
 - **Flat core clock skew 0.973 ns (limit 0.6).** The partition pins are balanced within 0.06 ns and the top's
   registers sit inside the partitions' window, but the partition's own registers spread 2.36 to 3.30 ns on
