@@ -74,8 +74,8 @@ The own checks' misses stand in signoff/pending with their figures. In short:
   capacitance agrees with the extraction within 1 to 8%. The top's slew margin of 50% at global route took top
   run 12 from -1.27 to -0.53 ns routed; the partition still repairs at 20%.
 - **No clean `make signoff` and no release 1.0.** The release waits for a clean build that signs off both levels.
-  A clean build of commit f1a475d (before partition run 20's fixes) was started and had not finished when this was
-  written.
+  A clean build of commit f1a475d (before partition run 20's fixes) repeated partition run 19 to the picosecond and
+  had reached the top's DRC when this was written (runs/clean_build_f1a475d.rst).
 - Mutant survivors: the partition's three lost resets and two top survivors stand with their arguments in the
   testbench document, section 6; two of the partition's (refill, and shot_valid in scan mode) are read before their
   first load but reach no port of rdg_top, so no test could be written.
