@@ -103,8 +103,8 @@ export CAP_MARGIN             = 20
 export SLEW_MARGIN            = 20
 # From global route on, slew is repaired to half the library's limit
 # (1.25 ns at the slow corner): top run 12 routed with a weak gate at 1.4 to
-# 2.4 ns on each of its worst paths, -1.27 ns in all (grt_margins.tcl)
-export GRT_CAP_MARGIN         = 20
+# 2.4 ns on each of its worst paths, -1.27 ns in all (grt_margins.tcl). The
+# capacitance margin stays CAP_MARGIN's.
 export GRT_SLEW_MARGIN        = 50
 
 # ----------------------------------------------------------------------------
