@@ -64,7 +64,10 @@ export MAKE_TRACKS            = $(PROJECT)/flow/scripts/tracks_top.tcl
 export CORE_MARGIN            = 10
 export PARTITION_CHANNEL      = 30
 export STEM_WIDTH             = 450
-export BAND_HEIGHT            = 320
+# The band holds the descriptor banks over a corridor of BANK_UNDER for the
+# buses of the outer partitions and the banks (flow/scripts/macro_place_top.tcl)
+export BAND_HEIGHT            = 380
+export BANK_UNDER             = 160
 export WORD_STRIP             = 22.68
 
 export MACRO_PLACEMENT_TCL    = $(PROJECT)/flow/scripts/macro_place_top.tcl

@@ -48,10 +48,13 @@ foreach name $partitions gap $gaps {
 # Descriptor banks
 # ----------------------------------------------------------------------------
 # Each bank stands centred over the channel of a partition pair, pins south,
-# and keeps 100 um under it for the routes of the outer partitions
+# between the pins of the two partitions under it. The corridor under it
+# (BANK_UNDER) carries the outer partition's buses and the bank's own nets to
+# the stem: about 450 nets cross it, and at 100 um top run 14's global route
+# overflowed there (826 edges on Metal3)
 set bank_master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width  [ord::dbu_to_microns [$bank_master getWidth]]
-set under       100.0
+set under       $::env(BANK_UNDER)
 set centres     [list [expr {$left + $part_width + $channel / 2.0}] \
                       [expr {$left + 3 * $part_width + 1.5 * $channel + $stem}]]
 foreach name $banks centre $centres {
