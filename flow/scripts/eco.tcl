@@ -67,202 +67,214 @@ if {[env_var_exists_and_non_empty ECO_PART_VIEW]} {
     eco_report "Clock balanced"
 }
 
-# Nets that the repair rebuffers get no wire and no estimate (EST-0027), so
-# the resizer sees them as free of wire: it split a 1.6 mm net at the top
-# with a buf_1, and another at the partition, which then drove 400 and 339 fF
-# once routed, where buf_1 allows 300 (top run 11, partition run 19). Its new
-# buffers are therefore buf_4 at least, and no delay cell either, which it
-# took as the smallest buffer left and put on a 125 fF net for 1.38 ns
-# (partition run 20, round 2). The rest keep their extracted parasitics.
-set eco_small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set_dont_use $eco_small_buffers
-repair_design
-unset_dont_use $eco_small_buffers
+# A clock round (ECO_CLOCK_SPREAD) evens out the registers' clock arrivals and
+# repairs nothing: a moved branch buffer's nets have no parasitics until they
+# are routed again, so the next round repairs on its own extraction
+set repair 1
+if {[env_var_exists_and_non_empty ECO_CLOCK_SPREAD]} {
+    source [file join [file dirname [info script]] eco_clock_part.tcl]
+    eco_report "Clock spread evened out"
+    set repair 0
+}
 
-# Load pins of a net, as the timer names them
-proc eco_load_pins {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+if {$repair} {
+    # Nets that the repair rebuffers get no wire and no estimate (EST-0027), so
+    # the resizer sees them as free of wire: it split a 1.6 mm net at the top
+    # with a buf_1, and another at the partition, which then drove 400 and 339 fF
+    # once routed, where buf_1 allows 300 (top run 11, partition run 19). Its new
+    # buffers are therefore buf_4 at least, and no delay cell either, which it
+    # took as the smallest buffer left and put on a 125 fF net for 1.38 ns
+    # (partition run 20, round 2). The rest keep their extracted parasitics.
+    set eco_small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    set_dont_use $eco_small_buffers
+    repair_design
+    unset_dont_use $eco_small_buffers
+
+    # Load pins of a net, as the timer names them
+    proc eco_load_pins {net} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
         }
+        return $loads
     }
-    return $loads
-}
 
-# A buf_8 for all of a net's loads, at a place given in database units
-proc eco_buffer_loads {loads x y name} {
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name ${name}_buf -net_name ${name}_net
-}
+    # A buf_8 for all of a net's loads, at a place given in database units
+    proc eco_buffer_loads {loads x y name} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${name}_buf -net_name ${name}_net
+    }
 
-# A weak gate that drives a long net gets a strong buffer beside it, for the
-# whole net: repair_design gave up on such a net (RSZ-0075, makeBufferedNet
-# failed) and left an o21ai_1 driving 231 fF at 3.4 ns of slew. Above 1.5 ns at
-# the slow corner, 98 drivers of the partition qualified after its first ECO.
-proc eco_strong_drivers {limit} {
-    set block [ord::get_db_block]
-    set picks {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master isFiller] || [$inst isDoNotTouch]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    # A weak gate that drives a long net gets a strong buffer beside it, for the
+    # whole net: repair_design gave up on such a net (RSZ-0075, makeBufferedNet
+    # failed) and left an o21ai_1 driving 231 fF at 3.4 ns of slew. Above 1.5 ns at
+    # the slow corner, 98 drivers of the partition qualified after its first ECO.
+    proc eco_strong_drivers {limit} {
+        set block [ord::get_db_block]
+        set picks {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isFiller] || [$inst isDoNotTouch]} {
                 continue
             }
-            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+                if {$pin eq "" || [get_property $pin is_clock]} {
+                    continue
+                }
+                set slew [get_property $pin slew_max]
+                if {$slew eq "" || $slew <= $limit} {
+                    continue
+                }
+                # A stronger drive speeds the net up, and the new net has no
+                # parasitics for the hold repair to see: a buf_8 beside the
+                # driver of a bank's write data broke its hold (0.98 ns at the
+                # slow corner) by 0.16 to 0.21 ns once routed (partition runs 19
+                # and 20). A driver with less than 0.3 ns of hold is left to the
+                # repairs below.
+                set hold [get_property $pin slack_min]
+                if {$hold ne "" && $hold < 0.3} {
+                    utl::info FLW 993 [format "%s: slew %.3f ns, hold %.3f ns, left as it is" [$inst getName] $slew $hold]
+                    continue
+                }
+                lappend picks [list $inst $net $slew]
+            }
+        }
+        foreach pick $picks {
+            lassign $pick inst net slew
+            set loads [eco_load_pins $net]
+            eco_buffer_loads $loads {*}[$inst getLocation] eco_drive
+            utl::info FLW 992 [format "%s: slew %.3f ns, buf_8 beside it for %d loads" [$inst getName] $slew [llength $loads]]
+        }
+    }
+    eco_strong_drivers 1.5
+
+    # A hardened block's output that drives a long net at the top gets a strong
+    # buffer at its pin: the resizer can't size the block's driver, and without
+    # wire estimates repair_design sees no long net (EST-0027). After the top's
+    # second round, ten nets from partition row_data pins ran 720 to 1,000 um to
+    # the crossbar and reached 2.58 to 2.86 ns of slew at their loads (limit
+    # 2.507). ECO_BLOCK_SLEW sets the load slew in ns at the slow corner from
+    # which a net qualifies.
+    proc eco_block_drivers {limit} {
+        set block [ord::get_db_block]
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set loads [eco_load_pins $net]
+                set worst 0.0
+                foreach pin $loads {
+                    set slew [get_property $pin slew_max]
+                    if {$slew ne "" && $slew > $worst} {
+                        set worst $slew
+                    }
+                }
+                if {$worst <= $limit || $loads eq {}} {
+                    continue
+                }
+                lassign [$iterm getAvgXY] found x y
+                eco_buffer_loads $loads $x $y eco_block
+                utl::info FLW 994 [format "%s/%s: load slew %.3f ns, buf_8 at the pin for %d loads" \
+                    [$inst getName] [[$iterm getMTerm] getName] $worst [llength $loads]]
+            }
+        }
+    }
+    if {[env_var_exists_and_non_empty ECO_BLOCK_SLEW]} {
+        eco_block_drivers $::env(ECO_BLOCK_SLEW)
+    }
+
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+
+    # A clock gate's enable that the setup repair leaves gets a buf_8 beside its
+    # driver for the long net to the gate: the gate of the row output's skid
+    # register, moved to its subtree, was driven by a nor2_2 over 88 fF at
+    # 0.6 ns of slew from row_ready, and the repair gave up on it at -0.065 ns
+    # (partition run 20, round 2).
+    proc eco_gate_enables {} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            set gate [$inst findITerm GATE]
+            if {$gate eq "NULL" || [$gate getNet] eq "NULL"} {
+                continue
+            }
+            set pin   [sta::find_pin "[$inst getName]/GATE"]
+            set slack [get_property $pin slack_max]
+            set driver [[$gate getNet] getFirstOutput]
+            if {$slack eq "" || $slack >= 0 || $driver eq "NULL"} {
+                continue
+            }
+            eco_buffer_loads [list $pin] {*}[[$driver getInst] getLocation] eco_gate
+            utl::info FLW 996 [format "%s/GATE: setup %.3f ns, buf_8 beside its driver %s" \
+                [$inst getName] $slack [[$driver getInst] getName]]
+        }
+    }
+    eco_gate_enables
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+    # Slew and capacitance that the extraction still puts over the library's
+    # limits after the repairs: repair_design works on estimates for the nets that
+    # it rebuffers, and sign-off of run 17 found 2 slews to 2.79 ns and 3 loads to
+    # 359 fF on the partition, and 11 and 2 on the top, all on long nets. Each
+    # driver of a violating pin gets a buf_8 beside it for its whole net.
+    proc eco_limit_drivers {} {
+        set file $::env(REPORTS_DIR)/eco_limits.rpt
+        report_check_types -max_slew -max_capacitance -violators > $file
+        set channel [open $file]
+        set report  [read $channel]
+        close $channel
+
+        set drivers {}
+        foreach line [split $report "\n"] {
+            if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
+                continue
+            }
+            set pin [sta::find_pin $name]
             if {$pin eq "" || [get_property $pin is_clock]} {
                 continue
             }
-            set slew [get_property $pin slew_max]
-            if {$slew eq "" || $slew <= $limit} {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
                 continue
             }
-            # A stronger drive speeds the net up, and the new net has no
-            # parasitics for the hold repair to see: a buf_8 beside the
-            # driver of a bank's write data broke its hold (0.98 ns at the
-            # slow corner) by 0.16 to 0.21 ns once routed (partition runs 19
-            # and 20). A driver with less than 0.3 ns of hold is left to the
-            # repairs below.
-            set hold [get_property $pin slack_min]
-            if {$hold ne "" && $hold < 0.3} {
-                utl::info FLW 993 [format "%s: slew %.3f ns, hold %.3f ns, left as it is" [$inst getName] $slew $hold]
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+                dict set drivers [[$driver getInst] getName] $driver
+            }
+        }
+        # A net that only leaves by a port keeps its driver, which is the port's
+        # own buffer
+        dict for {name driver} $drivers {
+            set loads [eco_load_pins [$driver getNet]]
+            if {$loads eq {}} {
                 continue
             }
-            lappend picks [list $inst $net $slew]
+            eco_buffer_loads $loads {*}[[$driver getInst] getLocation] eco_limit
+            utl::info FLW 995 "$name: over a slew or capacitance limit, buf_8 beside it for [llength $loads] loads"
         }
     }
-    foreach pick $picks {
-        lassign $pick inst net slew
-        set loads [eco_load_pins $net]
-        eco_buffer_loads $loads {*}[$inst getLocation] eco_drive
-        utl::info FLW 992 [format "%s: slew %.3f ns, buf_8 beside it for %d loads" [$inst getName] $slew [llength $loads]]
-    }
-}
-eco_strong_drivers 1.5
-
-# A hardened block's output that drives a long net at the top gets a strong
-# buffer at its pin: the resizer can't size the block's driver, and without
-# wire estimates repair_design sees no long net (EST-0027). After the top's
-# second round, ten nets from partition row_data pins ran 720 to 1,000 um to
-# the crossbar and reached 2.58 to 2.86 ns of slew at their loads (limit
-# 2.507). ECO_BLOCK_SLEW sets the load slew in ns at the slow corner from
-# which a net qualifies.
-proc eco_block_drivers {limit} {
-    set block [ord::get_db_block]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            set loads [eco_load_pins $net]
-            set worst 0.0
-            foreach pin $loads {
-                set slew [get_property $pin slew_max]
-                if {$slew ne "" && $slew > $worst} {
-                    set worst $slew
-                }
-            }
-            if {$worst <= $limit || $loads eq {}} {
-                continue
-            }
-            lassign [$iterm getAvgXY] found x y
-            eco_buffer_loads $loads $x $y eco_block
-            utl::info FLW 994 [format "%s/%s: load slew %.3f ns, buf_8 at the pin for %d loads" \
-                [$inst getName] [[$iterm getMTerm] getName] $worst [llength $loads]]
-        }
-    }
-}
-if {[env_var_exists_and_non_empty ECO_BLOCK_SLEW]} {
-    eco_block_drivers $::env(ECO_BLOCK_SLEW)
+    eco_limit_drivers
+    eco_report "Repaired, before legalization"
 }
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-
-# A clock gate's enable that the setup repair leaves gets a buf_8 beside its
-# driver for the long net to the gate: the gate of the row output's skid
-# register, moved to its subtree, was driven by a nor2_2 over 88 fF at
-# 0.6 ns of slew from row_ready, and the repair gave up on it at -0.065 ns
-# (partition run 20, round 2).
-proc eco_gate_enables {} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        set gate [$inst findITerm GATE]
-        if {$gate eq "NULL" || [$gate getNet] eq "NULL"} {
-            continue
-        }
-        set pin   [sta::find_pin "[$inst getName]/GATE"]
-        set slack [get_property $pin slack_max]
-        set driver [[$gate getNet] getFirstOutput]
-        if {$slack eq "" || $slack >= 0 || $driver eq "NULL"} {
-            continue
-        }
-        eco_buffer_loads [list $pin] {*}[[$driver getInst] getLocation] eco_gate
-        utl::info FLW 996 [format "%s/GATE: setup %.3f ns, buf_8 beside its driver %s" \
-            [$inst getName] $slack [[$driver getInst] getName]]
-    }
-}
-eco_gate_enables
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# Slew and capacitance that the extraction still puts over the library's
-# limits after the repairs: repair_design works on estimates for the nets that
-# it rebuffers, and sign-off of run 17 found 2 slews to 2.79 ns and 3 loads to
-# 359 fF on the partition, and 11 and 2 on the top, all on long nets. Each
-# driver of a violating pin gets a buf_8 beside it for its whole net.
-proc eco_limit_drivers {} {
-    set file $::env(REPORTS_DIR)/eco_limits.rpt
-    report_check_types -max_slew -max_capacitance -violators > $file
-    set channel [open $file]
-    set report  [read $channel]
-    close $channel
-
-    set drivers {}
-    foreach line [split $report "\n"] {
-        if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
-            continue
-        }
-        set pin [sta::find_pin $name]
-        if {$pin eq "" || [get_property $pin is_clock]} {
-            continue
-        }
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
-            dict set drivers [[$driver getInst] getName] $driver
-        }
-    }
-    # A net that only leaves by a port keeps its driver, which is the port's
-    # own buffer
-    dict for {name driver} $drivers {
-        set loads [eco_load_pins [$driver getNet]]
-        if {$loads eq {}} {
-            continue
-        }
-        eco_buffer_loads $loads {*}[[$driver getInst] getLocation] eco_limit
-        utl::info FLW 995 "$name: over a slew or capacitance limit, buf_8 beside it for [llength $loads] loads"
-    }
-}
-eco_limit_drivers
-eco_report "Repaired, before legalization"
-
-# Only new and resized cells may move: the rest are locked while they are
-# legalized, so that their neighbours' wires stay
+# Only new, resized and moved cells may move: the rest are locked while they
+# are legalized, so that their neighbours' wires stay
 set moved  {}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -292,6 +304,12 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] in $kinds} {
             dict set touched [$net getName] $net
         }
+    }
+}
+# and so is every clock net of a branch buffer that the clock round moved
+if {[info exists ::clock_nets]} {
+    foreach net $::clock_nets {
+        dict set touched [$net getName] $net
     }
 }
 dict for {name net} $touched {
