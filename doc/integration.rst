@@ -65,18 +65,22 @@ logic.
 The top's outline follows from the partition's (``flow/scripts/floorplan_top.tcl``).
 Its core is four partitions wide plus two 30 um channels, the 450 um stem and
 four sites, and its height is the 22.68 um strip of word port buffers, the
-partition and the 320 um band, rounded up to whole rows. The partitions stand
+partition and the 380 um band, rounded up to whole rows. The partitions stand
 in R0 on the strip, P0 and P1 west of the stem and P2 and P3 east of it. Each
 descriptor bank stands in R0, centred over the channel of its partition pair
-and 100 um above the partitions.
+and 160 um above the partitions.
 
 ``flow/scripts/pins_top.tcl`` places every pin of group N straight below the
 partition pin that it feeds, at the x of that pin's centre, so a group keeps
 the partition's order and 3.36 um pitch. The output stream is centred on the
 south edge at 0.96 um (one free Metal2 track), LSB west, in the order
 bf_data[0] to bf_data[465], bf_valid, bf_ready. core_clk sits at the middle of
-the north edge. The ring, the other clocks and resets and the scan ports may
-take any place on the north edge, and the pin placer chooses their order.
+the north edge. Each partition's scan pins (scan_in and scan_out 5N to 5N+4 for
+partition N) stand straight above the partition's own scan pins. The rest of
+the north pins follow core_clk eastwards at 2.88 um, in this order: core_rst_n,
+ring_clk, ring_rst_n, ring_in_first, ring_in_valid, ring_in_data[0] to [15],
+ring_out_first, ring_out_valid, ring_out_data[0] to [15], scan_en, scan_mode,
+then scan_in[20], scan_out[20] and so on to scan_in[24], scan_out[24].
 
 .. include:: pins_rdg_top.rst
 

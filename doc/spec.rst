@@ -229,16 +229,16 @@ stand over the outer thirds of the partitions' north edges.
 
 The top is a T. The four partitions stand side by side in R0, P0 and P1 west
 of a central stem and P2 and P3 east of it, with 30 um channels between P0 and
-P1 and between P2 and P3. A band about 320 um high runs along the north edge
+P1 and between P2 and P3. A band about 380 um high runs along the north edge
 and holds the ring slave, line sequencer and crossbar at its centre.
 Descriptor bank A stands in the band over the P0/P1 channel and bank B over the
-P2/P3 channel, both in R0 with their pins facing south. The band keeps about
-100 um under each bank for the east-west routes of the outer partitions and the
-bank's own pins. The stem, about 450 um wide, runs from the band to the south
+P2/P3 channel, both in R0 with their pins facing south. The band keeps 160 um
+under each bank for the east-west routes of the outer partitions and the
+bank's own nets (section 9.7). The stem, about 450 um wide, runs from the band to the south
 edge and carries the stream to the packetizer's output stage at the pins.
 A strip of six rows (22.68 um) under the partitions holds the buffers of the
 word ports. Every macro has a keep-out of 7.56 um, which takes two of these
-rows. The estimated outline is about 5,100 by 2,300 um (section 9.7).
+rows. The outline is 5,233.8 by 2,409.0 um (section 9.7).
 
 Every wide interface is on the south edge in the following order from west to
 east, LSB west: group 0, group 1, the output stream, group 2, group 3. The
@@ -1029,18 +1029,24 @@ The partition's 236 north pins need 236 x 2 x 0.48 = 227 um at one free track
 each. A descriptor bank is 784.5 um wide and, centred on a 30 um channel,
 reaches 377 um into each neighbouring partition, 19 um past the outer third
 of a 1,075 um edge. The middle 320 um of the north edge stays clear for the
-pins. The 100 um under each bank gives 2 x 100 / 0.42 = 476 horizontal tracks
-on Metal3 and Metal5 for the 236 signals of the outer partition and the bank's
-141 signal pins. The band is the bank's 191 um, the 100 um under it and about
-30 um for the north pins, about 320 um.
+pins. At first 100 um under each bank was planned, 2 x 100 / 0.42 = 476
+horizontal tracks on Metal3 and Metal5 for the 236 signals of the outer
+partition and the bank's 141 signal pins. Built, about 450 nets crossed that
+corridor, since the top's own logic spreads west and east of the stem, and the
+global route's layer adjustments (0.30 on Metal3, 0.15 on Metal5) and the
+bank's straps leave about 370 of the 476 tracks: top run 14 overflowed there
+on 1,363 edges, 826 of them on Metal3, where run 12 had just fitted. The
+corridor is therefore 160 um, about 590 usable tracks, and the band is the
+bank's 191 um, the 160 um under it and about 30 um for the north pins, 380 um.
+The top's outline grows by 60 um in height, about 0.31 mm2.
 
-The top's width is 4 x 1,075 + 2 x 30 + 450 = 4,810 um of partitions,
-channels and stem, and its height 1,827 + 320 + 23 = 2,170 um with the strip
-of word port buffers. The estimated outline of 5,100 by 2,300 um leaves about
-145 um at the west and east edges and about 130 um at the south edge for the
-pin rows and the grid feed. With the partition grown by scan to about 1,110 by
-1,888 um (section 9.8), these margins shrink to about 75 um and 70 um, so the
-outline still holds.
+The first estimate gave the top 4 x 1,075 + 2 x 30 + 450 = 4,810 um of
+partitions, channels and stem, and 1,827 + 320 + 23 = 2,170 um of height with
+the strip of word port buffers, inside an outline of 5,100 by 2,300 um. The
+outline is now derived from the built partition instead
+(flow/scripts/floorplan_top.tcl): with the partition of section 9.8 at
+1,175.4 by 1,985.6 um and the 380 um band, the die is 5,233.8 by 2,409.0 um,
+12.61 mm2, inside the locked ceiling of 13.0 mm2.
 
 9.8 Cells and area
 ------------------
