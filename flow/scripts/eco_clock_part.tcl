@@ -30,7 +30,6 @@
 #    leaf buffer.
 # Only delay is added, and nothing moves but the branch buffers of step 1.
 
-set block [ord::get_db_block]
 set ::clock_late  0.05
 set ::clock_far   200.0
 set ::clock_nets  {}
@@ -142,130 +141,136 @@ proc clock_note_nets {inst} {
     }
 }
 
-# The windows are nominal figures, as the flat check reads them: the OCV
-# derate is off here and set again by the constraints at the end
-set_timing_derate -early 1.0
-set_timing_derate -late  1.0
+# The steps run inside a procedure, so that their variables stay apart from
+# those of eco.tcl, which sources this file
+proc clock_even_out {} {
+    set block [ord::get_db_block]
+    # The windows are nominal figures, as the flat check reads them: the OCV
+    # derate is off here and set again by the constraints at the end
+    set_timing_derate -early 1.0
+    set_timing_derate -late  1.0
 
-dict for {clock spread} $::env(ECO_CLOCK_SPREAD) {
-    set pins [clock_register_pins $clock]
-    set arrivals [lsort -real [lmap pin $pins {clock_arrival $pin}]]
-    utl::info FLW 960 [format "%s: %d registers, %.3f to %.3f ns, 99th percentile %.3f ns" $clock \
-        [llength $pins] [lindex $arrivals 0] [lindex $arrivals end] \
-        [lindex $arrivals [expr {int(0.99 * ([llength $arrivals] - 1))}]]]
+    dict for {clock spread} $::env(ECO_CLOCK_SPREAD) {
+        set pins [clock_register_pins $clock]
+        set arrivals [lsort -real [lmap pin $pins {clock_arrival $pin}]]
+        utl::info FLW 960 [format "%s: %d registers, %.3f to %.3f ns, 99th percentile %.3f ns" $clock \
+            [llength $pins] [lindex $arrivals 0] [lindex $arrivals end] \
+            [lindex $arrivals [expr {int(0.99 * ([llength $arrivals] - 1))}]]]
 
-    # Groups, with their earliest and latest register
-    set groups [dict create]
-    foreach pin $pins {
-        set group [clock_group_pin $pin]
-        if {$group eq ""} {
-            continue
-        }
-        dict lappend groups $group [clock_arrival $pin]
-    }
-
-    # 1. Late branches
-    set top      [lindex $arrivals [expr {int(0.99 * ([llength $arrivals] - 1))}]]
-    set moved    {}
-    set branches [dict create]
-    dict for {group values} $groups {
-        if {[tcl::mathfunc::max {*}$values] <= $top + $::clock_late} {
-            continue
-        }
-        set branch [clock_group_branch $group]
-        if {$branch ne "NULL"} {
-            dict set branches [$branch getName] $branch
-        }
-    }
-    dict for {name branch} $branches {
-        lassign [clock_loads $branch] live dummy
-        set sum_x 0
-        set sum_y 0
-        foreach load $live {
-            lassign [$load getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set n [llength $live]
-        lassign [$branch getLocation] x y
-        set middle_x [expr {$sum_x / $n}]
-        set middle_y [expr {$sum_y / $n}]
-        set far [ord::dbu_to_microns [expr {abs($middle_x - $x) + abs($middle_y - $y)}]]
-        if {$far <= $::clock_far} {
-            utl::info FLW 961 [format "%s: late branch %.0f um from its loads, left as it is" $name $far]
-            continue
-        }
-        clock_note_nets $branch
-        foreach load $dummy {
-            foreach iterm [$load getITerms] {
-                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
-                    $iterm disconnect
-                }
+        # Groups, with their earliest and latest register
+        set groups [dict create]
+        foreach pin $pins {
+            set group [clock_group_pin $pin]
+            if {$group eq ""} {
+                continue
             }
-            utl::info FLW 962 "[$load getName]: dummy load of $name removed"
-            odb::dbInst_destroy $load
+            dict lappend groups $group [clock_arrival $pin]
         }
-        $branch setLocation $middle_x $middle_y
-        lappend moved $name
-        utl::info FLW 963 [format "%s: moved %.0f um to the middle of its %d loads" $name $far $n]
-    }
 
-    # The window ends where the registers that no moved branch drives end
-    set kept {}
-    dict for {group values} $groups {
-        set branch [clock_group_branch $group]
-        if {$branch ne "NULL" && [$branch getName] in $moved} {
-            continue
+        # 1. Late branches
+        set top      [lindex $arrivals [expr {int(0.99 * ([llength $arrivals] - 1))}]]
+        set moved    {}
+        set branches [dict create]
+        dict for {group values} $groups {
+            if {[tcl::mathfunc::max {*}$values] <= $top + $::clock_late} {
+                continue
+            }
+            set branch [clock_group_branch $group]
+            if {$branch ne "NULL"} {
+                dict set branches [$branch getName] $branch
+            }
         }
-        lappend kept {*}$values
-    }
-    set kept   [lsort -real $kept]
-    set top    [lindex $kept [expr {int(0.99 * ([llength $kept] - 1))}]]
-    set bottom [expr {$top - $spread}]
+        dict for {name branch} $branches {
+            lassign [clock_loads $branch] live dummy
+            set sum_x 0
+            set sum_y 0
+            foreach load $live {
+                lassign [$load getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set n [llength $live]
+            lassign [$branch getLocation] x y
+            set middle_x [expr {$sum_x / $n}]
+            set middle_y [expr {$sum_y / $n}]
+            set far [ord::dbu_to_microns [expr {abs($middle_x - $x) + abs($middle_y - $y)}]]
+            if {$far <= $::clock_far} {
+                utl::info FLW 961 [format "%s: late branch %.0f um from its loads, left as it is" $name $far]
+                continue
+            }
+            clock_note_nets $branch
+            foreach load $dummy {
+                foreach iterm [$load getITerms] {
+                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+                        $iterm disconnect
+                    }
+                }
+                utl::info FLW 962 "[$load getName]: dummy load of $name removed"
+                odb::dbInst_destroy $load
+            }
+            $branch setLocation $middle_x $middle_y
+            lappend moved $name
+            utl::info FLW 963 [format "%s: moved %.0f um to the middle of its %d loads" $name $far $n]
+        }
 
-    # 2. Early groups, delayed one cell at a time
-    set delayed 0
-    set cells   0
-    dict for {group values} $groups {
-        set values [lsort -real $values]
-        set early  [lindex $values 0]
-        set late   [lindex $values end]
-        set added  0
-        # A buf_4 here adds about 0.10 ns, a buf_2 about 0.15 ns; each cell
-        # goes in only where its step, as last measured, keeps the latest
-        # register inside the window
-        set steps [dict create sg13g2_buf_4 0.10 sg13g2_buf_2 0.15]
-        while {$early < $bottom && $added < 6} {
-            set cell [expr {$bottom - $early > 0.14 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
-            if {$late + [dict get $steps $cell] > $top} {
-                set cell sg13g2_buf_4
+        # The window ends where the registers that no moved branch drives end
+        set kept {}
+        dict for {group values} $groups {
+            set branch [clock_group_branch $group]
+            if {$branch ne "NULL" && [$branch getName] in $moved} {
+                continue
+            }
+            lappend kept {*}$values
+        }
+        set kept   [lsort -real $kept]
+        set top    [lindex $kept [expr {int(0.99 * ([llength $kept] - 1))}]]
+        set bottom [expr {$top - $spread}]
+
+        # 2. Early groups, delayed one cell at a time
+        set delayed 0
+        set cells   0
+        dict for {group values} $groups {
+            set values [lsort -real $values]
+            set early  [lindex $values 0]
+            set late   [lindex $values end]
+            set added  0
+            # A buf_4 here adds about 0.10 ns, a buf_2 about 0.15 ns; each cell
+            # goes in only where its step, as last measured, keeps the latest
+            # register inside the window
+            set steps [dict create sg13g2_buf_4 0.10 sg13g2_buf_2 0.15]
+            while {$early < $bottom && $added < 6} {
+                set cell [expr {$bottom - $early > 0.14 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
                 if {$late + [dict get $steps $cell] > $top} {
-                    break
+                    set cell sg13g2_buf_4
+                    if {$late + [dict get $steps $cell] > $top} {
+                        break
+                    }
                 }
+                set before [clock_arrival $group]
+                set box [[$block findITerm $group] getBBox]
+                set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+                set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+                insert_buffer -buffer_cell $cell -load_pins [list [sta::find_pin $group]] \
+                    -location [list [expr {$x + 2.0 * $added}] $y] \
+                    -buffer_name eco_clock_delay -net_name eco_clock_delay_net
+                set step [expr {[clock_arrival $group] - $before}]
+                dict set steps $cell $step
+                set early [expr {$early + $step}]
+                set late  [expr {$late + $step}]
+                incr added
             }
-            set before [clock_arrival $group]
-            set box [[$block findITerm $group] getBBox]
-            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-            set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-            insert_buffer -buffer_cell $cell -load_pins [list [sta::find_pin $group]] \
-                -location [list [expr {$x + 2.0 * $added}] $y] \
-                -buffer_name eco_clock_delay -net_name eco_clock_delay_net
-            set step [expr {[clock_arrival $group] - $before}]
-            dict set steps $cell $step
-            set early [expr {$early + $step}]
-            set late  [expr {$late + $step}]
-            incr added
+            if {$added > 0} {
+                incr delayed
+                incr cells $added
+                utl::info FLW 965 [format "%s: %d cells, registers %.3f to %.3f ns" $group $added $early $late]
+            }
         }
-        if {$added > 0} {
-            incr delayed
-            incr cells $added
-            utl::info FLW 965 [format "%s: %d cells, registers %.3f to %.3f ns" $group $added $early $late]
-        }
+        set arrivals [lsort -real [lmap pin $pins {clock_arrival $pin}]]
+        utl::info FLW 966 [format "%s: window %.3f to %.3f ns, %d branches moved, %d groups delayed by %d cells; registers now %.3f to %.3f ns, moved branches' not read" \
+            $clock $bottom $top [llength $moved] $delayed $cells [lindex $arrivals 0] [lindex $arrivals end]]
     }
-    set arrivals [lsort -real [lmap pin $pins {clock_arrival $pin}]]
-    utl::info FLW 966 [format "%s: window %.3f to %.3f ns, %d branches moved, %d groups delayed by %d cells; registers now %.3f to %.3f ns, moved branches' not read" \
-        $clock $bottom $top [llength $moved] $delayed $cells [lindex $arrivals 0] [lindex $arrivals end]]
 }
+clock_even_out
 global_connect
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
