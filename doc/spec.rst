@@ -1221,12 +1221,21 @@ moved onto them. Below each clock gate the tree builder makes a bare H-tree,
 since it clusters registers only on nets of more than 200 sinks, so the
 registers of each gate's subtree are first dealt out to their nearest leaves
 (at most eight loads each) and the leaves moved to their registers. On
-partition run 20 the spread was still 2.36 to 3.30 ns on sign-off's
-extraction, against 2.72 to 3.12 ns estimated, so the budget above is not met
-(signoff/pending). The top balances its four partition pins and the head of its
-own register tree twice, on placement estimates when the tree is built and on
+partition run 20 the spread was still 2.36 to 3.27 ns on sign-off's
+extraction, against 2.72 to 3.12 ns estimated. The tree builder had stood one
+branch buffer 694 um from its leaves, and whole gated subtrees came early,
+neither of which the placement estimate shows. The partition's routed layout
+therefore gets a clock round on sign-off's own extraction
+(``eco_clock_part.tcl``): a branch buffer far from its late leaves moves to
+them, and each early gated subtree or leaf gets buffers ahead of it, so that
+the flops lie within a window of 0.40 ns. Partition run 21 came out at 2.58
+to 2.98 ns. The top balances its four partition pins and the head of its own
+register tree twice, on placement estimates when the tree is built and on
 sign-off's parasitics in its repair round (``eco_clock_top.tcl``), with the
-top's median flop placed at the middle of the partitions' flops.
+top's median flop placed at the middle of the partitions' flops. Flat, top run
+15 over partition run 21 reads 0.555 ns of core skew (3.776 to 4.331 ns): the
+partition pins came within 0.065 ns, above their 0.05 ns budget, which the
+extraction's share covered.
 
 10 Scan
 =======

@@ -195,7 +195,9 @@ top-feeds-check:
 #
 # The partition's third round only evens out its register clock arrivals on
 # the extracted tree (flow/scripts/eco_clock_part.tcl), within the window of
-# PART_CLOCK_SPREAD, and its last round repairs on the extraction of that.
+# PART_CLOCK_SPREAD, and its last round repairs on the extraction of that:
+# run 21 took the core registers from 2.363 to 3.267 ns to 2.582 to 2.983 ns
+# (runs/part_10_clock_round.rst).
 #
 # $(1) level, $(2) source variant, $(3) target variant, $(4) setup margin in
 # ns, $(5) further stock steps, $(6) load slew in ns above which a block's

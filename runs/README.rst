@@ -287,3 +287,21 @@ in nanoseconds. Area is the standard-cell area without the banks.
      - 1,363
      -
      -
+   * - part_10_clock_round (run 21)
+     - rdg_part
+     - run 20's final layout, clock round (core registers 2.582 to 2.983 ns), one repair round, GDS, whole sign-off: PASS
+     - +0.081
+     - 0.00
+     - +0.048
+     - 0
+     - 0
+     - 560,847
+   * - top_11_bank_corridor (run 15)
+     - rdg_top
+     - 160 um corridor under the banks, fixed north pins, one repair round on part run 21's views, GDS, whole sign-off: PENDING
+     - +0.358
+     - 0.00
+     - +0.101
+     - 0
+     - PENDING
+     - 679,821

@@ -5,10 +5,12 @@ Stop-restart record
 ---------
 
 ``+test=stop_restart`` of the top-level bench (``tb/rdg_tb.sv``) at a core
-clock of 8.333 ns, with the bench of commit 1bde7d2 on the RTL of commit
-c2a3a47, which is unchanged at 1bde7d2. A change to the line sequencer's
-acceptance rule is not in this RTL, and the run has to be repeated once it
-lands.
+clock of 8.333 ns. The run was first made with the bench of commit 1bde7d2 on
+the RTL of commit c2a3a47. The full form was repeated by ``make
+stop-restart-full`` on commit d99df49, whose RTL (last changed in bb035f9, the
+line sequencer's acceptance rule and its two-cycle multiply) is the frozen
+one: its RECORD and CHECK lines are those of the tables below, unchanged, and
+it simulated 456 us in 22.6 s.
 
 Eight lines are gathered one after another, each from one aperture of 32
 lanes on two groups. The word sources send without a break, and the

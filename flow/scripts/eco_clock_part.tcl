@@ -58,11 +58,6 @@ proc clock_register_pins {clock} {
     return $pins
 }
 
-# The instance of a pin named as the timer names it
-proc clock_pin_inst {pin} {
-    [sta::sta_to_db_pin [sta::find_pin $pin]] getInst
-}
-
 # The instance that drives the net of an instance's input pin
 proc clock_driver {iterm} {
     set net [$iterm getNet]

@@ -18,6 +18,9 @@ proc eco_arrival {pin} {
     get_property [get_pins $pin] arrival_max_rise
 }
 
+# Unlike delay_pin of clock_balance_top.tcl, this makes no estimate after each
+# cell, which would replace sign-off's parasitics of the whole layout, and puts
+# no buffer after a delay gate: the new nets are a few microns long
 proc eco_delay_pin {block pin target step} {
     set added 0
     while {[eco_arrival $pin] < $target - $step && $added < 20} {

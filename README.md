@@ -32,7 +32,7 @@ The table gives each target with its best measured figure, the run that made it 
 | Synchronizer MTBF, each crossing | 100 years | 7.0e14 years or more; 1.1e14 for all 24 | mtbf/mtbf.py, c2a3a47 (no crossing since) |
 | Line and branch coverage | 90% | 100% and 100% at both levels | signoff run --only coverage, b8b06fe (top), 0d923a7 (partition) |
 | Mutants caught | the locked bars | pass: top 30 of 30 and 18 of 20, partition 27 of 30 and 20 of 20 | signoff run --only mutants, b8b06fe (top), 0d923a7 (partition) |
-| Stop-restart, full 2,048-sample lines | no sample lost | 12 restarts, 12 first lines intact | make stop-restart-full, ee83f27 |
+| Stop-restart, full 2,048-sample lines | no sample lost | 12 restarts, 12 first lines intact | make stop-restart-full, d99df49 |
 | Partition sign-off, whole run | SIGNOFF PASS | **PASS**, 30 checks | part_09 run 20, 0d923a7 |
 | Partition setup / hold, both modes | 0 ns | +0.069 / +0.039 ns | part_09 run 20, 0d923a7 |
 | Partition clock slew, typical | 150 ps | 95 ps | part_09 run 20, 0d923a7 |
