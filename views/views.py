@@ -369,8 +369,12 @@ def check(level):
             report = Path(options.signoff) / reader / "report.json"
             data = json.loads(report.read_text()) if report.is_file() else {}
             judge(data.get("verdict") == "PASS", f"sign-off verdict of {reader} in {report}: {data.get('verdict', 'none')}")
+            # A run may name a flow variant by another path to the same
+            # file, such as a variant linked as eco, so paths are compared
+            # resolved, and then the contents
+            judged_files = {(ROOT / key).resolve(): digest for key, digest in data.get("inputs", {}).items()}
             for path in paths:
-                judged = data.get("inputs", {}).get(path)
+                judged = judged_files.get((ROOT / path).resolve())
                 judge(judged is not None and (ROOT / path).is_file() and judged == sha256(ROOT / path),
                       f"{path} is the file that {reader}'s sign-off judged")
 
