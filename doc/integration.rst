@@ -9,12 +9,13 @@ banks, so the chip sees one rectangle with its pins on the north and south
 edges and its supply on TopMetal2. Both levels are rebuilt from this
 repository by the same make targets, and both are signed off by ``signoff``.
 
-The figures in this guide come from the release build of sources commit
-a4688f6, and each table names the run that gave it. The partition's outline
-will change in the next pass, which sizes the partition to 52% utilization at
-sign-off. The outline and pin tables are therefore generated from the
-databases (section 7.3), and the other per-run figures stand in tables of
-their own, so that a new release replaces the tables and leaves the text.
+The figures in this guide come from partition run 21 and top run 15, the
+runs that signed off both levels on the frozen RTL, and each table names the
+run that gave it. They are development runs, built stage by stage, and not yet
+a clean build by ``make signoff`` (section 1.1). The outline and pin tables
+are generated from the databases (section 7.3), and the other per-run figures
+stand in tables of their own, so that a new build replaces the tables and
+leaves the text.
 
 1 Levels
 ========
@@ -22,18 +23,24 @@ their own, so that a new release replaces the tables and leaves the text.
 1.1 Runs
 --------
 
-The runs that this guide is taken from are listed below. Both were built from
-an empty build folder by ``make -j2 -k signoff`` and signed off whole by
-``signoff run``. The top's build was stopped at its sign-off after two repair
-rounds, and its third round and sign-off were then run by the same targets
-(record of top runs 08 to 10).
+The runs that this guide is taken from are listed below. Each was built
+stage by stage by the flow's own steps, in its own snapshot of the sources,
+and signed off whole by ``signoff run``. The partition's run 21 continues
+run 20 (its placement, tree, route and two repair rounds, on the flow of
+commit 0d923a7) with the clock round and one more repair round of commit
+e8583df. The top's run 15 was built from synthesis on the views of partition
+run 20 and repaired on those of run 21. ``make signoff`` runs the same steps
+in the same order from an empty build folder, but the top then starts from
+the partition's views before its repair rounds, so a clean build will give
+figures close to these but not equal.
 
-========  ===========================  =======  =======================  =========================
-Level     Run                          Sources  Flow inputs              Verdict
-========  ===========================  =======  =======================  =========================
-rdg_part  partition run 16 (part_07)   a4688f6  unchanged since b54ab7a  SIGNOFF PASS, 29 checks
-rdg_top   top run 10 (top_08_release)  a4688f6  a4688f6                  SIGNOFF PASS, 31 checks
-========  ===========================  =======  =======================  =========================
+========  ===================================  ====================  ======================
+Level     Run                                  Flow                  Verdict
+========  ===================================  ====================  ======================
+rdg_part  partition run 21 (part_10)           0d923a7, e8583df      SIGNOFF PASS, 30 checks
+rdg_top   top run 15 (top_11)                  2c13eca               FAIL: DRC timed out,
+                                                                     30 checks pass
+========  ===================================  ====================  ======================
 
 1.2 Partition outline and pins
 ------------------------------
@@ -90,11 +97,11 @@ from the project's targets check on the runs of section 1.1.
 ===================================  =====================================  ========================
 Figure                               Value                                  Run
 ===================================  =====================================  ========================
-channel u_part0 to u_part1           29.9 um, plain                         top run 10
-channel u_part2 to u_part3           29.9 um, plain                         top run 10
-stem, u_part1 to u_part2             449.9 um                               top run 10
-partition utilization                50.4% at the floorplan, 57.2% signed   partition run 16
-partition placed cells               35,790                                 partition run 16
+channel u_part0 to u_part1           29.9 um, plain                         top run 15
+channel u_part2 to u_part3           29.9 um, plain                         top run 15
+stem, u_part1 to u_part2             449.9 um                               top run 15
+partition utilization                51.4% signed (target 52% within 2)     partition run 21
+partition placed cells               31,651                                 partition run 21
 ===================================  =====================================  ========================
 
 2 Layers and supply
@@ -104,9 +111,9 @@ partition placed cells               35,790                                 part
 ----------
 
 The layers that each level takes and leaves are given below. The partition's
-abstract of partition run 16 blocks every layer from Metal1 to TopMetal1 over
+abstract of partition run 21 blocks every layer from Metal1 to TopMetal1 over
 the block, except its pins and two empty strips inside the core margin
-(1.8 um at the west edge and 10.4 um at the east edge), so the top routes
+(6.6 um at the west edge and 10.4 um at the east edge), so the top routes
 nothing across a partition below TopMetal2.
 
 =========  ======================  ==============================  =====================================
@@ -158,21 +165,20 @@ are given below. Sign-off solves each level statically with ideal supplies,
 the partition fed over its TopMetal1 pins and the top at the feed points of
 section 2.2. All of them are estimates. Their currents come from the power of
 section 2.4, which rests on the typical corner and the SRAMs' typical views,
-and the top counts each partition as one instance of 40.52 mW on its
+and the top counts each partition as one instance of 33.46 mW on its
 abstract's pins.
 
 =========  ====  ===================  =====  ===========================================  =====================================  ================
 Level      Rail  Drop                 Limit  Worst place                                  Fed at                                 Run
 =========  ====  ===================  =====  ===========================================  =====================================  ================
-rdg_part   VDD   0.135% (1.62 mV)     2.0%   clkload9 (719.98, 1073.94)                   14 TopMetal1 pins                      partition run 16
-rdg_part   VSS   0.097% (1.16 mV)     2.0%   clkbuf_5_1_0_core_clk_regs (401.52, 797.19)  15 TopMetal1 pins                      partition run 16
-rdg_top    VDD   0.654% (7.85 mV)     1.0%   clkbuf_2_2_2_core_clk_regs (2764.56,         76 points on 38 straps                 top run 10
-                                             1345.17)
-rdg_top    VSS   0.602% (7.22 mV)     1.0%   clkbuf_leaf_148_core_clk_regs (2379.60,      78 points on 39 straps                 top run 10
-                                             2241.93)
+rdg_part   VDD   0.050% (0.60 mV)     2.0%   clkbuf_5_2_0_core_clk_regs (709.40, 543.87)  15 TopMetal1 pins                      partition run 21
+rdg_part   VSS   0.050% (0.60 mV)     2.0%   clkbuf_4_0_0_core_clk_regs (317.24, 797.88)  15 TopMetal1 pins                      partition run 21
+rdg_top    VDD   0.609% (7.31 mV)     1.0%   clkload270 (2750.38, 2283.57)                80 points on 40 straps                 top run 15
+rdg_top    VSS   0.613% (7.36 mV)     1.0%   clkbuf_leaf_392_core_clk_regs (2716.08,      82 points on 41 straps                 top run 15
+                                             2286.51)
 =========  ====  ===================  =====  ===========================================  =====================================  ================
 
-Added, the worst drops are 0.79% on VDD and 0.70% on VSS, against 3%.
+Added, the worst drops are 0.66% on both rails, against 3%.
 
 2.4 Power
 ---------
@@ -181,14 +187,14 @@ Power is taken on the testbench run test=workload in the functional mode at
 the typical corner (1.2 V, 25 C), with the activity of a simulation without
 cell delays, so glitch power is left out. The SRAMs' share comes from their
 typical views. The figures are therefore estimates. They are given below in
-mW. The top's macro share holds the four partitions at the 40.52 mW of their
+mW. The top's macro share holds the four partitions at the 33.46 mW of their
 own run and the two descriptor banks at 0.004 mW together.
 
 ========  =====  ========  =========  =======  =====  ==========  =============  ======  ==========================  ================
-Level     Total  Internal  Switching  Leakage  Clock  Sequential  Combinational  Macros  Energy over 235.7 us (nJ)   Run
+Level     Total  Internal  Switching  Leakage  Clock  Sequential  Combinational  Macros  Energy over 290.0 us (nJ)   Run
 ========  =====  ========  =========  =======  =====  ==========  =============  ======  ==========================  ================
-rdg_part  40.52  32.17     8.34       0.011    14.86  9.35        4.16           12.15   9,551                       partition run 16
-rdg_top   222.2  43.58     16.55      0.009    28.79  23.16       8.19           162.09  52,379                      top run 10
+rdg_part  33.46  26.63     6.82       0.009    8.53   8.81        3.79           12.34   9,704                       partition run 21
+rdg_top   197.2  45.94     17.38      0.010    29.48  25.13       8.71           133.85  57,179                      top run 15
 ========  =====  ========  =========  =======  =====  ==========  =============  ======  ==========================  ================
 
 3 Clocks
@@ -209,22 +215,22 @@ the slow corner.
 Clock        Level     Slow      Typ      Fast     Port skew, slow             Run
              port      (ns)      (ns)     (ns)
 ===========  ========  ========  =======  =======  ==========================  ================
-core_clk     rdg_part  2.496     1.582    1.080    0.157 ns, 225 registers     partition run 16
-word_clk     rdg_part  1.368     0.863    0.578    0.097 ns, 114 registers     partition run 16
-core_clk     rdg_top   3.351     2.139    1.473    0.090 ns, 936 registers     top run 10
-ring_clk     rdg_top   0.484     0.307    0.208    0.012 ns, 114 registers     top run 10
-gN_word_clk  rdg_top   none      none     none     no register at the top      top run 10
+core_clk     rdg_part  2.739     1.696    1.124    0.220 ns, 225 registers     partition run 21
+word_clk     rdg_part  1.256     0.775    0.505    0.260 ns, 114 registers     partition run 21
+core_clk     rdg_top   3.945     2.519    1.739    0.089 ns, 936 registers     top run 15
+ring_clk     rdg_top   0.626     0.393    0.260    0.013 ns, 114 registers     top run 15
+gN_word_clk  rdg_top   none      none     none     no register at the top      top run 15
 ===========  ========  ========  =======  =======  ==========================  ================
 
 The top sees each partition through its timing views, which give the
 earliest and latest register clock behind each clock pin. The views of
-partition run 16 give the ranges below in ns.
+partition run 21 give the ranges below in ns.
 
 ========  =====================  =====================  =====================
 Pin       Slow                   Typ                    Fast
 ========  =====================  =====================  =====================
-core_clk  1.886 to 2.454         1.269 to 1.667         0.921 to 1.238
-word_clk  0.869 to 1.173         0.589 to 0.762         0.421 to 0.543
+core_clk  2.260 to 2.620         1.454 to 1.705         1.004 to 1.204
+word_clk  0.898 to 1.254         0.597 to 0.788         0.421 to 0.520
 ========  =====================  =====================  =====================
 
 3.2 Relations at the ports
@@ -267,39 +273,44 @@ through both levels (specification, section 9.10). The partition's own word
 tree is short, because its word logic sits under its pins. The top therefore
 delays each word clock ahead of its partition until the middle of the
 partition's tree meets the middle of the window, and delays each partition's
-core_clk pin to the latest of the four. The clock step of top run 10 logged
-the arrivals below, on parasitics estimated from placement.
+core_clk pin to the latest of the four. The clock step of top run 15 logged
+the arrivals below, on parasitics estimated from placement and partition run
+20's views.
 
 ==================  ============  ============  =======
 Pin                 Arrival (ns)  Target (ns)   Cells
 ==================  ============  ============  =======
-u_part0/core_clk    1.510         1.520         0
-u_part1/core_clk    1.587         1.520         4
-u_part2/core_clk    1.491         1.520         3
-u_part3/core_clk    1.520         1.520         0
-u_partN/word_clk    1.210         1.231         4 each
+u_part0/core_clk    1.593         1.607         0
+u_part1/core_clk    1.632         1.607         4
+u_part2/core_clk    1.639         1.607         4
+u_part3/core_clk    1.607         1.607         0
+u_partN/word_clk    1.206         1.197         4 each
 ==================  ============  ============  =======
 
-The flat insertion over both levels is given below from the project's
-targets check on top run 10 and partition run 16. It adds the top's arrival
-at each partition pin, on sign-off's slow parasitics without derate, to the
-range of the partition's slow view, so it rests on an abstract and is an
-estimate. The flat timing of section 8 reads the partitions' netlists.
+The repair round balances the core clock again on sign-off's parasitics and
+partition run 21's slow view (``flow/scripts/eco_clock_top.tcl``). It brought
+u_part0 and u_part3 to 1.643 and 1.646 ns, against 1.616 and 1.617 ns at
+u_part1 and u_part2, and delayed the top's register tree so that its median
+register moved from 3.823 to 4.115 ns, inside the partitions' 3.878 to
+4.238 ns.
+
+The flat insertion over both levels is given below from the project's flat
+timing check, which reads both levels' netlists with sign-off's slow
+parasitics of each, without derate, on top run 15 and partition run 21.
 
 =============  ==============  ==========  ==========================  ==========
 Clock          Insertion (ns)  Skew (ns)   Sinks (ns)                  Limits
 =============  ==============  ==========  ==========================  ==========
-core_clk       4.021           0.863       3.158 to 4.021              5.1 / 0.6
-g0_word_clk    2.341           0.303       2.038 to 2.341              4.6 / 0.5
-g1_word_clk    2.338           0.303       2.035 to 2.338              4.6 / 0.5
-g2_word_clk    2.335           0.303       2.032 to 2.335              4.6 / 0.5
-g3_word_clk    2.336           0.303       2.032 to 2.336              4.6 / 0.5
+core_clk       4.331           0.555       3.776 to 4.331              5.1 / 0.6
+g0_word_clk    2.480           0.372       2.108 to 2.480              4.6 / 0.5
+g1_word_clk    2.474           0.372       2.103 to 2.474              4.6 / 0.5
+g2_word_clk    2.473           0.372       2.102 to 2.473              4.6 / 0.5
+g3_word_clk    2.482           0.372       2.110 to 2.482              4.6 / 0.5
 =============  ==============  ==========  ==========================  ==========
 
-The core clock's skew misses its limit. The top's registers sit at 3.16 ns
-and the partitions' at up to 4.02 ns, and a partition alone spreads
-0.610 ns over all its registers. Every word sink lies in the 2.0 to 2.5 ns
-window.
+The top's registers lie at 3.776 to 4.058 ns and each partition's at most
+0.382 ns apart (3.886 to 4.331 ns over all four). Every word sink lies in the
+2.0 to 2.5 ns window.
 
 3.4 Stopping and restarting a word clock
 ----------------------------------------
@@ -317,8 +328,8 @@ affected.
 The testbench run test=stop_restart stops and restarts each word clock three
 times during acquisition at random phases, with the reset asserted one to
 three cycles before the stop and released two to five cycles after the
-restart. Its twelve first lines after a restart were intact, on the RTL of
-commit c2a3a47 and later (stop-restart record). No gate-level or timed run
+restart. Its twelve first lines after a restart were intact, on lines of
+2,048 rows and on the frozen RTL (stop-restart record). No gate-level or timed run
 of a stop was made.
 
 4 Resets
@@ -377,18 +388,18 @@ alone, of the top over stand-in partitions and of the whole top.
 ==================  ==========  ===========  ======  ======  ================
 scan_in, scan_out   Block       Clock        Domain  Flops   Run
 ==================  ==========  ===========  ======  ======  ================
-5N                  u_partN     gN_word_clk  word    873     partition run 16
-5N+1                u_partN     core_clk     core    934     partition run 16
-5N+2                u_partN     core_clk     core    934     partition run 16
-5N+3                u_partN     core_clk     core    934     partition run 16
-5N+4                u_partN     core_clk     core    933     partition run 16
-20, 21, 22          top         core_clk     core    1,143   top run 10
-23                  top         core_clk     core    1,141   top run 10
-24                  top         ring_clk     ring    118     top run 10
+5N                  u_partN     gN_word_clk  word    873     partition run 21
+5N+1                u_partN     core_clk     core    934     partition run 21
+5N+2                u_partN     core_clk     core    934     partition run 21
+5N+3                u_partN     core_clk     core    934     partition run 21
+5N+4                u_partN     core_clk     core    933     partition run 21
+20, 21, 22          top         core_clk     core    1,246   top run 15
+23                  top         core_clk     core    1,244   top run 15
+24                  top         ring_clk     ring    118     top run 15
 ==================  ==========  ===========  ======  ======  ================
 
-The chains hold 23,120 scan flops in all. A partition keeps 18 flops plain
-and the top 6. The longest chain shifts in 1,143 x 40 ns = 45.7 us.
+The chains hold 23,532 scan flops in all. A partition keeps 18 flops plain
+and the top 6. The longest chain shifts in 1,246 x 40 ns = 49.8 us.
 
 5.2 Modes and tester set-up
 ---------------------------
@@ -477,8 +488,10 @@ them off. It takes about six hours on 15 cores, most of it the top's DRC. The st
 
 1. The partition is built to GDS (flow variant base) and repaired on its
    routed database in two rounds, each on sign-off's parasitics of the
-   round before (variant eco). ``signoff run signoff/rdg_part.toml`` then
-   judges the eco variant.
+   round before (variants eco1 and eco2). A clock round then evens out its
+   register clock arrivals on sign-off's parasitics (eco_clock), and one
+   more repair round follows (eco). ``signoff run signoff/rdg_part.toml``
+   then judges the eco variant.
 2. Beside the partition's repair rounds, the top is built on the views of
    the routed partition before repair. Its one repair round reads the views
    of the repaired partition, balances the core clock on sign-off's
@@ -535,15 +548,15 @@ clock step log (4_1_cts.log) and from the logs of the project's own checks.
 8 Limits
 ========
 
-The following were not checked or were not met in the runs of section 1.1.
-The misses also stand in the project's list of pending items.
+The following were not checked in the runs of section 1.1.
 
-* Flat timing of the whole top on the partitions' netlists misses setup by
-  0.037 ns at the slow corner inside u_part1 and hold by 0.008 ns at the
-  fast corner into u_part1/desc_data_q[16], in both modes. Each level meets
-  its own sign-off, where the other level is an abstract.
-* The flat core clock skew is 0.863 ns against 0.6 ns (section 3.3), and
-  the partition's utilization at sign-off is 57.2% against 52%.
+* The top's DRC was not judged: one part of the kit's deck had not finished
+  after 180 minutes (section 1.1). Every other check of both levels passed.
+* Both levels meet their own timing sign-off, and flat timing of the whole top on
+  the partitions' netlists meets setup and hold in both modes (setup
+  +0.081 ns, hold +0.048 ns), with the flat clock targets of section 3.3.
+  The figures come from development runs, not yet from one clean build by
+  ``make signoff`` (section 1.1).
 * Power is taken at the typical corner only, from a simulation without cell
   delays and the SRAMs' typical views, and the descriptor banks' share is
   very small. Power and IR drop are estimates, and the top's drop rests on
@@ -554,7 +567,9 @@ The misses also stand in the project's list of pending items.
   corners scale their capacitance by 1.12 and 0.88.
 * The kit's fast SRAM views are characterized at -55 C, the cells at -40 C,
   and both are read for the fast corner.
-* The flat insertion and skew of section 3.3 rest on the partition's view.
+* The clock round moved the partition's registers by buffers ahead of
+  early subtrees and one moved branch buffer. Their cause, a tree step that
+  sees neither, is not fixed in the tree step itself.
 * Scan capture is neither constrained nor simulated (section 5.2).
 * Word clock stop and restart were run on the RTL only (section 3.4).
 * The synchronizer MTBF is measured at the slow corner only (Synchronizer

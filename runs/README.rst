@@ -298,10 +298,10 @@ in nanoseconds. Area is the standard-cell area without the banks.
      - 560,847
    * - top_11_bank_corridor (run 15)
      - rdg_top
-     - 160 um corridor under the banks, fixed north pins, one repair round on part run 21's views, GDS, whole sign-off: PENDING
+     - 160 um corridor under the banks, fixed north pins, one repair round on part run 21's views, GDS, whole sign-off: FAIL (DRC deck timed out, 30 checks pass)
      - +0.358
      - 0.00
      - +0.101
      - 0
-     - PENDING
+     - not judged
      - 679,821

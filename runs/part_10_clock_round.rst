@@ -100,6 +100,30 @@ levels' sign-off parasitics, every own check passes: core skew 0.555 ns (3.776
 to 4.331 ns), word windows 2.102 to 2.482 ns, setup +0.081 ns and hold
 +0.048 ns in both modes (runs/excerpts/checks_run15_21.txt).
 
+Experiment: run 22, slew margin at global route
+-----------------------------------------------
+
+Run 22 repeats run 20 from its placement with ``GRT_SLEW_MARGIN = 50``, the
+top's setting, in place of 20, to see whether repair to half the slew limit
+at global route closes the gap between the global route and the routed
+layout. It was judged at the routed corner report only and is not adopted:
+the flow keeps run 20's setting, so that a clean build repeats runs 20 and
+21.
+
+==========================  ==============  ==============
+Figure                      Run 20 (20%)    Run 22 (50%)
+==========================  ==============  ==============
+Global route setup          -0.310 ns       -0.355 ns
+Routed setup / hold         -0.797 / -0.043 -0.491 / -0.065
+Routed setup TNS            -6.57 ns        -2.35 ns
+Routed cell area            557,053 um2     558,109 um2
+==========================  ==============  ==============
+
+The gap from global route to the routed layout falls from 0.49 to 0.14 ns,
+for 0.2% more area, but routed hold is 22 ps worse and setup still misses,
+so the layout would still take repair rounds. The next partition run should
+take the margin with its tree rebuilt.
+
 Not done
 --------
 

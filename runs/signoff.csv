@@ -22,7 +22,7 @@ rdg_top,exceptions,17
 rdg_top,hold_slack_ns,0.100518
 rdg_top,max_delays_ns,38
 rdg_top,period_ns,8.333
-rdg_top,power_mw,63.332
+rdg_top,power_mw,197.182
 rdg_top,setup_slack_ns,0.357847
 rdg_top,synth_cells,26994
 rdg_top,timed_endpoints,23765

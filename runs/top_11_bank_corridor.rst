@@ -76,4 +76,24 @@ The repair round balanced the partition pins on sign-off's extraction::
 Sign-off
 --------
 
-PENDING
+``signoff run signoff/rdg_top.toml -D top_variant=r15eco -D part_variant=r21eco``
+was started once the partition's whole run had written its report, since the
+top counts each partition at that run's power. A first start, made while the
+partition's run was still going, counted the partitions at 0 mW and was
+stopped. The whole run passed every check but DRC::
+
+    ERROR drc          2 of 3 items passed, 11361 s
+          error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../drc/extra4.log
+    SIGNOFF FAIL rdg_top (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, faults
+
+The GDS matched the database (no missing shape, no differing cell), and the
+deck's other parts ended, but one part had not finished, so DRC is not
+judged. Top run 10's whole deck took 163 minutes on a smaller die. The
+configuration now sets patience = 5, and the run has to be made again.
+
+Its other figures: setup +0.358 ns and hold +0.101 ns in both modes, clock
+slew 103 ps at the typical corner, LVS and antenna clean, static drop 0.609%
+on VDD and 0.613% on VSS (limit 1.0%), 197.2 mW on test=workload with the
+four partitions at 33.46 mW each, coverage 100%, mutants 30 of 30 and 18 of
+20. The excerpt is runs/excerpts/top_run15_signoff.txt, and the own checks'
+lines runs/excerpts/checks_run15_21.txt.

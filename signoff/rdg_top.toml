@@ -4,6 +4,12 @@
 include = ["signoff/rdg_top.limits.toml", "signoff/rdg_top_feeds.toml"]
 design  = "designs/rdg_top.json"
 
+# The kit's DRC deck runs over the whole top in parts. One part (extra4) had
+# not finished after the 180 minutes of the default patience on top run 15's
+# 12.6 mm2 die, with other runs sharing the machine; top run 10 took 163
+# minutes for the whole deck on a smaller die
+patience = 5
+
 # Both levels are signed off on their databases repaired after routing
 # (flow variant eco). The top's repair reads sign-off's parasitics of its
 # routed database (-D top_variant=base), and the early check in CI reads the

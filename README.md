@@ -6,7 +6,7 @@ front-end group each into per-element sample rings and read them back at per-ele
 (rdg_top, two 512x64 single-port descriptor SRAMs) steers the samples into 32 aperture lanes and sends one depth row
 per beat to the beamformer on a 466-bit valid/ready stream. Descriptors and control arrive over a register ring.
 
-![Top level after detailed route and its repair round (top run 12b)](runs/pictures/top_run12_routed.png)
+![Top level after detailed route and its repair round (top run 15, on partition run 21)](runs/pictures/top_run15_routed.png)
 
 The specification is doc/spec.rst, the port and register view doc/interface.rst, the synchronizer MTBF table
 doc/mtbf.rst, the design review table doc/design_review.rst, and the integration guide for the chip (outline,
@@ -15,67 +15,78 @@ stop-restart run in runs/stop_restart.rst.
 
 ## Status
 
-**Partition signed off; top not yet.** Partition run 20 passed a whole `signoff run` (SIGNOFF PASS, 30 checks, on
-the flow of commit 0d923a7): the tree step now deals the registers below each clock gate out to their nearest
-leaves, `repair_design` works 20% inside its limits from global route on, and the repair round reads the
-constraints on the extracted tree and uses no buf_1, buf_2 or delay cell as a buffer (runs/part_09_leaf_regroup.rst).
-The top has been built on the new RTL over partition run 20's views (runs/top_10_line_sequencer.rst): top run 12's
-repair round ended at -0.390 ns of setup in the line sequencer's multiply, which the RTL now does in two cycles,
-and top run 14 on that RTL stopped in global route with 1,363 overflowed edges, where run 12 had none. Neither level has been
-built in one clean `make signoff` with this flow, and there is no release 1.0 yet.
+**Partition signed off; top passes every check but DRC, whose deck run timed out; no clean build yet.** Partition
+run 21 passed a whole `signoff run`. Top run 15's whole run passed 30 checks and failed on DRC only, because one
+part of the kit's deck had not finished after the 180 minutes that the default patience allows (the GDS matched the
+database; no DRC marker was reported or ruled out). The project's own checks pass on both: scan shift, four-state reset, flat timing
+in both modes at both corners, flat clock trees and the floorplan targets. They were built stage by stage, each in
+its own snapshot of the sources, by the flow's own steps. `make signoff` runs the same steps from an empty build
+folder, but that clean build has not been made with this flow, so there is no release 1.0 yet.
 
-The table gives each target with its best measured figure, the run that made it and the commit of the sources.
+* Partition run 21 (runs/part_10_clock_round.rst) continues run 20 with a clock round on the routed layout
+  (`flow/scripts/eco_clock_part.tcl`): on sign-off's extraction it moved a branch buffer that the tree builder
+  had stood 694 um from its leaves and put buffers ahead of early gated subtrees, which took the core registers
+  from 2.363 to 3.267 ns to 2.582 to 2.983 ns. One repair round followed.
+* Top run 15 (runs/top_11_bank_corridor.rst) found why run 14's global route overflowed: about 450 nets cross
+  the corridor under each descriptor bank, where 100 um left about 370 tracks. The corridor is now 160 um and
+  the die 5,233.8 x 2,409.0 um, and every north pin has a fixed place. The routed top read -0.054 ns at
+  sign-off's corners and its repair round +0.358 ns.
+
+The table gives each target with its measured figure, the run that made it and the commit of its flow.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Longest 2,048-deep line, at the span bound | 6,400 core cycles | 6,376 | bench test=workload, b8b06fe |
+| Longest 2,048-deep line, at the span bound | 6,400 core cycles | 6,376 | bench test=workload, both sign-offs of this table |
 | Synchronizer MTBF, each crossing | 100 years | 7.0e14 years or more; 1.1e14 for all 24 | mtbf/mtbf.py, c2a3a47 (no crossing since) |
-| Line and branch coverage | 90% | 100% and 100% at both levels | signoff run --only coverage, b8b06fe (top), 0d923a7 (partition) |
-| Mutants caught | the locked bars | pass: top 30 of 30 and 18 of 20, partition 27 of 30 and 20 of 20 | signoff run --only mutants, b8b06fe (top), 0d923a7 (partition) |
+| Line and branch coverage | 90% | 100% and 100% at both levels | both sign-offs of this table |
+| Mutants caught | the locked bars | pass: top 30 of 30 and 18 of 20, partition 27 of 30 and 20 of 20 | both sign-offs of this table |
 | Stop-restart, full 2,048-sample lines | no sample lost | 12 restarts, 12 first lines intact | make stop-restart-full, d99df49 |
-| Partition sign-off, whole run | SIGNOFF PASS | **PASS**, 30 checks | part_09 run 20, 0d923a7 |
-| Partition setup / hold, both modes | 0 ns | +0.069 / +0.039 ns | part_09 run 20, 0d923a7 |
-| Partition clock slew, typical | 150 ps | 95 ps | part_09 run 20, 0d923a7 |
-| Partition static IR drop | 2.0% | 0.051% | part_09 run 20, 0d923a7 |
-| Partition DRC / LVS / antenna | clean | clean | part_09 run 20, 0d923a7 |
-| Partition power, test=workload | | 33.30 mW | part_09 run 20, 0d923a7 |
-| Partition outline | 1:1.7, at most 2.45 mm2 | 1,175.4 x 1,985.6 um die (1:1.689, 2.334 mm2) | make checks-targets, part_09 run 20 |
-| Partition utilization | 52% within 2 points | 51.3% at sign-off | make checks-targets, part_09 run 20 |
-| Partition repair rounds on the routed layout | at most one | two (the first ends at -0.065 / -0.001 ns) | part_09 run 20, 0d923a7 |
-| Top sign-off, whole run | SIGNOFF PASS | FAIL on run 12's round: slack (-0.390 ns, the multiply), macros, LVS, record; DRC not run | top_10 run 12b, 0d923a7 |
-| Top setup / hold, both modes | 0 ns | -0.390 / +0.067 ns | top_10 run 12b, 0d923a7 |
-| Top electrical, clocks | clean | pass | top_10 run 12b, 0d923a7 |
-| Top static IR drop | 1.0% | 0.50% | top_10 run 12b, 0d923a7 |
-| Top outline | at most 13.0 mm2 | 5,233.8 x 2,348.5 um die (12.29 mm2) | top_10 run 12 |
-| Top plain channels | 30 um | 29.9 um and 29.9 um | make checks-targets, top run 12 on part run 20 |
-| Core clock insertion / skew, flat | 5.1 / 0.6 ns | 4.66 / 0.973 ns (skew misses) | make checks-flat, top run 12 on part run 20 |
-| Word clock skew and window, flat | 0.5 ns, 2.0 to 2.5 ns | 0.494 ns, 2.020 to 2.520 ns (misses by 20 ps) | make checks-flat, top run 12 on part run 20 |
-| Flat setup / hold, both modes | 0 ns | -0.390 ns (the multiply) / +0.055 ns | make checks-flat, top run 12 on part run 20 |
-| Scan shift through every chain | all chains | all pass | make checks-scan, top run 12b on part run 20 |
-| No control output unknown after reset | none | none | make checks-xprop, RTL of b486884 |
+| Partition sign-off, whole run | SIGNOFF PASS | **PASS**, 30 checks | part_10 run 21, e8583df |
+| Partition setup / hold, both modes | 0 ns | +0.081 / +0.048 ns | part_10 run 21, e8583df |
+| Partition clock slew, typical | 150 ps | 95 ps | part_10 run 21, e8583df |
+| Partition static IR drop | 2.0% | 0.050% | part_10 run 21, e8583df |
+| Partition DRC / LVS / antenna | clean | clean | part_10 run 21, e8583df |
+| Partition power, test=workload | | 33.46 mW | part_10 run 21, e8583df |
+| Partition outline | 1:1.7, at most 2.45 mm2 | 1,175.4 x 1,985.6 um die (1:1.689, 2.334 mm2) | make checks-targets, part run 21 |
+| Partition utilization | 52% within 2 points | 51.4% at sign-off | make checks-targets, part run 21 |
+| Partition repair rounds on the routed layout | at most one | three, and a clock round (see Open) | part_10 run 21, e8583df |
+| Top sign-off, whole run | SIGNOFF PASS | **FAIL**: 30 checks pass, DRC deck timed out at 180 min (not judged) | top_11 run 15, 2c13eca |
+| Top setup / hold, both modes | 0 ns | +0.358 / +0.101 ns | top_11 run 15, 2c13eca |
+| Top static IR drop | 1.0% | 0.613% | top_11 run 15, 2c13eca |
+| Top power, test=workload, with the partitions | | 197.2 mW | top_11 run 15, 2c13eca |
+| Top DRC / LVS / antenna | clean | LVS and antenna clean; DRC not judged (time-out) | top_11 run 15, 2c13eca |
+| Top outline | at most 13.0 mm2 | 5,233.8 x 2,409.0 um die (12.61 mm2) | top_11 run 15 |
+| Top plain channels | 30 um | 29.9 um and 29.9 um | make checks-targets, top run 15 |
+| Core clock insertion / skew, flat | 5.1 / 0.6 ns | 4.331 / 0.555 ns | make checks-flat, top run 15 on part run 21 |
+| Word clock skew and window, flat | 0.5 ns, 2.0 to 2.5 ns | 0.372 ns, 2.102 to 2.482 ns | make checks-flat, top run 15 on part run 21 |
+| Flat setup / hold, both modes | 0 ns | +0.081 / +0.048 ns | make checks-flat, top run 15 on part run 21 |
+| Scan shift through every chain | all chains | all 25 pass | make checks-scan, top run 15 on part run 21 |
+| No control output unknown after reset | none | none | make checks-xprop, top run 15 on part run 21 |
+
+The own checks' lines are in runs/excerpts/checks_run15_21.txt and the partition's sign-off in
+runs/excerpts/part_run21_signoff.txt.
 
 ## Open
 
-The own checks' misses stand in signoff/pending with their figures. In short:
+signoff/pending is empty. What remains open:
 
-- **The top on the two-cycle multiply.** Top run 14 placed the same netlist area with 11% more wire length than
-  run 12 and its pins on the north edge elsewhere, and its global route overflowed (1,363 edges, 826 of them on
-  Metal3); the cause is not yet found. The top then has to pass its repair round and a whole sign-off, DRC
-  included (about 2 h 45 min), with the partition's sign-off beside it for the check of levels and for LVS.
-- **Flat core clock skew 0.973 ns (limit 0.6).** The partition pins are balanced within 0.06 ns and the top's
-  registers sit inside the partitions' window, but the partition's own registers spread 2.36 to 3.30 ns on
-  sign-off's extraction, where the tree step's estimate gave 2.72 to 3.12 ns. Four attempts at the partition's tree
-  missed, the last the regrouping of run 20, which cured the clock slew but not the spread. The latest registers
-  hang on three leaves of the ungated tree, the earliest on gated leaves of the align buffers. The next step is to
-  balance those leaves on sign-off's parasitics in the partition's repair round, as the top does for its pins.
-- **Word windows, flat: 2.020 to 2.520 ns (window 2.0 to 2.5 ns),** 20 ps late at the latest word sink.
-- **Two repair rounds at the partition.** The routed layout reads up to 0.8 ns worse than its global route, on a
-  few long nets whose weak drivers the repair at global route did not see, although the estimated wire
-  capacitance agrees with the extraction within 1 to 8%. The top's slew margin of 50% at global route took top
-  run 12 from -1.27 to -0.53 ns routed; the partition still repairs at 20%.
-- **No clean `make signoff` and no release 1.0.** The release waits for a clean build that signs off both levels.
-  A clean build of commit f1a475d (before partition run 20's fixes) repeated partition run 19 to the picosecond and
-  had reached the top's DRC when this was written (runs/clean_build_f1a475d.rst).
+- **Top DRC not judged.** The kit's deck part extra4 ran past 180 minutes on the 12.6 mm2 die while other runs
+  shared the machine (top run 10's whole deck took 163 minutes on a smaller die). signoff/rdg_top.toml now sets
+  patience = 5 (300 minutes); the top's whole sign-off has to be run again, and the clean build grows by up to an
+  hour with it.
+- **No clean `make signoff` and no release 1.0.** The figures above come from development runs. A clean build of
+  the current flow takes about five hours and forty minutes on 15 cores (the partition to its last round about two
+  hours, its sign-off one more, then the top's sign-off about two and a half), so it has to start at the beginning
+  of a working session. In it the top is placed and routed on the partition's views from before its repair rounds,
+  where run 15 used those of run 20, so its figures will be close to these but not equal. The partition's steps
+  are those of runs 20 and 21, whose placement a rebuild on this machine gave again byte for byte.
+- **Repair rounds at the partition: three, and a clock round.** The routed layout reads up to 0.8 ns worse than
+  its global route, on a few long nets whose weak drivers the repair at global route did not see, and its register
+  clock arrivals on the extraction differ from the tree step's estimate. The issue's aim of one round is not met.
+  Partition run 22 tried the top's 50% slew margin at global route: the routed layout then read -0.491 ns where
+  run 20 read -0.797, still short, and the flow keeps run 20's setting (runs/part_10_clock_round.rst).
+- **The clock round's causes stay in the tree step**, which still stands a branch buffer at its H-tree tap and
+  balances gated subtrees on placement estimates only.
 - Mutant survivors: the partition's three lost resets and two top survivors stand with their arguments in the
   testbench document, section 6; two of the partition's (refill, and shot_valid in scan mode) are read before their
   first load but reach no port of rdg_top, so no test could be written.
@@ -89,7 +100,8 @@ sequencer's acceptance rule and shot set (a failing test and the review's findin
 multiply in two cycles (top run 12's sign-off, setup -0.390 ns into half_q). The partition's outline is
 set by the floorplan step from the scan netlist's cell area, a growth factor of 1.18 and 52% utilization (section
 9.8 of the specification): core 1,155.4 x 1,965.6 um, die 1,175.4 x 1,985.6 um (2.334 mm2). The top's core is
-5,213.8 x 2,328.5 um (die 12.29 mm2) with the four partitions in a row, 29.9 um channels and a 450 um stem.
+5,213.8 x 2,389.0 um (die 12.61 mm2) with the four partitions in a row, 29.9 um channels, a 450 um stem and a
+380 um band.
 
 ## Tools
 
@@ -106,7 +118,8 @@ partition's flow through placement with its floorplan and scan check, `signoff r
 failing cases of the project's own checks (about 12 minutes). `make -j2 -k signoff` rebuilds both levels to GDS,
 with the timing repair rounds on each routed database, runs `signoff run` at each level, the project's own
 checks on the final netlists and the bench's stop-restart run on lines of 2,048 rows (`make stop-restart-full`,
-about 70 s), in all about six hours on 15 cores, most of it the top's DRC; each level's verdict is kept in
+about 70 s), in all about five hours and forty minutes on 15 cores, most of it the partition's rounds and
+the two DRC runs; each level's verdict is kept in
 build/signoff/NAME.status, and the target fails if either failed or the stop-restart run failed. Once both levels have passed, it builds the
 hand-off views below. `make mtbf` repeats the synchronizer measurement (about two minutes). `make pin-maps
 PART_RUN=... TOP_RUN=...` rewrites the integration guide's outline and pin tables from the signed-off databases.
@@ -155,6 +168,11 @@ netlist, but no level above it times it here. The reports are build/views/NAME_r
 runs the read-back on a LEF wider than the layout (tests/cases/rdg_part_wide.lef), on constraints that name a
 missing port (tests/cases/rdg_part_func_missing_port.sdc) and on the committed constraints, which are no plain
 SDC, and expects each to fail for its reason.
+
+The views have not been built from partition run 21 and top run 15, since the read-back requires the top's
+SIGNOFF PASS. The partition's views of run 21 read back with every item passing except those that wait on the top's
+verdict, after the read-back learned to match a sign-off input by its resolved path (the runs named the variants
+r21eco and r15eco, which build/ links as eco).
 
 On the release build of a4688f6, the views of commit 9955df3 read back with no miss at either level, and each of
 the twelve worst slacks of a level (two modes, three corners, setup and hold) agrees with sign-off's within 2 ps.
