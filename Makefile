@@ -143,14 +143,18 @@ signoff-part: part-eco
 	status=0; $(SIGNOFF) run signoff/rdg_part.toml -j 8 --out build/signoff/rdg_part || status=$$?; \
 	echo $$status > build/signoff/rdg_part.status
 
-# The top's flow runs on views of the routed partition before its repair
-# (flow variant base), beside the partition's repair rounds under make -j.
-# Its own repair rounds read the views of the repaired partition (eco), one
-# corner a session, and its GDS merges that partition's. The rounds are asked
-# for by file, since top-final would read the new views as changed inputs.
-top-on-base: part-final
-	$(MAKE) part-views PART_VIEW_VARIANT=base ABSTRACT_SOURCE=6_final
-	$(MAKE) top-final
+# The top's flow runs on views of the partition after its two repair rounds
+# (flow variant eco2), beside the partition's clock round and last repair
+# round under make -j. The routed partition before repair (base) reads up to
+# 0.8 ns worse at sign-off than after its second round, and the top's
+# placement and tree would be built against that. Top run 15 was placed and
+# routed on partition run 20's second round so. The top's own repair round
+# reads the views of the repaired partition (eco), one corner a session, and
+# its GDS merges that partition's. The rounds are asked for by file, since
+# top-final would read the new views as changed inputs.
+top-on-base: part-eco2
+	$(MAKE) part-views PART_VIEW_VARIANT=eco2 ABSTRACT_SOURCE=6_final
+	$(MAKE) top-final TOP_VIEWS=$(ECO_RESULTS_part)/eco2
 
 top-built: top-on-base part-eco
 	$(MAKE) part-views PART_VIEW_VARIANT=eco ABSTRACT_SOURCE=6_final

@@ -34,7 +34,7 @@ ORFS_TOP  = $(MAKE) -j1 -C $(ROOT) -f $(FLOW_HOME)/Makefile \
 
 CHECK_FLOORPLAN = openroad -no_init -exit $(ROOT)/flow/check_floorplan.tcl
 
-.PHONY: part-synth part-place part-grt part-route part-final part-eco part-picture part-check part-check-fails part-views
+.PHONY: part-synth part-place part-grt part-route part-final part-eco2 part-eco part-picture part-check part-check-fails part-views
 .PHONY: top-synth top-place top-cts top-grt top-route top-final top-gds top-eco top-reports top-feeds top-feeds-check
 
 # ORFS follows only the flow's own SDC, so a change to the constraints that it
@@ -69,8 +69,13 @@ part-final: $(ROOT)/flow/rdg_part/flow.sdc
 	$(ORFS_PART) finish
 	$(ORFS_PART) $(CORNER_REPORT)
 
-# Timing repair on the routed database: see ECO rounds below
-part-eco: part-final
+# Timing repair on the routed database: see ECO rounds below. The top is
+# placed and routed on the views of the second round (eco2), so that round is
+# a target of its own, which make -j builds once for both levels
+part-eco2: part-final
+	$(MAKE) -C $(ROOT) -f $(ROOT)/flow/flow.mk $(ECO_RESULTS_part)/eco2/6_final.odb
+
+part-eco: part-eco2
 	$(MAKE) -C $(ROOT) -f $(ROOT)/flow/flow.mk $(PART_ECO)/6_final.gds
 
 part-picture: part-place

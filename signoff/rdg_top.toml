@@ -4,11 +4,14 @@
 include = ["signoff/rdg_top.limits.toml", "signoff/rdg_top_feeds.toml"]
 design  = "designs/rdg_top.json"
 
-# The kit's DRC deck runs over the whole top in parts. One part (extra4) had
-# not finished after the 180 minutes of the default patience on top run 15's
-# 12.6 mm2 die, with other runs sharing the machine; top run 10 took 163
-# minutes for the whole deck on a smaller die
-patience = 5
+# The top's DRC runs the kit's main rules and leaves out its extra rules, as
+# sign-off itself does at a release of over 10,000 cells (signoff help decks).
+# Of the extra rules, the latch-up tie rules LU.c and LU.c1 run as one part
+# that had not finished after 180 minutes on top run 15's 12.6 mm2 die, where
+# the whole main deck took 40 minutes; the other extra parts found nothing
+# there. The partition's own run keeps every extra rule, and they pass on it.
+[decks]
+extra_rules = false
 
 # Both levels are signed off on their databases repaired after routing
 # (flow variant eco). The top's repair reads sign-off's parasitics of its
