@@ -125,13 +125,13 @@ stop-restart-full-fails:
 # lines with its failing case, and the hand-off views. It takes hours: run it
 # as make -j2 -k signoff, so that the levels overlap and every level and check
 # reports.
-.PHONY: signoff signoff-part signoff-top top-on-base top-built
+.PHONY: signoff signoff-part signoff-top signoff-checks top-on-base top-built
 
 # Each level's verdict is kept in a file, so that the own checks, which read
 # sign-off's parasitics, still run after a failing verdict; the target signoff
 # fails at the end if either level failed. The hand-off views come last, from
 # the signed-off databases only.
-signoff: signoff-part signoff-top checks stop-restart-full stop-restart-full-fails
+signoff: signoff-part signoff-top signoff-checks stop-restart-full stop-restart-full-fails
 	@for level in rdg_part rdg_top; do \
 	    echo "$$level: signoff exit status $$(cat build/signoff/$$level.status)"; \
 	done
@@ -167,5 +167,10 @@ signoff-top: top-built signoff-part
 	status=0; $(SIGNOFF) run signoff/rdg_top.toml -j 8 --out build/signoff/rdg_top || status=$$?; \
 	echo $$status > build/signoff/rdg_top.status
 
-# The own checks read both levels' final netlists and sign-off's parasitics
-checks: signoff-part signoff-top
+# The own checks read both levels' final netlists and sign-off's parasitics,
+# so they start in a make of their own once both sign-offs have ended. As
+# plain prerequisites of the target checks, their input copies started under
+# make -j beside the partition's flow and found no final database (the clean
+# build of commit 4bd3888).
+signoff-checks: signoff-part signoff-top
+	$(MAKE) -f checks/checks.mk checks

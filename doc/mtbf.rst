@@ -178,3 +178,30 @@ total fell to 100 years. The model is extrapolated from the fitted offsets to
 offsets near 1e-39 s, where the core clock rows fail, which assumes that
 regeneration stays exponential. Only the slow corner is measured, and the
 rates of the status and reset rows are bounds rather than expected rates.
+
+7 Check against the frozen RTL
+==============================
+
+The table was checked against the RTL frozen at commit 28caed7 and its two
+later changes (the line sequencer's acceptance rule, and its multiply in two
+cycles). The RTL holds 24 synchronizer instances, the table's count:
+
+=========================  =================================  ==========  =========
+Instance                   Module                             Clock       Copies
+=========================  =================================  ==========  =========
+u_pointer_sync (12 bits)   rdg_core_receiver                  core_clk    4
+u_status_sync              rdg_core_receiver                  core_clk    4
+u_req_sync                 rdg_core_receiver                  core_clk    4
+u_ack_sync                 rdg_word_pointer                   word_clk    4
+u_request_sync             rdg_registers                      core_clk    1
+u_acknowledge_sync         rdg_ring_slave                     ring_clk    1
+u_core_reset_sync          rdg_top                            core_clk    1
+u_word_reset               rdg_part                           word_clk    4
+u_ring_reset_sync          rdg_top                            ring_clk    1
+=========================  =================================  ==========  =========
+
+Since the table was measured, the RTL changes touch no synchronizer: no
+instance, width, clock or depth changed (SYNC_STAGES and RESET_SYNC_STAGES are
+still 2), and the signals that they carry change no faster, since the new
+refusal reasons of the line sequencer stay in the core clock domain. No row
+changed, so ``make mtbf`` was not run again.
