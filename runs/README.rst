@@ -305,3 +305,21 @@ in nanoseconds. Area is the standard-cell area without the banks.
      - 0
      - not judged
      - 679,821
+   * - release_1_0 (clean build of 4bd3888)
+     - rdg_part
+     - make signoff from an empty build: run 20's layout byte for byte, two repair rounds, clock round, one repair round, whole sign-off and --release: PASS
+     - +0.080
+     - 0.00
+     - +0.047
+     - 0
+     - 0
+     - 561,076
+   * - release_1_0 (clean build of 4bd3888)
+     - rdg_top
+     - make signoff from an empty build, on the partition's round eco2 views, one repair round, whole sign-off and --release: PASS (main DRC rules)
+     - +0.223
+     - 0.00
+     - +0.107
+     - 0
+     - 0
+     - 684,969

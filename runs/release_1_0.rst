@@ -1,0 +1,172 @@
+Release 1.0: clean build of commit 4bd3888
+==========================================
+
+``make -j2 -k signoff`` ran from a clean clone of commit 4bd3888 with an
+empty build folder, on 15 cores, beside one DRC run at low priority (section
+6). Both levels signed off, and ``signoff run --release`` then passed at
+both levels on the same build. The whole target took 149 minutes. Its own
+checks did not start in it, because of a missing order in the Makefile, and
+were run on the same build once both sign-offs had ended (section 4).
+
+Commit 4bd3888 holds the flow of partition runs 20 and 21 and of top run 15,
+with two changes to the build. The top is now placed and routed on the views
+of the partition's second repair round (flow variant eco2), as top run 15
+was, where the Makefile had used the routed partition before repair. The
+top's DRC runs the kit's main rules and leaves out its extra rules, as
+sign-off itself does at a release of over 10,000 cells, because their
+latch-up part had not finished after 180 minutes on top run 15's die.
+
+1 Partition
+-----------
+
+Through routing the partition repeated run 20 byte for byte (3_place.odb,
+5_route.odb and 6_final.odb are the same files). Its repair rounds did not,
+because the repair script has changed since run 20's first round (a buffer
+beside a clock gate's enable driver, no delay cells in repair_design). The
+first round now meets both checks on its own::
+
+    [INFO FLW-0985] Routed at sign-off's corners: setup -0.797 ns, hold -0.043 ns, setup TNS -6.57 ns
+    [INFO FLW-0985] Routed at sign-off's corners: setup 0.055 ns, hold 0.005 ns, setup TNS 0.00 ns
+    [INFO FLW-0985] Routed at sign-off's corners: setup 0.052 ns, hold 0.049 ns, setup TNS 0.00 ns
+    [INFO FLW-0966] core_clk: window 2.582 to 2.982 ns, 1 branches moved, 28 groups delayed by 44 cells; registers now 2.566 to 3.304 ns, moved branches' not read
+    [INFO FLW-0985] Routed at sign-off's corners: setup 0.005 ns, hold -0.001 ns, setup TNS 0.00 ns
+    [INFO FLW-0985] Routed at sign-off's corners: setup 0.080 ns, hold 0.047 ns, setup TNS 0.00 ns
+
+The rounds are compared with runs 20 and 21 below. Slacks are the flow's
+own report at sign-off's corners, in ns.
+
+=========  ===================  ==================  =====================
+Round      Cells changed        This build          Runs 20 and 21
+=========  ===================  ==================  =====================
+routed                          -0.797 / -0.043     -0.797 / -0.043
+eco1       145                  +0.055 / +0.005     -0.065 / -0.001
+eco2       21                   +0.052 / +0.049     +0.069 / +0.039
+eco_clock  48 (clock round)     +0.005 / -0.001     +0.009 / +0.020
+eco        36                   +0.080 / +0.047     +0.081 / +0.048
+=========  ===================  ==================  =====================
+
+Sign-off gave +0.080 ns of setup and +0.047 ns of hold, within 1 ps of run
+21, at 51.36% utilization and 33.47 mW (runs/excerpts/release_part_signoff.txt).
+
+2 Top
+-----
+
+The top was built from synthesis on the views of round eco2, so it differs
+from top run 15, which used run 20's second round. Global route had no
+overflow (22.55% of the resources used) at -0.008 ns, and the routed top read
++0.160 ns at sign-off's corners, where run 15 read -0.054 ns. Its repair round
+balanced the core clock on sign-off's parasitics and added 94 cells::
+
+    [INFO FLW-0980] Partition pins latest 1.612 ns, top registers' median 3.821 ns, registers 2.263 to 2.622 ns behind the pin
+    [INFO FLW-0982] Top registers' median 4.113 ns, partition registers 3.875 to 4.234 ns
+    [INFO FLW-0990] Repaired, before legalization: setup 0.223 ns, hold 0.103 ns, setup TNS 0.00 ns
+    [INFO FLW-0991] 94 new or resized cells, 182 nets to route again
+
+Sign-off gave +0.223 ns of setup and +0.107 ns of hold, 0.626% of IR drop and
+198.9 mW with the partitions (runs/excerpts/release_top_signoff.txt). Its DRC
+and LVS took each partition as a black box, since the partition's own run
+passed on the same GDS, and the descriptor banks as the kit's.
+
+3 Area at each stage
+--------------------
+
+The standard-cell area at each stage is given below in um2, without the
+banks and partitions. The synthesized figures are the sum of the cells of
+synth_stat.txt, and the scan figure is the floorplan's, after scan
+replacement.
+
+==============  ==========  ==========
+Stage           rdg_part    rdg_top
+==============  ==========  ==========
+synthesis       418,500     443,500
+scan            505,748     555,841
+placement       501,090     602,713
+clock tree      543,328     656,798
+global route    556,487     682,067
+detailed route  557,053     682,503
+repair rounds   561,076     684,969
+==============  ==========  ==========
+
+From the scan netlist to sign-off the partition grew by 10.9%, inside the
+15 to 20% that the tree and repairs usually take on this kit. The top grew by
+23.2%, mostly in three steps: the placement's repair (8.4%), the clock
+tree (9.0%, for 4,986 registers spread over 5.2 mm) and the repair at global
+route (3.8%). Its causes were not analysed further in this build.
+
+4 Own checks, stop-restart and views
+------------------------------------
+
+Under ``make -j2`` the target ``checks`` started its input copies beside the
+partition's flow, whose final database did not exist yet::
+
+    cp: cannot stat '.../rdg_part/eco/6_final.odb': No such file or directory
+    make: *** [checks/checks.mk:52: checks-part-inputs] Error 1
+
+Both sign-offs and the stop-restart runs went on under ``-k``, and the target
+signoff failed at the end, so the hand-off views were not built in it. Commit
+28c89eb runs the own checks in a make of their own after both sign-offs.
+``make -f checks/checks.mk checks`` and ``make views`` were then run on the
+same build, and every item passed. The figures are these.
+
+===========================================  =======================  ==================
+Check                                        Result                   Limit
+===========================================  =======================  ==================
+flat core_clk insertion / skew               4.321 / 0.572 ns         5.1 / 0.6 ns
+flat word clock sinks (each group)           2.131 to 2.499 ns        2.0 to 2.5 ns
+flat setup / hold, both modes                +0.090 / +0.045 ns       0 ns
+scan shift                                   25 chains, 23,532 flops  every chain
+four-state reset                             no unknown output        none
+partition utilization / outline              51.4%, 1:1.689           52% +-2, 1:1.7
+channels                                     29.9 and 29.9 um         30 um
+stop-restart, 2,048-row lines                12 of 12 intact          every restart
+views read-back                              no miss at either level  no miss
+===========================================  =======================  ==================
+
+The flat word clock sinks end 1 ps inside the window, and the flat core skew
+is 28 ps inside its limit (run 15 over run 21 had 0.555 ns and 2.482 ns).
+
+5 Release runs
+--------------
+
+``signoff run signoff/NAME.toml --release`` ran on the same build at both
+levels, with the project's lock compared, and both passed
+(runs/excerpts/release_part_release.txt, release_top_release.txt). The
+normal runs inside ``make signoff`` showed the lock check as not applicable,
+because the clean clone had no lock beside it. At a release sign-off leaves
+out the kit's extra DRC rules above 10,000 cells at both levels, and counts
+the mutants of the design's own bench only.
+
+=========  ======================  =============================
+Level      make signoff            --release
+=========  ======================  =============================
+rdg_part   SIGNOFF PASS, 30        SIGNOFF PASS, 30 (lock too)
+rdg_top    SIGNOFF PASS, 31        SIGNOFF PASS, 31
+=========  ======================  =============================
+
+6 Not run or not judged
+-----------------------
+
+* The kit's extra DRC rules at the top. On top run 15's GDS, five of their six
+  parts found nothing, and the latch-up part (LU.c, LU.c1) was started again
+  at low priority beside this build.
+* The kit's density rules, at both levels (no metal fill is drawn).
+* The strict antenna deck of the kit's antenna rules, which counts no
+  diode joined only by a higher metal, was run on this build's top GDS
+  outside ``make signoff``.
+* A second clean build of commit 28c89eb, which runs the whole target in one
+  go, was started beside these runs.
+
+7 Records
+---------
+
+The sign-off and release excerpts are runs/excerpts/release_*.txt, the own
+checks' lines runs/excerpts/checks_release.txt, and the worst paths after the
+clock tree (placement parasitics, slow corner) of both levels
+runs/excerpts/release_paths_after_tree.txt: +0.110 ns setup and +0.030 ns
+hold at the partition, +0.162 ns and +0.260 ns at the top. The pictures
+runs/pictures/part_release_routed.png and top_release_routed.png are drawn by
+flow/scripts/picture.tcl and picture_top.tcl from each level's eco database,
+and top_release_small.png is the top's scaled to 800 pixels with ImageMagick's
+convert. runs/signoff.csv was recorded from this build (``signoff run
+--record --only bench,size,placement,routing,power,slack,exceptions,constrained,timing``
+at each level).

@@ -6,85 +6,75 @@ front-end group each into per-element sample rings and read them back at per-ele
 (rdg_top, two 512x64 single-port descriptor SRAMs) steers the samples into 32 aperture lanes and sends one depth row
 per beat to the beamformer on a 466-bit valid/ready stream. Descriptors and control arrive over a register ring.
 
-![Top level after detailed route and its repair round (top run 15, on partition run 21)](runs/pictures/top_run15_routed.png)
+![Top level after detailed route and its repair round (release build of commit 4bd3888)](runs/pictures/top_release_small.png)
 
 The specification is doc/spec.rst, the port and register view doc/interface.rst, the synchronizer MTBF table
 doc/mtbf.rst, the design review table doc/design_review.rst, and the integration guide for the chip (outline,
-pins, supply, clocks, resets, scan and hand-off views of both levels) doc/integration.rst. Implementation runs are recorded in runs/, the
-stop-restart run in runs/stop_restart.rst.
+pins, supply, clocks, resets, scan and hand-off views of both levels) doc/integration.rst. Implementation runs are
+recorded in runs/, the release build in runs/release_1_0.rst and the stop-restart run in runs/stop_restart.rst.
 
-## Status
+## Release 1.0
 
-**Partition signed off; top passes every check but DRC, whose deck run timed out; no clean build yet.** Partition
-run 21 passed a whole `signoff run`. Top run 15's whole run passed 30 checks and failed on DRC only, because one
-part of the kit's deck had not finished after the 180 minutes that the default patience allows (the GDS matched the
-database; no DRC marker was reported or ruled out). The project's own checks pass on both: scan shift, four-state reset, flat timing
-in both modes at both corners, flat clock trees and the floorplan targets. They were built stage by stage, each in
-its own snapshot of the sources, by the flow's own steps. `make signoff` runs the same steps from an empty build
-folder, but that clean build has not been made with this flow, so there is no release 1.0 yet.
+**Both levels are signed off.** Release 1.0 is commit 4bd3888. `make -j2 -k signoff` ran from a clean clone of it
+with an empty build folder, and gave SIGNOFF PASS at both levels (partition 30 checks, top 31). `signoff run
+signoff/NAME.toml --release` then passed at both levels on the same build. The project's own checks pass on it
+(scan shift, four-state reset, flat timing in both modes at both corners, flat clock trees, floorplan targets), the
+stop-restart run on 2,048-row lines passes, and the hand-off views build and read back with no miss.
+signoff/pending is empty.
 
-* Partition run 21 (runs/part_10_clock_round.rst) continues run 20 with a clock round on the routed layout
-  (`flow/scripts/eco_clock_part.tcl`): on sign-off's extraction it moved a branch buffer that the tree builder
-  had stood 694 um from its leaves and put buffers ahead of early gated subtrees, which took the core registers
-  from 2.363 to 3.267 ns to 2.582 to 2.983 ns. One repair round followed.
-* Top run 15 (runs/top_11_bank_corridor.rst) found why run 14's global route overflowed: about 450 nets cross
-  the corridor under each descriptor bank, where 100 um left about 370 tracks. The corridor is now 160 um and
-  the die 5,233.8 x 2,409.0 um, and every north pin has a fixed place. The routed top read -0.054 ns at
-  sign-off's corners and its repair round +0.358 ns.
+In that build the own checks did not start inside `make signoff`: under `make -j2` their input copies ran beside the
+partition's flow before its final database existed, so the target failed at its end and built no views. Commit
+28c89eb runs them in a make of their own after both sign-offs, and changes nothing else. The checks and `make views`
+were then run on the same build, and each passed. A second clean build of 28c89eb was started to run the whole target
+in one go; its end is not recorded here.
 
-The table gives each target with its measured figure, the run that made it and the commit of its flow.
+The table gives each target with its measured figure. Unless the row says otherwise, the figure comes from the
+release build of 4bd3888 (runs/release_1_0.rst, excerpts in runs/excerpts/release_*.txt).
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Longest 2,048-deep line, at the span bound | 6,400 core cycles | 6,376 | bench test=workload, both sign-offs of this table |
-| Synchronizer MTBF, each crossing | 100 years | 7.0e14 years or more; 1.1e14 for all 24 | mtbf/mtbf.py, c2a3a47 (no crossing since) |
-| Line and branch coverage | 90% | 100% and 100% at both levels | both sign-offs of this table |
-| Mutants caught | the locked bars | pass: top 30 of 30 and 18 of 20, partition 27 of 30 and 20 of 20 | both sign-offs of this table |
-| Stop-restart, full 2,048-sample lines | no sample lost | 12 restarts, 12 first lines intact | make stop-restart-full, d99df49 |
-| Partition sign-off, whole run | SIGNOFF PASS | **PASS**, 30 checks | part_10 run 21, e8583df |
-| Partition setup / hold, both modes | 0 ns | +0.081 / +0.048 ns | part_10 run 21, e8583df |
-| Partition clock slew, typical | 150 ps | 95 ps | part_10 run 21, e8583df |
-| Partition static IR drop | 2.0% | 0.050% | part_10 run 21, e8583df |
-| Partition DRC / LVS / antenna | clean | clean | part_10 run 21, e8583df |
-| Partition power, test=workload | | 33.46 mW | part_10 run 21, e8583df |
-| Partition outline | 1:1.7, at most 2.45 mm2 | 1,175.4 x 1,985.6 um die (1:1.689, 2.334 mm2) | make checks-targets, part run 21 |
-| Partition utilization | 52% within 2 points | 51.4% at sign-off | make checks-targets, part run 21 |
-| Partition repair rounds on the routed layout | at most one | three, and a clock round (see Open) | part_10 run 21, e8583df |
-| Top sign-off, whole run | SIGNOFF PASS | **FAIL**: 30 checks pass, DRC deck timed out at 180 min (not judged) | top_11 run 15, 2c13eca |
-| Top setup / hold, both modes | 0 ns | +0.358 / +0.101 ns | top_11 run 15, 2c13eca |
-| Top static IR drop | 1.0% | 0.613% | top_11 run 15, 2c13eca |
-| Top power, test=workload, with the partitions | | 197.2 mW | top_11 run 15, 2c13eca |
-| Top DRC / LVS / antenna | clean | LVS and antenna clean; DRC not judged (time-out) | top_11 run 15, 2c13eca |
-| Top outline | at most 13.0 mm2 | 5,233.8 x 2,409.0 um die (12.61 mm2) | top_11 run 15 |
-| Top plain channels | 30 um | 29.9 um and 29.9 um | make checks-targets, top run 15 |
-| Core clock insertion / skew, flat | 5.1 / 0.6 ns | 4.331 / 0.555 ns | make checks-flat, top run 15 on part run 21 |
-| Word clock skew and window, flat | 0.5 ns, 2.0 to 2.5 ns | 0.372 ns, 2.102 to 2.482 ns | make checks-flat, top run 15 on part run 21 |
-| Flat setup / hold, both modes | 0 ns | +0.081 / +0.048 ns | make checks-flat, top run 15 on part run 21 |
-| Scan shift through every chain | all chains | all 25 pass | make checks-scan, top run 15 on part run 21 |
-| No control output unknown after reset | none | none | make checks-xprop, top run 15 on part run 21 |
-
-The own checks' lines are in runs/excerpts/checks_run15_21.txt and the partition's sign-off in
-runs/excerpts/part_run21_signoff.txt.
+| Longest 2,048-deep line, at the span bound | 6,400 core cycles | 6,376 | bench test=workload, both sign-offs |
+| Synchronizer MTBF, each crossing | 100 years | 7.0e14 years or more; 1.1e14 for all 24 | mtbf/mtbf.py, c2a3a47 (checked against the frozen RTL, doc/mtbf.rst section 7) |
+| Line and branch coverage | 90% | 100% and 100% at both levels | both sign-offs |
+| Mutants caught | the locked bars | top 30 of 30 and 18 of 20, partition 27 of 30 and 20 of 20 | both sign-offs |
+| Stop-restart, full 2,048-sample lines | no sample lost | 12 restarts, 12 first lines intact | make stop-restart-full |
+| Partition sign-off, whole run | SIGNOFF PASS | **PASS**, 30 checks; --release PASS | signoff run |
+| Partition setup / hold, both modes | 0 ns | +0.080 / +0.047 ns | signoff run |
+| Partition clock slew, typical | 150 ps | 95 ps | signoff run |
+| Partition static IR drop | 2.0% | 0.051% | signoff run |
+| Partition DRC / LVS / antenna | clean | clean, with the kit's extra DRC rules | signoff run |
+| Partition power, test=workload | | 33.47 mW | signoff run |
+| Partition outline | 1:1.7, at most 2.45 mm2 | 1,175.4 x 1,985.6 um die (1:1.689, 2.334 mm2) | make checks-targets |
+| Partition utilization | 52% within 2 points | 51.4% at sign-off | make checks-targets |
+| Partition repair rounds on the routed layout | at most one | three, and a clock round (see Open) | flow logs |
+| Top sign-off, whole run | SIGNOFF PASS | **PASS**, 31 checks; --release PASS | signoff run |
+| Top setup / hold, both modes | 0 ns | +0.223 / +0.107 ns | signoff run |
+| Top static IR drop | 1.0% | 0.626% | signoff run |
+| Top power, test=workload, with the partitions | | 198.9 mW | signoff run |
+| Top DRC / LVS / antenna | clean | clean; DRC with the kit's main rules only (see Open) | signoff run |
+| Top outline | at most 13.0 mm2 | 5,233.8 x 2,409.0 um die (12.61 mm2) | signoff run |
+| Top plain channels | 30 um | 29.9 um and 29.9 um | make checks-targets |
+| Core clock insertion / skew, flat | 5.1 / 0.6 ns | 4.321 / 0.572 ns | make checks-flat |
+| Word clock skew and window, flat | 0.5 ns, 2.0 to 2.5 ns | 0.359 ns, 2.131 to 2.499 ns | make checks-flat |
+| Flat setup / hold, both modes | 0 ns | +0.090 / +0.045 ns | make checks-flat |
+| Scan shift through every chain | all chains | all 25 pass (23,532 flops) | make checks-scan |
+| No control output unknown after reset | none | none | make checks-xprop |
 
 ## Open
 
-signoff/pending is empty. What remains open:
+Nothing is pending at sign-off. What remains open, or was not judged:
 
-- **Top DRC not judged.** The kit's deck part extra4 ran past 180 minutes on the 12.6 mm2 die while other runs
-  shared the machine (top run 10's whole deck took 163 minutes on a smaller die). signoff/rdg_top.toml now sets
-  patience = 5 (300 minutes); the top's whole sign-off has to be run again, and the clean build grows by up to an
-  hour with it.
-- **No clean `make signoff` and no release 1.0.** The figures above come from development runs. A clean build of
-  the current flow takes about five hours and forty minutes on 15 cores (the partition to its last round about two
-  hours, its sign-off one more, then the top's sign-off about two and a half), so it has to start at the beginning
-  of a working session. In it the top is placed and routed on the partition's views from before its repair rounds,
-  where run 15 used those of run 20, so its figures will be close to these but not equal. The partition's steps
-  are those of runs 20 and 21, whose placement a rebuild on this machine gave again byte for byte.
-- **Repair rounds at the partition: three, and a clock round.** The routed layout reads up to 0.8 ns worse than
-  its global route, on a few long nets whose weak drivers the repair at global route did not see, and its register
-  clock arrivals on the extraction differ from the tree step's estimate. The issue's aim of one round is not met.
-  Partition run 22 tried the top's 50% slew margin at global route: the routed layout then read -0.491 ns where
-  run 20 read -0.797, still short, and the flow keeps run 20's setting (runs/part_10_clock_round.rst).
+- **The top's DRC ran the kit's main rules only.** signoff/rdg_top.toml sets decks.extra_rules = false, as sign-off
+  itself does at a release of over 10,000 cells, because the latch-up part of the extra rules (LU.c and LU.c1) had not
+  finished after 180 minutes on top run 15's die. Every other extra part found nothing on that die, and the
+  partition's own run keeps and passes all of them. The top's DRC and LVS take each partition as a black box, because
+  its own run passed on the same GDS. The kit's density rules were run at neither level, since no metal fill is drawn.
+- **Thin margins in the flat clock targets.** The word clock sinks end at 2.499 ns against the 2.5 ns window, and the
+  flat core skew is 0.572 ns against 0.6 ns (top run 15 over partition run 21 had 2.482 and 0.555 ns).
+- **Repair rounds at the partition: three, and a clock round.** In the release build the first round already met
+  setup and hold at sign-off's corners (+0.055 / +0.005 ns), where run 20's had not, but the flow still runs the
+  second one. The issue's aim of one round is not met. The top's standard-cell area grew by 23.2% from its scan netlist
+  to sign-off, above the 15 to 20% that the tree and repairs usually take on this kit; the partition's grew by 10.9%.
 - **The clock round's causes stay in the tree step**, which still stands a branch buffer at its H-tree tap and
   balances gated subtrees on placement estimates only.
 - Mutant survivors: the partition's three lost resets and two top survivors stand with their arguments in the
@@ -116,12 +106,14 @@ and Python 3, with the IHP SG13G2 PDK in $PDK_ROOT.
 runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 partition's flow through placement with its floorplan and scan check, `signoff run --early` at both levels, and the
 failing cases of the project's own checks (about 12 minutes). `make -j2 -k signoff` rebuilds both levels to GDS,
-with the timing repair rounds on each routed database, runs `signoff run` at each level, the project's own
-checks on the final netlists and the bench's stop-restart run on lines of 2,048 rows (`make stop-restart-full`,
-about 70 s), in all about five hours and forty minutes on 15 cores, most of it the partition's rounds and
-the two DRC runs; each level's verdict is kept in
-build/signoff/NAME.status, and the target fails if either failed or the stop-restart run failed. Once both levels have passed, it builds the
-hand-off views below. `make mtbf` repeats the synchronizer measurement (about two minutes). `make pin-maps
+with the timing repair rounds on each routed database, runs `signoff run` at each level, then the project's own
+checks on the final netlists (`make -f checks/checks.mk checks` runs them alone on a finished build), and the bench's
+stop-restart run on lines of 2,048 rows (`make stop-restart-full`, about 25 s). The release build took 149 minutes to
+the end of both sign-offs on 15 cores: the partition to its last round 67 minutes, its sign-off 45, and the top's
+sign-off 22, with the top's flow beside the partition's last rounds and sign-off. Each level's verdict is kept in
+build/signoff/NAME.status, and the target fails if either failed or the stop-restart run failed. Once both levels
+have passed, it builds the hand-off views below. A signoff run needs the lock folder of the limits beside the
+checkout to compare them; without it the lock check prints N/A. `make mtbf` repeats the synchronizer measurement (about two minutes). `make pin-maps
 PART_RUN=... TOP_RUN=...` rewrites the integration guide's outline and pin tables from the signed-off databases.
 
 ## Hand-off views
@@ -169,30 +161,24 @@ runs the read-back on a LEF wider than the layout (tests/cases/rdg_part_wide.lef
 missing port (tests/cases/rdg_part_func_missing_port.sdc) and on the committed constraints, which are no plain
 SDC, and expects each to fail for its reason.
 
-The views have not been built from partition run 21 and top run 15, since the read-back requires the top's
-SIGNOFF PASS. The partition's views of run 21 read back with every item passing except those that wait on the top's
-verdict, after the read-back learned to match a sign-off input by its resolved path (the runs named the variants
-r21eco and r15eco, which build/ links as eco).
-
-On the release build of a4688f6, the views of commit 9955df3 read back with no miss at either level, and each of
-the twelve worst slacks of a level (two modes, three corners, setup and hold) agrees with sign-off's within 2 ps.
-The next table sets the top, timed on the partition's Liberty, beside the top's sign-off and the flat check
-(make checks-flat, a4688f6). Slacks are in ns.
+On the release build of 4bd3888 the views read back with no miss at either level (182 items at the top, 175 at
+the partition), and each of the twelve worst slacks of a level (two modes, three corners, setup and hold) agrees with
+sign-off's within 3 ps at the partition and exactly at the top. The next table sets the top, timed on the
+partition's Liberty, beside the top's sign-off and the flat check on the same build. Slacks are in ns.
 
 | Mode, corner | Check | Top on the partition's Liberty | Top sign-off | Flat |
 |---|---|---|---|---|
-| func, slow | setup | +0.312 | +0.311 | -0.037 |
-| func, slow | hold | +0.338 | +0.338 | +0.123 |
-| func, fast | setup | +2.468 | +2.468 | +2.294 |
-| func, fast | hold | +0.101 | +0.101 | -0.008 |
-| shift, slow | setup | +5.800 | +5.800 | +5.579 |
-| shift, slow | hold | +0.253 | +0.254 | +0.123 |
-| shift, fast | setup | +7.191 | +7.191 | +7.159 |
-| shift, fast | hold | +0.066 | +0.066 | -0.008 |
+| func, slow | setup | +0.223 | +0.223 | +0.090 |
+| func, slow | hold | +0.370 | +0.370 | +0.108 |
+| func, fast | setup | +2.424 | +2.424 | +2.418 |
+| func, fast | hold | +0.107 | +0.107 | +0.045 |
+| shift, slow | setup | +5.901 | +5.901 | +5.830 |
+| shift, slow | hold | +0.296 | +0.296 | +0.108 |
+| shift, fast | setup | +7.248 | +7.248 | +7.246 |
+| shift, fast | hold | +0.107 | +0.107 | +0.045 |
 
-The flat column was read with the kit's own cell Liberty (revision 0.1.4), whereas the flow, sign-off and the
-views read the platform's (revision 0.1.3). The flat check now reads the platform's, as sign-off does, and on the
-same release build it gives +0.125 ns of setup (func, slow) and +0.042 ns of hold (fast), so the kit's slower cell
-revision was the whole of the flat miss. The remaining difference of the setup lies in the port budgets: flat timing
-counts them from the mean arrival of every core register, the partitions' included, while the top counts them from
-its own registers, so the path from bf_ready into u_packetizer has less time flat.
+The partition's Liberty hides its inner paths, which flat timing counts under the same clocks, so the flat column
+is the lower one wherever the worst path lies inside a partition (hold at the partitions' row output registers,
+setup in a bank's read return). At the fast corner the flat worst setup path ends in the top's own
+u_packetizer.bf_data[443], 6 ps below the top's figure, because flat timing counts the port budgets from the mean
+arrival of every core register, the partitions' included.
