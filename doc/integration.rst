@@ -9,11 +9,10 @@ banks, so the chip sees one rectangle with its pins on the north and south
 edges and its supply on TopMetal2. Both levels are rebuilt from this
 repository by the same make targets, and both are signed off by ``signoff``.
 
-The figures in this guide come from partition run 21 and top run 15, the
-runs that signed off both levels on the frozen RTL, and each table names the
-run that gave it. They are development runs, built stage by stage, and not yet
-a clean build by ``make signoff`` (section 1.1). The outline and pin tables
-are generated from the databases (section 7.3), and the other per-run figures
+The figures in this guide come from the release build of commit 4bd3888,
+one ``make signoff`` from a clean checkout in which both levels signed off,
+and each table names the run that gave it. The outline and pin tables are
+generated from the databases (section 7.3), and the other per-run figures
 stand in tables of their own, so that a new build replaces the tables and
 leaves the text.
 
@@ -23,24 +22,51 @@ leaves the text.
 1.1 Runs
 --------
 
-The runs that this guide is taken from are listed below. Each was built
-stage by stage by the flow's own steps, in its own snapshot of the sources,
-and signed off whole by ``signoff run``. The partition's run 21 continues
-run 20 (its placement, tree, route and two repair rounds, on the flow of
-commit 0d923a7) with the clock round and one more repair round of commit
-e8583df. The top's run 15 was built from synthesis on the views of partition
-run 20 and repaired on those of run 21. ``make signoff`` runs the same steps
-in the same order from an empty build folder, but the top then starts from
-the partition's views before its repair rounds, so a clean build will give
-figures close to these but not equal.
+The runs that this guide is taken from are listed below. Both levels come
+from the release build, one ``make -j2 -k signoff`` of commit 4bd3888 from a
+clean checkout with an empty build folder, on 15 cores (section 7.1). Each
+level was signed off whole by ``signoff run``.
 
-========  ===================================  ====================  ======================
-Level     Run                                  Flow                  Verdict
-========  ===================================  ====================  ======================
-rdg_part  partition run 21 (part_10)           0d923a7, e8583df      SIGNOFF PASS, 30 checks
-rdg_top   top run 15 (top_11)                  2c13eca               FAIL: DRC timed out,
-                                                                     30 checks pass
-========  ===================================  ====================  ======================
+========  =============  =======  ===========================================
+Level     Run            Commit   Verdict
+========  =============  =======  ===========================================
+rdg_part  release build  4bd3888  SIGNOFF PASS, 29 checks, lock not
+                                  applicable (30 with ``--release``)
+rdg_top   release build  4bd3888  SIGNOFF PASS, 31 checks
+========  =============  =======  ===========================================
+
+The build had no lock folder beside its checkout, so the partition's run
+compared no locked files and its lock check was not applicable.
+``signoff run --release`` on the same build compared them and passed all 30
+checks of the partition and all 31 of the top.
+
+The partition's flow gave the routed database of partition run 20 again byte
+for byte. Its rounds on the routed layout and the top's are given below with
+the worst slack of both modes at sign-off's corners after each step. Every
+round works on sign-off's parasitics of the step before.
+
+=========  ==========  =================  ==========  =========
+Level      Step        Cells added or     Setup (ns)  Hold (ns)
+                       resized
+=========  ==========  =================  ==========  =========
+rdg_part   routed      none               -0.797      -0.043
+rdg_part   eco1        145                +0.055      +0.005
+rdg_part   eco2        21                 +0.052      +0.049
+rdg_part   eco_clock   48                 +0.005      -0.001
+rdg_part   eco         36                 +0.080      +0.047
+rdg_top    routed      none               +0.160      +0.039
+rdg_top    eco         94 (on 182 nets)   +0.223      +0.107
+=========  ==========  =================  ==========  =========
+
+The clock round took the partition's core registers from 2.363 to 3.304 ns
+into a window of 2.582 to 2.982 ns on sign-off's extraction. It moved one
+branch buffer and delayed 28 groups of registers with 44 cells. The top was
+placed and routed on the views of the partition's round eco2, and its global
+route ended with no overflow at a worst slack of -0.008 ns.
+
+The project's own checks did not start within the build, because the target
+lacked an order that commit 28c89eb added. They were run afterwards on the
+same build by ``make -f checks/checks.mk checks`` and all passed.
 
 1.2 Partition outline and pins
 ------------------------------
@@ -97,11 +123,11 @@ from the project's targets check on the runs of section 1.1.
 ===================================  =====================================  ========================
 Figure                               Value                                  Run
 ===================================  =====================================  ========================
-channel u_part0 to u_part1           29.9 um, plain                         top run 15
-channel u_part2 to u_part3           29.9 um, plain                         top run 15
-stem, u_part1 to u_part2             449.9 um                               top run 15
-partition utilization                51.4% signed (target 52% within 2)     partition run 21
-partition placed cells               31,651                                 partition run 21
+channel u_part0 to u_part1           29.9 um, plain                         release build
+channel u_part2 to u_part3           29.9 um, plain                         release build
+stem, u_part1 to u_part2             449.9 um                               release build
+partition utilization                51.4% signed (target 52% within 2)     release build
+partition placed cells               31,661                                 release build
 ===================================  =====================================  ========================
 
 2 Layers and supply
@@ -111,7 +137,7 @@ partition placed cells               31,651                                 part
 ----------
 
 The layers that each level takes and leaves are given below. The partition's
-abstract of partition run 21 blocks every layer from Metal1 to TopMetal1 over
+abstract of the release build blocks every layer from Metal1 to TopMetal1 over
 the block, except its pins and two empty strips inside the core margin
 (6.6 um at the west edge and 10.4 um at the east edge), so the top routes
 nothing across a partition below TopMetal2.
@@ -165,20 +191,20 @@ are given below. Sign-off solves each level statically with ideal supplies,
 the partition fed over its TopMetal1 pins and the top at the feed points of
 section 2.2. All of them are estimates. Their currents come from the power of
 section 2.4, which rests on the typical corner and the SRAMs' typical views,
-and the top counts each partition as one instance of 33.46 mW on its
+and the top counts each partition as one instance of 33.47 mW on its
 abstract's pins.
 
 =========  ====  ===================  =====  ===========================================  =====================================  ================
 Level      Rail  Drop                 Limit  Worst place                                  Fed at                                 Run
 =========  ====  ===================  =====  ===========================================  =====================================  ================
-rdg_part   VDD   0.050% (0.60 mV)     2.0%   clkbuf_5_2_0_core_clk_regs (709.40, 543.87)  15 TopMetal1 pins                      partition run 21
-rdg_part   VSS   0.050% (0.60 mV)     2.0%   clkbuf_4_0_0_core_clk_regs (317.24, 797.88)  15 TopMetal1 pins                      partition run 21
-rdg_top    VDD   0.609% (7.31 mV)     1.0%   clkload270 (2750.38, 2283.57)                80 points on 40 straps                 top run 15
-rdg_top    VSS   0.613% (7.36 mV)     1.0%   clkbuf_leaf_392_core_clk_regs (2716.08,      82 points on 41 straps                 top run 15
-                                             2286.51)
+rdg_part   VDD   0.051% (0.61 mV)     2.0%   clkbuf_5_2_0_core_clk_regs (709.40, 543.87)  15 TopMetal1 pins                      release build
+rdg_part   VSS   0.050% (0.59 mV)     2.0%   clkbuf_4_0_0_core_clk_regs (317.24, 797.88)  15 TopMetal1 pins                      release build
+rdg_top    VDD   0.626% (7.51 mV)     1.0%   clkload10 (2617.20, 2343.09)                 80 points on 40 straps                 release build
+rdg_top    VSS   0.616% (7.39 mV)     1.0%   clkbuf_7_107__f_core_clk_regs (2869.20,      82 points on 41 straps                 release build
+                                             2377.23)
 =========  ====  ===================  =====  ===========================================  =====================================  ================
 
-Added, the worst drops are 0.66% on both rails, against 3%.
+Added, the worst drops are 0.68% on VDD and 0.67% on VSS, against 3%.
 
 2.4 Power
 ---------
@@ -187,14 +213,14 @@ Power is taken on the testbench run test=workload in the functional mode at
 the typical corner (1.2 V, 25 C), with the activity of a simulation without
 cell delays, so glitch power is left out. The SRAMs' share comes from their
 typical views. The figures are therefore estimates. They are given below in
-mW. The top's macro share holds the four partitions at the 33.46 mW of their
+mW. The top's macro share holds the four partitions at the 33.47 mW of their
 own run and the two descriptor banks at 0.004 mW together.
 
 ========  =====  ========  =========  =======  =====  ==========  =============  ======  ==========================  ================
 Level     Total  Internal  Switching  Leakage  Clock  Sequential  Combinational  Macros  Energy over 290.0 us (nJ)   Run
 ========  =====  ========  =========  =======  =====  ==========  =============  ======  ==========================  ================
-rdg_part  33.46  26.63     6.82       0.009    8.53   8.81        3.79           12.34   9,704                       partition run 21
-rdg_top   197.2  45.94     17.38      0.010    29.48  25.13       8.71           133.85  57,179                      top run 15
+rdg_part  33.47  26.64     6.83       0.009    8.53   8.81        3.79           12.34   9,707                       release build
+rdg_top   198.9  47.18     17.82      0.010    31.09  25.13       8.79           133.90  57,680                      release build
 ========  =====  ========  =========  =======  =====  ==========  =============  ======  ==========================  ================
 
 3 Clocks
@@ -215,22 +241,22 @@ the slow corner.
 Clock        Level     Slow      Typ      Fast     Port skew, slow             Run
              port      (ns)      (ns)     (ns)
 ===========  ========  ========  =======  =======  ==========================  ================
-core_clk     rdg_part  2.739     1.696    1.124    0.220 ns, 225 registers     partition run 21
-word_clk     rdg_part  1.256     0.775    0.505    0.260 ns, 114 registers     partition run 21
-core_clk     rdg_top   3.945     2.519    1.739    0.089 ns, 936 registers     top run 15
-ring_clk     rdg_top   0.626     0.393    0.260    0.013 ns, 114 registers     top run 15
-gN_word_clk  rdg_top   none      none     none     no register at the top      top run 15
+core_clk     rdg_part  2.741     1.698    1.125    0.220 ns, 225 registers     release build
+word_clk     rdg_part  1.260     0.777    0.506    0.272 ns, 114 registers     release build
+core_clk     rdg_top   3.930     2.507    1.729    0.128 ns, 936 registers     release build
+ring_clk     rdg_top   0.629     0.396    0.265    0.012 ns, 114 registers     release build
+gN_word_clk  rdg_top   none      none     none     no register at the top      release build
 ===========  ========  ========  =======  =======  ==========================  ================
 
 The top sees each partition through its timing views, which give the
-earliest and latest register clock behind each clock pin. The views of
-partition run 21 give the ranges below in ns.
+earliest and latest register clock behind each clock pin. The partition's
+views of the release build give the ranges below in ns.
 
 ========  =====================  =====================  =====================
 Pin       Slow                   Typ                    Fast
 ========  =====================  =====================  =====================
-core_clk  2.260 to 2.620         1.454 to 1.705         1.004 to 1.204
-word_clk  0.898 to 1.254         0.597 to 0.788         0.421 to 0.520
+core_clk  2.263 to 2.622         1.456 to 1.706         1.005 to 1.205
+word_clk  0.938 to 1.271         0.610 to 0.794         0.421 to 0.524
 ========  =====================  =====================  =====================
 
 3.2 Relations at the ports
@@ -273,44 +299,45 @@ through both levels (specification, section 9.10). The partition's own word
 tree is short, because its word logic sits under its pins. The top therefore
 delays each word clock ahead of its partition until the middle of the
 partition's tree meets the middle of the window, and delays each partition's
-core_clk pin to the latest of the four. The clock step of top run 15 logged
-the arrivals below, on parasitics estimated from placement and partition run
-20's views.
+core_clk pin to the latest of the four. The clock step of the release build
+logged the arrivals below, on parasitics estimated from placement and the
+views of the partition's round eco2.
 
 ==================  ============  ============  =======
 Pin                 Arrival (ns)  Target (ns)   Cells
 ==================  ============  ============  =======
-u_part0/core_clk    1.593         1.607         0
-u_part1/core_clk    1.632         1.607         4
+u_part0/core_clk    1.590         1.607         0
+u_part1/core_clk    1.629         1.607         4
 u_part2/core_clk    1.639         1.607         4
 u_part3/core_clk    1.607         1.607         0
 u_partN/word_clk    1.206         1.197         4 each
 ==================  ============  ============  =======
 
 The repair round balances the core clock again on sign-off's parasitics and
-partition run 21's slow view (``flow/scripts/eco_clock_top.tcl``). It brought
-u_part0 and u_part3 to 1.643 and 1.646 ns, against 1.616 and 1.617 ns at
-u_part1 and u_part2, and delayed the top's register tree so that its median
-register moved from 3.823 to 4.115 ns, inside the partitions' 3.878 to
-4.238 ns.
+the slow view of the partition's last round (``flow/scripts/eco_clock_top.tcl``).
+It brought u_part0 and u_part3 to 1.637 and 1.645 ns, against 1.611 and
+1.612 ns at u_part1 and u_part2, and delayed the top's register tree so that
+its median register moved from 3.821 to 4.113 ns, inside the partitions'
+3.875 to 4.234 ns.
 
 The flat insertion over both levels is given below from the project's flat
 timing check, which reads both levels' netlists with sign-off's slow
-parasitics of each, without derate, on top run 15 and partition run 21.
+parasitics of each, without derate, on the release build of both levels.
 
 =============  ==============  ==========  ==========================  ==========
 Clock          Insertion (ns)  Skew (ns)   Sinks (ns)                  Limits
 =============  ==============  ==========  ==========================  ==========
-core_clk       4.331           0.555       3.776 to 4.331              5.1 / 0.6
-g0_word_clk    2.480           0.372       2.108 to 2.480              4.6 / 0.5
-g1_word_clk    2.474           0.372       2.103 to 2.474              4.6 / 0.5
-g2_word_clk    2.473           0.372       2.102 to 2.473              4.6 / 0.5
-g3_word_clk    2.482           0.372       2.110 to 2.482              4.6 / 0.5
+core_clk       4.321           0.572       3.749 to 4.321              5.1 / 0.6
+g0_word_clk    2.497           0.359       2.138 to 2.497              4.6 / 0.5
+g1_word_clk    2.491           0.359       2.132 to 2.491              4.6 / 0.5
+g2_word_clk    2.490           0.359       2.131 to 2.490              4.6 / 0.5
+g3_word_clk    2.499           0.359       2.139 to 2.499              4.6 / 0.5
 =============  ==============  ==========  ==========================  ==========
 
-The top's registers lie at 3.776 to 4.058 ns and each partition's at most
-0.382 ns apart (3.886 to 4.331 ns over all four). Every word sink lies in the
-2.0 to 2.5 ns window.
+The top's registers lie at 3.749 to 3.998 ns and each partition's at most
+0.381 ns apart (3.884 to 4.321 ns over all four). Every word sink lies in the
+2.0 to 2.5 ns window, but the latest (2.499 ns in g3_word_clk) only 1 ps
+inside it, and the core skew is 0.028 ns short of its limit (section 8).
 
 3.4 Stopping and restarting a word clock
 ----------------------------------------
@@ -388,14 +415,14 @@ alone, of the top over stand-in partitions and of the whole top.
 ==================  ==========  ===========  ======  ======  ================
 scan_in, scan_out   Block       Clock        Domain  Flops   Run
 ==================  ==========  ===========  ======  ======  ================
-5N                  u_partN     gN_word_clk  word    873     partition run 21
-5N+1                u_partN     core_clk     core    934     partition run 21
-5N+2                u_partN     core_clk     core    934     partition run 21
-5N+3                u_partN     core_clk     core    934     partition run 21
-5N+4                u_partN     core_clk     core    933     partition run 21
-20, 21, 22          top         core_clk     core    1,246   top run 15
-23                  top         core_clk     core    1,244   top run 15
-24                  top         ring_clk     ring    118     top run 15
+5N                  u_partN     gN_word_clk  word    873     release build
+5N+1                u_partN     core_clk     core    934     release build
+5N+2                u_partN     core_clk     core    934     release build
+5N+3                u_partN     core_clk     core    934     release build
+5N+4                u_partN     core_clk     core    933     release build
+20, 21, 22          top         core_clk     core    1,246   release build
+23                  top         core_clk     core    1,244   release build
+24                  top         ring_clk     ring    118     release build
 ==================  ==========  ===========  ======  ======  ================
 
 The chains hold 23,532 scan flops in all. A partition keeps 18 flops plain
