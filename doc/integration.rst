@@ -511,7 +511,11 @@ each word clock by about 1.2 ns ahead of its partition.
 ------------------------
 
 ``make -j2 -k signoff`` builds both levels from a clean checkout and signs
-them off. It takes about six hours on 15 cores, most of it the top's DRC. The steps are these.
+them off. The release build took 149 minutes on 15 cores, about two and a
+half hours. The partition took 67 minutes up to its last round and 45 more
+for its sign-off, while the top's flow ran beside it, and the top's sign-off
+took 22 minutes. The own checks were run after that build (section 1.1) and
+are not counted. The steps are these.
 
 1. The partition is built to GDS (flow variant base) and repaired on its
    routed database in two rounds, each on sign-off's parasitics of the
@@ -519,17 +523,18 @@ them off. It takes about six hours on 15 cores, most of it the top's DRC. The st
    register clock arrivals on sign-off's parasitics (eco_clock), and one
    more repair round follows (eco). ``signoff run signoff/rdg_part.toml``
    then judges the eco variant.
-2. Beside the partition's repair rounds, the top is built on the views of
-   the routed partition before repair. Its one repair round reads the views
-   of the repaired partition, balances the core clock on sign-off's
-   parasitics, and its GDS merges that partition's GDS.
+2. Once round eco2 has given its views, the top is built on them, beside the
+   partition's clock round and last repair round. Its one repair round reads
+   the views of the finished partition (eco), balances the core clock on
+   sign-off's parasitics, and its GDS merges that partition's GDS.
 3. ``make top-feeds-check`` compares the committed feed points with the
    floorplan, and ``signoff run signoff/rdg_top.toml`` judges the top, with
    the partition's finished run as its check of levels.
-4. The project's own checks (scan shift, four-state reset, flat timing with
-   the flat clock tree targets, and the floorplan targets) read both levels'
-   final netlists and sign-off's parasitics, and the stop-restart run on full
-   lines and the hand-off views follow.
+4. Once both sign-offs have ended, the project's own checks (scan shift,
+   four-state reset, flat timing with the flat clock tree targets, and the
+   floorplan targets) read both levels' final netlists and sign-off's
+   parasitics in a make of their own. The stop-restart run on full lines and
+   the hand-off views follow.
 
 Each level's verdict is kept in build/signoff/NAME.status, and the target
 fails if either level failed. ``make signoff-part`` builds and signs off the
@@ -556,6 +561,9 @@ SPEF         sign-off's extraction at each of its corners, slow with maximum
 SDC          one file for each mode, functional and shift
 ===========  ====================================================================
 
+The views of the release build were built by ``make views`` and read back
+against sign-off's timing with no miss at either level.
+
 7.3 Refreshing this guide
 -------------------------
 
@@ -564,26 +572,34 @@ databases by ``doc/gen_pin_maps.tcl``, which finds every macro, port and
 supply pin by query. After a new release ``make pin-maps`` rewrites them,
 with the run of each level named on the command line::
 
-    make pin-maps PART_RUN="partition run N (RECORD, commit HASH)" \
-        TOP_RUN="top run N (RECORD, commit HASH)"
+    make pin-maps PART_RUN="the release build (commit HASH)" \
+        TOP_RUN="the release build (commit HASH)"
 
 The other per-run tables are read from each level's
-build/signoff/NAME/report.json (IR drop, power, insertion), from the
-partition's slow, typical and fast views (clock tree ranges), from the top's
-clock step log (4_1_cts.log) and from the logs of the project's own checks.
+build/signoff/NAME/report.json (IR drop with its worst place, power,
+insertion per corner, port skew), from the partition's slow, typical and fast
+views (clock tree ranges), from the top's clock step log (4_1_cts.log) and
+repair round log (6_0_eco.log), and from the logs of the project's own
+checks.
 
 8 Limits
 ========
 
-The following were not checked in the runs of section 1.1.
+The following were not checked in the runs of section 1.1, or pass with
+little margin.
 
-* The top's DRC was not judged: one part of the kit's deck had not finished
-  after 180 minutes (section 1.1). Every other check of both levels passed.
-* Both levels meet their own timing sign-off, and flat timing of the whole top on
-  the partitions' netlists meets setup and hold in both modes (setup
-  +0.081 ns, hold +0.048 ns), with the flat clock targets of section 3.3.
-  The figures come from development runs, not yet from one clean build by
-  ``make signoff`` (section 1.1).
+* The top's DRC ran the kit's main rules only. The kit's extra rules were
+  left out (``decks.extra_rules = false`` in signoff/rdg_top.toml), as
+  sign-off does for a design of over 10,000 cells, and the partition's own
+  run keeps and passes them. The top's DRC and LVS took each partition and
+  each descriptor bank as a black box, because the partition's own run
+  passed on the same GDS.
+* Both levels meet their own timing sign-off, and flat timing of the whole
+  top on the partitions' netlists meets setup and hold in both modes (setup
+  +0.090 ns, hold +0.045 ns), with the flat clock targets of section 3.3.
+  Two of those targets pass narrowly. The latest flat word clock sink
+  reaches 2.499 ns against the 2.5 ns window, 1 ps inside it, and the flat
+  core skew is 0.572 ns against 0.6 ns.
 * Power is taken at the typical corner only, from a simulation without cell
   delays and the SRAMs' typical views, and the descriptor banks' share is
   very small. Power and IR drop are estimates, and the top's drop rests on
