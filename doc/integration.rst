@@ -35,7 +35,7 @@ rdg_part  release build  4bd3888  SIGNOFF PASS, 29 checks, lock not
 rdg_top   release build  4bd3888  SIGNOFF PASS, 31 checks
 ========  =============  =======  ===========================================
 
-The build had no lock folder beside its checkout, so the partition's run
+The locked limits were not at hand when the partition's run started, so it
 compared no locked files and its lock check was not applicable.
 ``signoff run --release`` on the same build compared them and passed all 30
 checks of the partition and all 31 of the top.
@@ -58,9 +58,11 @@ rdg_top    routed      none               +0.160      +0.039
 rdg_top    eco         94 (on 182 nets)   +0.223      +0.107
 =========  ==========  =================  ==========  =========
 
-The clock round took the partition's core registers from 2.363 to 3.304 ns
-into a window of 2.582 to 2.982 ns on sign-off's extraction. It moved one
-branch buffer and delayed 28 groups of registers with 44 cells. The top was
+The clock round read the partition's core registers at 2.358 to 3.304 ns on
+sign-off's extraction and set a window of 2.582 to 2.982 ns. It moved one
+branch buffer 694 um to its loads, whose registers it does not read again
+until the next round's extraction, and delayed 28 groups of early registers
+with 44 cells. The top was
 placed and routed on the views of the partition's round eco2, and its global
 route ended with no overflow at a worst slack of -0.008 ns.
 
@@ -594,6 +596,8 @@ little margin.
   run keeps and passes them. The top's DRC and LVS took each partition and
   each descriptor bank as a black box, because the partition's own run
   passed on the same GDS.
+* Neither level draws metal fill, and the kit's density rules were run at
+  neither level. Fill and its density check belong to the chip.
 * Both levels meet their own timing sign-off, and flat timing of the whole
   top on the partitions' netlists meets setup and hold in both modes (setup
   +0.090 ns, hold +0.045 ns), with the flat clock targets of section 3.3.

@@ -45,7 +45,7 @@ eco_clock  48 (clock round)     +0.005 / -0.001     +0.009 / +0.020
 eco        36                   +0.080 / +0.047     +0.081 / +0.048
 =========  ===================  ==================  =====================
 
-Sign-off gave +0.080 ns of setup and +0.047 ns of hold, within 1 ps of run
+Sign-off gave +0.080 ns of setup and +0.047 ns of hold, within 2 ps of run
 21, at 51.36% utilization and 33.47 mW (runs/excerpts/release_part_signoff.txt).
 
 2 Top
@@ -131,15 +131,16 @@ is 28 ps inside its limit (run 15 over run 21 had 0.555 ns and 2.482 ns).
 ``signoff run signoff/NAME.toml --release`` ran on the same build at both
 levels, with the project's lock compared, and both passed
 (runs/excerpts/release_part_release.txt, release_top_release.txt). The
-normal runs inside ``make signoff`` showed the lock check as not applicable,
-because the clean clone had no lock beside it. At a release sign-off leaves
+partition's normal run inside ``make signoff`` showed the lock check as not
+applicable, because the locked limits were not yet at hand for the clean
+clone when it ran. The top's normal run compared it and passed. At a release sign-off leaves
 out the kit's extra DRC rules above 10,000 cells at both levels, and counts
 the mutants of the design's own bench only.
 
 =========  ======================  =============================
 Level      make signoff            --release
 =========  ======================  =============================
-rdg_part   SIGNOFF PASS, 30        SIGNOFF PASS, 30 (lock too)
+rdg_part   SIGNOFF PASS, 29        SIGNOFF PASS, 30 (lock too)
 rdg_top    SIGNOFF PASS, 31        SIGNOFF PASS, 31
 =========  ======================  =============================
 
