@@ -593,9 +593,10 @@ little margin.
 * The top's DRC ran the kit's main rules only. The kit's extra rules were
   left out (``decks.extra_rules = false`` in signoff/rdg_top.toml), as
   sign-off does for a design of over 10,000 cells, and the partition's own
-  run keeps and passes them. The top's DRC and LVS took each partition and
-  each descriptor bank as a black box, because the partition's own run
-  passed on the same GDS.
+  run keeps and passes them. On top run 15's layout, whose floorplan is the
+  release build's, the whole deck with the extra rules found nothing. The
+  top's DRC and LVS took each partition and each descriptor bank as a black
+  box, because the partition's own run passed on the same GDS.
 * Neither level draws metal fill, and the kit's density rules were run at
   neither level. Fill and its density check belong to the chip.
 * Both levels meet their own timing sign-off, and flat timing of the whole

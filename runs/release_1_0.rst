@@ -147,9 +147,11 @@ rdg_top    SIGNOFF PASS, 31        SIGNOFF PASS, 31
 6 Not run or not judged
 -----------------------
 
-* The kit's extra DRC rules at the top. On top run 15's GDS, five of their six
-  parts found nothing, and the latch-up part (LU.c, LU.c1) was started again
-  at low priority beside this build.
+* The kit's extra DRC rules at the top. They were run instead on top run
+  15's GDS, at low priority beside this build, by ``signoff run --only drc``
+  with the configuration of commit 7fa4e76. Every part found nothing, with
+  the partitions as black boxes, and the latch-up part (LU.c, LU.c1) took 229
+  minutes.
 * The kit's density rules, at both levels (no metal fill is drawn).
 * The strict antenna deck of the kit's antenna rules, which counts no
   diode joined only by a higher metal, was run on this build's top GDS

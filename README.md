@@ -66,7 +66,9 @@ Nothing is pending at sign-off. What remains open, or was not judged:
 
 - **The top's DRC ran the kit's main rules only.** signoff/rdg_top.toml sets decks.extra_rules = false, as sign-off
   itself does at a release of over 10,000 cells, because the latch-up part of the extra rules (LU.c and LU.c1) had not
-  finished after 180 minutes on top run 15's die. Every other extra part found nothing on that die, and the
+  finished after 180 minutes on top run 15's die. Run again on top run 15's GDS at low priority with the extra
+  rules (`signoff run --only drc`, flow of commit 7fa4e76), the whole deck found nothing, the latch-up part after
+  229 minutes. They were not run on the release build's top, whose layout differs from run 15's, and the
   partition's own run keeps and passes all of them. The top's DRC and LVS take each partition as a black box, because
   its own run passed on the same GDS. The kit's density rules were run at neither level, since no metal fill is drawn.
 - **Thin margins in the flat clock targets.** The word clock sinks end at 2.499 ns against the 2.5 ns window, and the
