@@ -597,6 +597,11 @@ little margin.
   release build's, the whole deck with the extra rules found nothing. The
   top's DRC and LVS took each partition and each descriptor bank as a black
   box, because the partition's own run passed on the same GDS.
+* The kit's antenna deck, changed to count no diode that only a higher
+  metal joins, marks three gates of the release build's top GDS above a
+  ratio of 220: the first gates of u_part1's desc_data[4] (383.7) and
+  desc_data[27] (264.4) inputs and the buf_8 wire22813 at the top (261.0).
+  Sign-off's antenna check and the kit's own deck pass them.
 * Neither level draws metal fill, and the kit's density rules were run at
   neither level. Fill and its density check belong to the chip.
 * Both levels meet their own timing sign-off, and flat timing of the whole

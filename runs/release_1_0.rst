@@ -153,9 +153,23 @@ rdg_top    SIGNOFF PASS, 31        SIGNOFF PASS, 31
   the partitions as black boxes, and the latch-up part (LU.c, LU.c1) took 229
   minutes.
 * The kit's density rules, at both levels (no metal fill is drawn).
-* The strict antenna deck of the kit's antenna rules, which counts no
-  diode joined only by a higher metal, was run on this build's top GDS
-  outside ``make signoff``.
+* The kit's antenna deck, changed to count no diode or driver that only a
+  higher metal joins, was run once on this build's top GDS (partitions
+  merged) outside ``make signoff``, in 31 minutes. It marks the gates of 7
+  cells over the ratio of 200, which sign-off's antenna check and the kit's own deck pass.
+
+  ======================================================  ==============
+  Gate and net                                            Ratio
+  ======================================================  ==============
+  u_part1 hold8689 (dlygate4sd3_1), input desc_data[4]    383.7
+  u_part1 input5099 (buf_1), input desc_data[27]          264.4
+  wire22813 (buf_8) at the top, u_gather row_data[67]     261.0
+  u_part3 hold8879 (dlygate4sd3_1), input desc_data[44]   204.2
+  three more in u_part0 and the stem                      200.8 to 201.5
+  ======================================================  ==============
+
+  The first three lie above the 220 that may stand on this kit. They were not
+  repaired in this release.
 * A second clean build of commit 28c89eb, which runs the whole target in one
   go, was started beside these runs.
 

@@ -71,6 +71,12 @@ Nothing is pending at sign-off. What remains open, or was not judged:
   229 minutes. They were not run on the release build's top, whose layout differs from run 15's, and the
   partition's own run keeps and passes all of them. The top's DRC and LVS take each partition as a black box, because
   its own run passed on the same GDS. The kit's density rules were run at neither level, since no metal fill is drawn.
+- **Antenna ratios over 220 under the kit's strict antenna rules.** The kit's antenna deck, with no diode counted
+  that only a higher metal joins, was run once on the release build's top GDS (partitions included), outside `make
+  signoff`. It marks the gates of 7 cells over the ratio of 200: four up to 204.2, and three above the 220 that may stand,
+  namely the first gates of u_part1's desc_data[4] (383.7) and desc_data[27] (264.4) inputs, and the buf_8 wire22813 on
+  u_xbar.g_gather[0].u_gather.row_data[67] at the top (261.0). Sign-off's antenna check and the kit's own deck pass
+  them, because they count a driver or diode joined by a higher metal. No repair was made in this release.
 - **Thin margins in the flat clock targets.** The word clock sinks end at 2.499 ns against the 2.5 ns window, and the
   flat core skew is 0.572 ns against 0.6 ns (top run 15 over partition run 21 had 2.482 and 0.555 ns).
 - **Repair rounds at the partition: three, and a clock round.** In the release build the first round already met
