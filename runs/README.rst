@@ -3,7 +3,9 @@ Implementation runs
 
 Each run that decided something has a record beside this table. Slack is at
 the slow corner with OCV and uncertainty (setup) and at the fast corner (hold),
-in nanoseconds. Area is the standard-cell area without the banks.
+in nanoseconds. Area is the standard-cell area without the banks, at the
+last stage reached. The area at each stage of the release build is given in
+its record (release_1_0.rst, section 3).
 
 .. list-table::
    :header-rows: 1
