@@ -171,7 +171,10 @@ rdg_top    SIGNOFF PASS, 31        SIGNOFF PASS, 31
   The first three lie above the 220 that may stand on this kit. They were not
   repaired in this release.
 * A second clean build of commit 28c89eb, which runs the whole target in one
-  go, was started beside these runs.
+  go, was started beside these runs. Its partition databases of every round
+  (6_final.odb of base, eco1, eco2, eco_clock and eco), the partition's views
+  of round eco2 and the top's global route equal this build's byte for byte,
+  but it had not reached its verdicts when this record was written.
 
 7 Records
 ---------

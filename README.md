@@ -26,7 +26,9 @@ In that build the own checks did not start inside `make signoff`: under `make -j
 partition's flow before its final database existed, so the target failed at its end and built no views. Commit
 28c89eb runs them in a make of their own after both sign-offs, and changes nothing else. The checks and `make views`
 were then run on the same build, and each passed. A second clean build of 28c89eb was started to run the whole target
-in one go; its end is not recorded here.
+in one go. Its partition databases of every round and the top's global route equal the first build's byte for byte,
+but it had not reached its sign-off verdicts when these records were written, so the target has not yet passed end to
+end in one run.
 
 The table gives each target with its measured figure. Unless the row says otherwise, the figure comes from the
 release build of 4bd3888 (runs/release_1_0.rst, excerpts in runs/excerpts/release_*.txt).
