@@ -128,7 +128,7 @@ Not done
 --------
 
 The partition now takes three rounds after routing, two of repair and the
-clock round, and one more repair after that. The issue's aim of one repair
+clock round, and one more repair after that. The aim of one repair
 round is not met, and the clock round's causes lie in the tree step, which
 was not run again. The routed picture of run 20 (runs/pictures) stands for
 run 21, which moved one buffer and added 46 in its clock round, and changed

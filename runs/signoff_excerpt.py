@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # signoff_excerpt.py: short excerpt of a signoff report
 # ----------------------------------------------------------------------------
-"""Each check with its item count and notes, and every item that did not pass.
+"""Each check with its item count, the notes of each check that ran, and every item that did not pass.
 
 Usage: python3 runs/signoff_excerpt.py build/signoff/NAME/report.json "# heading" > runs/excerpts/FILE.txt
 """
@@ -25,8 +25,9 @@ def main():
         for item in items:
             if item["status"] != "pass":
                 print(f"      {item['status']} {item['name']}: {item['text'][:200]}")
-        for note in check.get("notes", []):
-            print(f"      note: {note[:200]}")
+        if check["status"] != "n/a":
+            for note in check.get("notes", []):
+                print(f"      note: {note[:200]}")
 
     print("verdict:", report["verdict"])
 

@@ -83,7 +83,7 @@ Nothing is pending at sign-off. What remains open, or was not judged:
   flat core skew is 0.572 ns against 0.6 ns (top run 15 over partition run 21 had 2.482 and 0.555 ns).
 - **Repair rounds at the partition: three, and a clock round.** In the release build the first round already met
   setup and hold at sign-off's corners (+0.055 / +0.005 ns), where run 20's had not, but the flow still runs the
-  second one. The issue's aim of one round is not met. The top's standard-cell area grew by 23.2% from its scan netlist
+  second one. The aim of one round is not met. The top's standard-cell area grew by 23.2% from its scan netlist
   to sign-off, above the 15 to 20% that the tree and repairs usually take on this kit; the partition's grew by 10.9%.
 - **The clock round's causes stay in the tree step**, which still stands a branch buffer at its H-tree tap and
   balances gated subtrees on placement estimates only.
