@@ -9,7 +9,7 @@ banks, so the chip sees one rectangle with its pins on the north and south
 edges and its supply on TopMetal2. Both levels are rebuilt from this
 repository by the same make targets, and both are signed off by ``signoff``.
 
-The figures in this guide come from the release build of commit 4bd3888,
+The figures in this guide come from the release build of commit 3b934b5,
 one ``make signoff`` from a clean checkout in which both levels signed off,
 and each table names the run that gave it. The outline and pin tables are
 generated from the databases (section 7.3), and the other per-run figures
@@ -23,26 +23,25 @@ leaves the text.
 --------
 
 The runs that this guide is taken from are listed below. Both levels come
-from the release build, one ``make -j2 -k signoff`` of commit 4bd3888 from a
+from the release build, one ``make -j2 -k signoff`` of commit 3b934b5 from a
 clean checkout with an empty build folder, on 15 cores (section 7.1). Each
 level was signed off whole by ``signoff run``.
 
 ========  =============  =======  ===========================================
 Level     Run            Commit   Verdict
 ========  =============  =======  ===========================================
-rdg_part  release build  4bd3888  SIGNOFF PASS, 29 checks, lock not
-                                  applicable (30 with ``--release``)
-rdg_top   release build  4bd3888  SIGNOFF PASS, 31 checks
+rdg_part  release build  3b934b5  SIGNOFF PASS, 30 checks
+rdg_top   release build  3b934b5  SIGNOFF PASS, 31 checks
 ========  =============  =======  ===========================================
 
-The locked limits were not at hand when the partition's run started, so it
-compared no locked files and its lock check was not applicable.
-``signoff run --release`` on the same build compared them and passed all 30
-checks of the partition and all 31 of the top.
+Both runs compared the locked limits. ``signoff run --release`` on the same
+build passed all 30 checks of the partition and all 31 of the top.
 
-The partition's flow gave the routed database of partition run 20 again byte
-for byte. Its rounds on the routed layout and the top's are given below with
-the worst slack of both modes at sign-off's corners after each step. Every
+The partition's flow repeats the routed database of partition run 20, and
+an earlier clean build of commit 4bd3888 gave the same figures in every
+sign-off check. The repair rounds on the routed layout of both levels are
+given below with the worst slack of both modes at sign-off's corners after
+each step. Every
 round works on sign-off's parasitics of the step before.
 
 =========  ==========  =================  ==========  =========
@@ -513,11 +512,10 @@ each word clock by about 1.2 ns ahead of its partition.
 ------------------------
 
 ``make -j2 -k signoff`` builds both levels from a clean checkout and signs
-them off. The release build took 149 minutes on 15 cores, about two and a
-half hours. The partition took 67 minutes up to its last round and 45 more
-for its sign-off, while the top's flow ran beside it, and the top's sign-off
-took 22 minutes. The own checks were run after that build (section 1.1) and
-are not counted. The steps are these.
+them off. The release build took 191 minutes on 15 cores. The partition
+took 84 minutes up to its last round and 65 more for its sign-off, while the
+top's flow ran beside it, the top's sign-off took 23 minutes, and the own
+checks and views 7. The steps are these.
 
 1. The partition is built to GDS (flow variant base) and repaired on its
    routed database in two rounds, each on sign-off's parasitics of the
@@ -600,8 +598,10 @@ little margin.
 * The kit's antenna deck, changed to count no diode that only a higher
   metal joins, marks three gates of the release build's top GDS above a
   ratio of 220: the first gates of u_part1's desc_data[4] (383.7) and
-  desc_data[27] (264.4) inputs and the buf_8 wire22813 at the top (261.0).
-  Sign-off's antenna check and the kit's own deck pass them.
+  desc_data[27] (264.4) inputs, both on Metal2, and the buf_8 wire22813 at
+  the top (261.0, Metal4). The top's diode beside each of the two partition
+  pins joins the net only through a higher metal. Sign-off's antenna check
+  and the kit's own deck pass them.
 * Neither level draws metal fill, and the kit's density rules were run at
   neither level. Fill and its density check belong to the chip.
 * Both levels meet their own timing sign-off, and flat timing of the whole

@@ -307,16 +307,16 @@ its record (release_1_0.rst, section 3).
      - 0
      - not judged
      - 679,821
-   * - release_1_0 (clean build of 4bd3888)
+   * - release_1_0 (clean build of 3b934b5)
      - rdg_part
-     - make signoff from an empty build: run 20's layout byte for byte, two repair rounds, clock round, one repair round, whole sign-off and --release: PASS
+     - make signoff from an empty build: run 20's layout, two repair rounds, clock round, one repair round, whole sign-off and --release: PASS
      - +0.080
      - 0.00
      - +0.047
      - 0
      - 0
      - 561,076
-   * - release_1_0 (clean build of 4bd3888)
+   * - release_1_0 (clean build of 3b934b5)
      - rdg_top
      - make signoff from an empty build, on the partition's round eco2 views, one repair round, whole sign-off and --release: PASS (main DRC rules)
      - +0.223

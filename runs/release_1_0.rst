@@ -1,27 +1,44 @@
-Release 1.0: clean build of commit 4bd3888
+Release 1.0: clean build of commit 3b934b5
 ==========================================
 
-``make -j2 -k signoff`` ran from a clean clone of commit 4bd3888 with an
-empty build folder, on 15 cores, beside one DRC run at low priority (section
-6). Both levels signed off, and ``signoff run --release`` then passed at
-both levels on the same build. The whole target took 149 minutes. Its own
-checks did not start in it, because of a missing order in the Makefile, and
-were run on the same build once both sign-offs had ended (section 4).
+``make -j2 -k signoff`` ran from a clean clone of commit 3b934b5 with an
+empty build folder, on 15 cores, and passed end to end in 191 minutes. Both
+levels signed off with the locked limits compared, and the own checks, the
+stop-restart run with its failing case and the hand-off views passed inside
+the target. ``signoff run --release`` then passed at both levels on the same
+build. The partition's release run and the strict antenna reading of
+section 6 ran beside the target once the partition had signed off.
 
-Commit 4bd3888 holds the flow of partition runs 20 and 21 and of top run 15,
-with two changes to the build. The top is now placed and routed on the views
+Commit 3b934b5 holds the flow of partition runs 20 and 21 and of top run 15,
+with three changes to the build. The top is placed and routed on the views
 of the partition's second repair round (flow variant eco2), as top run 15
 was, where the Makefile had used the routed partition before repair. The
 top's DRC runs the kit's main rules and leaves out its extra rules, as
 sign-off itself does at a release of over 10,000 cells, because their
-latch-up part had not finished after 180 minutes on top run 15's die.
+latch-up part had not finished after 180 minutes on top run 15's die. The
+own checks start in a make of their own once both sign-offs have ended
+(section 4).
+
+The build took these times, in minutes from its start.
+
+=============================================  =========  ========
+Step                                           Start      End
+=============================================  =========  ========
+stop-restart runs, full and failing            0          4
+partition flow, base to round eco              0          84
+top flow, synthesis to its repair round        61         160
+partition sign-off                             84         149
+top sign-off                                   161        184
+own checks and views                           184        191
+=============================================  =========  ========
 
 1 Partition
 -----------
 
-Through routing the partition repeated run 20 byte for byte (3_place.odb,
-5_route.odb and 6_final.odb are the same files). Its repair rounds did not,
-because the repair script has changed since run 20's first round (a buffer
+Through routing the partition repeats run 20. The earlier clean build of
+commit 4bd3888 gave the same 3_place.odb, 5_route.odb and 6_final.odb files
+as run 20, and this build gives the same slack at every round. Its repair
+rounds differ from run 20's, because the repair script has changed since run 20's first round (a buffer
 beside a clock gate's enable driver, no delay cells in repair_design). The
 first round now meets both checks on its own::
 
@@ -96,17 +113,10 @@ route (3.8%). Its causes were not analysed further in this build.
 4 Own checks, stop-restart and views
 ------------------------------------
 
-Under ``make -j2`` the target ``checks`` started its input copies beside the
-partition's flow, whose final database did not exist yet::
-
-    cp: cannot stat '.../rdg_part/eco/6_final.odb': No such file or directory
-    make: *** [checks/checks.mk:52: checks-part-inputs] Error 1
-
-Both sign-offs and the stop-restart runs went on under ``-k``, and the target
-signoff failed at the end, so the hand-off views were not built in it. Commit
-28c89eb runs the own checks in a make of their own after both sign-offs.
-``make -f checks/checks.mk checks`` and ``make views`` were then run on the
-same build, and every item passed. The figures are these.
+The stop-restart run on 2,048-row lines and its failing case ran first,
+beside the partition's flow (34.4 s for the full run). The own checks
+started once the top had signed off, and the views after them. Every item
+passed, with these figures.
 
 ===========================================  =======================  ==================
 Check                                        Result                   Limit
@@ -129,18 +139,16 @@ is 28 ps inside its limit (run 15 over run 21 had 0.555 ns and 2.482 ns).
 --------------
 
 ``signoff run signoff/NAME.toml --release`` ran on the same build at both
-levels, with the project's lock compared, and both passed
-(runs/excerpts/release_part_release.txt, release_top_release.txt). The
-partition's normal run inside ``make signoff`` showed the lock check as not
-applicable, because the locked limits were not yet at hand for the clean
-clone when it ran. The top's normal run compared it and passed. At a release sign-off leaves
-out the kit's extra DRC rules above 10,000 cells at both levels, and counts
-the mutants of the design's own bench only.
+levels, each with an output folder of its own, and both passed
+(runs/excerpts/release_part_release.txt, release_top_release.txt). Every run
+compared the project's lock. At a release sign-off leaves out the kit's
+extra DRC rules above 10,000 cells at both levels, and counts the mutants of
+the design's own bench only.
 
 =========  ======================  =============================
 Level      make signoff            --release
 =========  ======================  =============================
-rdg_part   SIGNOFF PASS, 29        SIGNOFF PASS, 30 (lock too)
+rdg_part   SIGNOFF PASS, 30        SIGNOFF PASS, 30
 rdg_top    SIGNOFF PASS, 31        SIGNOFF PASS, 31
 =========  ======================  =============================
 
@@ -154,9 +162,10 @@ rdg_top    SIGNOFF PASS, 31        SIGNOFF PASS, 31
   minutes.
 * The kit's density rules, at both levels (no metal fill is drawn).
 * The kit's antenna deck, changed to count no diode or driver that only a
-  higher metal joins, was run once on this build's top GDS (partitions
-  merged) outside ``make signoff``, in 31 minutes. It marks the gates of 7
-  cells over the ratio of 200, which sign-off's antenna check and the kit's own deck pass.
+  higher metal joins, was run on this build's top GDS (partitions merged)
+  outside ``make signoff``, in 27 minutes, and gave the same markers as on
+  the build of 4bd3888. It marks the gates of 7 cells over the ratio of 200,
+  which sign-off's antenna check and the kit's own deck pass.
 
   ======================================================  ==============
   Gate and net                                            Ratio
@@ -168,25 +177,42 @@ rdg_top    SIGNOFF PASS, 31        SIGNOFF PASS, 31
   three more in u_part0 and the stem                      200.8 to 201.5
   ======================================================  ==============
 
-  The first three lie above the 220 that may stand on this kit. They were not
-  repaired in this release.
-* A second clean build of commit 28c89eb, which runs the whole target in one
-  go, was started beside these runs. Its partition databases of every round
-  (6_final.odb of base, eco1, eco2, eco_clock and eco), the partition's views
-  of round eco2 and the top's global route equal this build's byte for byte,
-  but it had not reached its verdicts when this record was written.
+  The first three lie above the 220 that may stand on this kit. The two in
+  u_part1 are Metal2 ratios at gates about 18 um inside its north edge, and
+  the buf_8's is a Metal4 ratio. On none of these nets does a diode join the
+  gate on that metal or below. The two u_part1 nets carry the top's diode
+  beside the partition pin, which is therefore joined only through a higher
+  metal. They were not repaired in this release.
 
-7 Records
+7 Earlier clean build
+---------------------
+
+A clean build of commit 4bd3888, whose Makefile started the own checks as
+plain prerequisites, ran the same flow. Under ``make -j2`` their input copies
+ran beside the partition's flow before its final database existed::
+
+    cp: cannot stat '.../rdg_part/eco/6_final.odb': No such file or directory
+    make: *** [checks/checks.mk:52: checks-part-inputs] Error 1
+
+Both sign-offs passed in that build, but the target failed at its end and
+built no views, and its partition run compared no lock, which was not at
+hand for that clone. Commit 28c89eb starts the checks in a make of their own
+after both sign-offs. Every figure of both sign-off reports (runs/signoff.csv)
+and every line of the own checks in runs/excerpts/checks_release.txt is the
+same in the two builds, as are the routed pictures, file for file.
+
+8 Records
 ---------
 
 The sign-off and release excerpts are runs/excerpts/release_*.txt, the own
 checks' lines runs/excerpts/checks_release.txt, and the worst paths after the
-clock tree (placement parasitics, slow corner) of both levels
-runs/excerpts/release_paths_after_tree.txt: +0.110 ns setup and +0.030 ns
+clock tree (placement parasitics, slow corner) of both levels, written on the
+build of 4bd3888, runs/excerpts/release_paths_after_tree.txt: +0.110 ns setup and +0.030 ns
 hold at the partition, +0.162 ns and +0.260 ns at the top. The pictures
 runs/pictures/part_release_routed.png and top_release_routed.png are drawn by
 flow/scripts/picture.tcl and picture_top.tcl from each level's eco database,
 and top_release_small.png is the top's scaled to 800 pixels with ImageMagick's
-convert. runs/signoff.csv was recorded from this build (``signoff run
---record --only bench,size,placement,routing,power,slack,exceptions,constrained,timing``
-at each level).
+convert. runs/signoff.csv was recorded from the build of 4bd3888 (``signoff
+run --record --only bench,size,placement,routing,power,slack,exceptions,constrained,timing``
+at each level), and each of its 28 figures equals the figures line of this
+build's report.json at its level.

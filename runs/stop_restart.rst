@@ -10,10 +10,10 @@ the RTL of commit c2a3a47. The full form was repeated by ``make
 stop-restart-full`` on commit d99df49, whose RTL (last changed in bb035f9, the
 line sequencer's acceptance rule and its two-cycle multiply) is the frozen
 one: its RECORD and CHECK lines are those of the tables below, unchanged, and
-it simulated 456 us in 22.6 s. The release build of commit 4bd3888 ran it
-again inside ``make signoff``, with the same lines, in 25.1 s, and its failing
-case (a core receiver that takes no new pointer reference after a restart)
-failed there as it must.
+it simulated 456 us in 22.6 s. The release build of commit 3b934b5 ran it
+again inside ``make signoff``, with the same lines, in 34.4 s beside the
+partition's flow, and its failing case (a core receiver that takes no new
+pointer reference after a restart) failed there as it must.
 
 Eight lines are gathered one after another, each from one aperture of 32
 lanes on two groups. The word sources send without a break, and the

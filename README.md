@@ -6,7 +6,7 @@ front-end group each into per-element sample rings and read them back at per-ele
 (rdg_top, two 512x64 single-port descriptor SRAMs) steers the samples into 32 aperture lanes and sends one depth row
 per beat to the beamformer on a 466-bit valid/ready stream. Descriptors and control arrive over a register ring.
 
-![Top level after detailed route and its repair round (release build of commit 4bd3888)](runs/pictures/top_release_small.png)
+![Top level after detailed route and its repair round (release build of commit 3b934b5)](runs/pictures/top_release_small.png)
 
 The specification is doc/spec.rst, the port and register view doc/interface.rst, the synchronizer MTBF table
 doc/mtbf.rst, the design review table doc/design_review.rst, and the integration guide for the chip (outline,
@@ -15,23 +15,20 @@ recorded in runs/, the release build in runs/release_1_0.rst and the stop-restar
 
 ## Release 1.0
 
-**Both levels are signed off.** Release 1.0 is commit 4bd3888. `make -j2 -k signoff` ran from a clean clone of it
-with an empty build folder, and gave SIGNOFF PASS at both levels (partition 29 checks with lock not applicable, top 31). `signoff run
-signoff/NAME.toml --release` then passed at both levels on the same build. The project's own checks pass on it
-(scan shift, four-state reset, flat timing in both modes at both corners, flat clock trees, floorplan targets), the
-stop-restart run on 2,048-row lines passes, and the hand-off views build and read back with no miss.
-signoff/pending is empty.
+**Both levels are signed off.** Release 1.0 is commit 3b934b5. One `make -j2 -k signoff` ran from a clean clone
+of it with an empty build folder and passed end to end in 191 minutes. It gave SIGNOFF PASS at both levels (partition
+30 checks, top 31, the locked limits compared at both), the project's own checks passed on it (scan shift, four-state
+reset, flat timing in both modes at both corners, flat clock trees, floorplan targets), the stop-restart run on
+2,048-row lines passed with its failing case failing, and the hand-off views were built and read back with no miss.
+`signoff run signoff/NAME.toml --release` then passed at both levels on the same build. signoff/pending is empty.
 
-In that build the own checks did not start inside `make signoff`: under `make -j2` their input copies ran beside the
-partition's flow before its final database existed, so the target failed at its end and built no views. Commit
-28c89eb runs them in a make of their own after both sign-offs, and changes nothing else. The checks and `make views`
-were then run on the same build, and each passed. A second clean build of 28c89eb was started to run the whole target
-in one go. Its partition databases of every round and the top's global route equal the first build's byte for byte,
-but it had not reached its sign-off verdicts when these records were written, so the target has not yet passed end to
-end in one run.
+An earlier clean build of commit 4bd3888 gave the same sign-off figures, but under `make -j2` its own checks started
+before the partition's final database existed, so that target failed at its end. Commit 28c89eb runs the checks in a
+make of their own after both sign-offs, and the build of 3b934b5 repeats every figure of both sign-off reports and
+of the own checks exactly (runs/release_1_0.rst).
 
 The table gives each target with its measured figure. Unless the row says otherwise, the figure comes from the
-release build of 4bd3888 (runs/release_1_0.rst, excerpts in runs/excerpts/release_*.txt).
+release build of 3b934b5 (runs/release_1_0.rst, excerpts in runs/excerpts/release_*.txt).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -40,7 +37,7 @@ release build of 4bd3888 (runs/release_1_0.rst, excerpts in runs/excerpts/releas
 | Line and branch coverage | 90% | 100% and 100% at both levels | both sign-offs |
 | Mutants caught | the locked bars | top 30 of 30 and 18 of 20, partition 27 of 30 and 20 of 20 | both sign-offs |
 | Stop-restart, full 2,048-sample lines | no sample lost | 12 restarts, 12 first lines intact | make stop-restart-full |
-| Partition sign-off, whole run | SIGNOFF PASS | **PASS**, 29 checks (lock N/A); --release PASS, 30 checks | signoff run |
+| Partition sign-off, whole run | SIGNOFF PASS | **PASS**, 30 checks; --release PASS, 30 checks | signoff run |
 | Partition setup / hold, both modes | 0 ns | +0.080 / +0.047 ns | signoff run |
 | Partition clock slew, typical | 150 ps | 95 ps | signoff run |
 | Partition static IR drop | 2.0% | 0.051% | signoff run |
@@ -74,11 +71,13 @@ Nothing is pending at sign-off. What remains open, or was not judged:
   partition's own run keeps and passes all of them. The top's DRC and LVS take each partition as a black box, because
   its own run passed on the same GDS. The kit's density rules were run at neither level, since no metal fill is drawn.
 - **Antenna ratios over 220 under the kit's strict antenna rules.** The kit's antenna deck, with no diode counted
-  that only a higher metal joins, was run once on the release build's top GDS (partitions included), outside `make
+  that only a higher metal joins, was run on the release build's top GDS (partitions included), outside `make
   signoff`. It marks the gates of 7 cells over the ratio of 200: four up to 204.2, and three above the 220 that may stand,
-  namely the first gates of u_part1's desc_data[4] (383.7) and desc_data[27] (264.4) inputs, and the buf_8 wire22813 on
-  u_xbar.g_gather[0].u_gather.row_data[67] at the top (261.0). Sign-off's antenna check and the kit's own deck pass
-  them, because they count a driver or diode joined by a higher metal. No repair was made in this release.
+  namely the first gates of u_part1's desc_data[4] (383.7) and desc_data[27] (264.4) inputs, both on Metal2, and the
+  buf_8 wire22813 on u_xbar.g_gather[0].u_gather.row_data[67] at the top (261.0, Metal4). The top's diode beside each
+  of the two partition pins is joined to the net only through a higher metal. Sign-off's antenna check and the kit's
+  own deck pass them, because they count a driver or diode joined by a higher metal. No repair was made in this
+  release.
 - **Thin margins in the flat clock targets.** The word clock sinks end at 2.499 ns against the 2.5 ns window, and the
   flat core skew is 0.572 ns against 0.6 ns (top run 15 over partition run 21 had 2.482 and 0.555 ns).
 - **Repair rounds at the partition: three, and a clock round.** In the release build the first round already met
@@ -118,9 +117,10 @@ partition's flow through placement with its floorplan and scan check, `signoff r
 failing cases of the project's own checks (about 12 minutes). `make -j2 -k signoff` rebuilds both levels to GDS,
 with the timing repair rounds on each routed database, runs `signoff run` at each level, then the project's own
 checks on the final netlists (`make -f checks/checks.mk checks` runs them alone on a finished build), and the bench's
-stop-restart run on lines of 2,048 rows (`make stop-restart-full`, about 25 s). The release build took 149 minutes to
-the end of both sign-offs on 15 cores: the partition to its last round 67 minutes, its sign-off 45, and the top's
-sign-off 22, with the top's flow beside the partition's last rounds and sign-off. Each level's verdict is kept in
+stop-restart run on lines of 2,048 rows (`make stop-restart-full`, 25 to 35 s). The release build took 191 minutes on
+15 cores: the partition's flow to its last round 84 minutes and its sign-off 65, the top's flow 99 minutes from
+synthesis (started on the partition's second round, beside its last rounds and sign-off), the top's sign-off 23,
+and the own checks and views 7. Each level's verdict is kept in
 build/signoff/NAME.status, and the target fails if either failed or the stop-restart run failed. Once both levels
 have passed, it builds the hand-off views below. `make mtbf` repeats the synchronizer measurement (about two minutes). `make pin-maps
 PART_RUN=... TOP_RUN=...` rewrites the integration guide's outline and pin tables from the signed-off databases.
@@ -170,7 +170,7 @@ runs the read-back on a LEF wider than the layout (tests/cases/rdg_part_wide.lef
 missing port (tests/cases/rdg_part_func_missing_port.sdc) and on the committed constraints, which are no plain
 SDC, and expects each to fail for its reason.
 
-On the release build of 4bd3888 the views read back with no miss at either level (182 items at the top, 175 at
+On the release build of 3b934b5 the views read back with no miss at either level (182 items at the top, 175 at
 the partition), and each of the twelve worst slacks of a level (two modes, three corners, setup and hold) agrees with
 sign-off's within 3 ps at the partition and exactly at the top. The next table sets the top, timed on the
 partition's Liberty, beside the top's sign-off and the flat check on the same build. Slacks are in ns.
