@@ -106,9 +106,41 @@ repair rounds   561,076     684,969
 
 From the scan netlist to sign-off the partition grew by 10.9%, inside the
 15 to 20% that the tree and repairs usually take on this kit. The top grew by
-23.2%, mostly in three steps: the placement's repair (8.4%), the clock
-tree (9.0%, for 4,986 registers spread over 5.2 mm) and the repair at global
-route (3.8%). Its causes were not analysed further in this build.
+23.2%. The clock tree figure above is the tree step's report before its
+clock balance and hold repair, which the global route figure includes.
+
+The top's growth was sorted by the kind of cell that each step adds, with
+runs/area_by_kind.tcl on the floorplan and routed databases of this build
+(flow variant base), which reads the kind from the instance name that the
+adding step gives (runs/excerpts/release_area_by_kind.txt). The table gives
+each kind's area on the routed top against the scan netlist.
+
+=========================================  ======  ==========  ==============
+Kind                                       Cells   Area (um2)  Of scan area
+=========================================  ======  ==========  ==============
+buffers of timing-driven global placement  6,186   54,828      9.9%
+clock tree                                 1,448   53,991      9.7%
+hold buffers                               847     13,831      2.5%
+antenna diodes                             1,480   8,056       1.4%
+port buffers                               1,004   7,316       1.3%
+other repair buffers                       101     1,805       0.3%
+synthesis buffers, removed at placement    -2,068  -13,724     -2.5%
+logic cells, four more and resized         4       559         0.1%
+repair round on the routed top                     2,466       0.4%
+=========================================  ======  ==========  ==============
+
+Two kinds make up most of it. The top's tree is built with the flow's
+default buffer list, which holds sg13g2_buf_16 alone, so root and sink
+buffers are buf_16 (the tree step's CTS-0050 to CTS-0052): 1,110 of its
+1,448 cells are buf_16 (45.4 um2 each, 50,350 um2), where the partition's
+tree, limited to sg13g2_buf_8, uses 1,404 buf_8. The timing-driven global
+placement keeps the buffers of its repair_design passes, 4,455 in 633 nets
+at its first pass (its log, 3_3_place_gp: 412 long wires, 345 slew, 167 fanout and 97 capacitance
+violations), mostly sg13g2_buf_1 (4,420 of the 6,186 on the routed top) on
+the long nets across the 5.2 mm die. A buffer list of sg13g2_buf_8 for the top's tree would take
+about half of the tree's area off, but it changes the tree's insertion delay,
+on which the flat core skew and word clock window rest, so it was left for a
+later build with its own runs.
 
 4 Own checks, stop-restart and views
 ------------------------------------
