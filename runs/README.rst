@@ -325,3 +325,12 @@ its record (release_1_0.rst, section 3).
      - 0
      - 0
      - 684,969
+   * - top_12_buf8_tree (run 16)
+     - rdg_top
+     - release build's placement with a tree of sg13g2_buf_8, one repair round on the release partition's views, whole sign-off: FAIL (record only; flat core skew 0.648 ns and flat setup -0.059 ns fail), not adopted
+     - +0.151
+     - 0.00
+     - +0.096
+     - 0
+     - 0
+     - 661,057

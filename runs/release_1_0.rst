@@ -137,10 +137,10 @@ tree, limited to sg13g2_buf_8, uses 1,404 buf_8. The timing-driven global
 placement keeps the buffers of its repair_design passes, 4,455 in 633 nets
 at its first pass (its log, 3_3_place_gp: 412 long wires, 345 slew, 167 fanout and 97 capacitance
 violations), mostly sg13g2_buf_1 (4,420 of the 6,186 on the routed top) on
-the long nets across the 5.2 mm die. A buffer list of sg13g2_buf_8 for the top's tree would take
-about half of the tree's area off, but it changes the tree's insertion delay,
-on which the flat core skew and word clock window rest, so it was left for a
-later build with its own runs.
+the long nets across the 5.2 mm die. Top run 16 built the top's tree from sg13g2_buf_8 on this
+build's placement. It took 23,912 um2 off the finished top but failed the
+flat core skew and flat setup, so this build keeps buf_16
+(runs/top_12_buf8_tree.rst).
 
 4 Own checks, stop-restart and views
 ------------------------------------

@@ -85,9 +85,10 @@ Nothing is pending at sign-off. What remains open, or was not judged:
   second one. The aim of one round is not met. The top's standard-cell area grew by 23.2% from its scan netlist
   to sign-off, above the 15 to 20% that the tree and repairs usually take on this kit; the partition's grew by 10.9%.
   Most of the top's growth is its clock tree, built of sg13g2_buf_16 alone (the flow's default buffer list; 9.7% of
-  the scan area), and the buffers that timing-driven global placement keeps, mostly buf_1 on long nets (9.9%). A
-  buf_8 list for the top's tree was not tried in this release, because it moves the tree's insertion delay, on which
-  the thin flat clock margins rest (runs/release_1_0.rst, section 3).
+  the scan area), and the buffers that timing-driven global placement keeps, mostly buf_1 on long nets (9.9%). Top
+  run 16 built the tree of buf_8 on the same placement and took 23,912 um2 off (growth 18.9%), but widened the top
+  registers' spread from 0.249 to 0.355 ns, so the flat core skew (0.648 ns) and flat setup (-0.059 ns) failed. It was
+  not adopted (runs/top_12_buf8_tree.rst).
 - **The clock round's causes stay in the tree step**, which still stands a branch buffer at its H-tree tap and
   balances gated subtrees on placement estimates only.
 - Mutant survivors: the partition's three lost resets and two top survivors stand with their arguments in the
