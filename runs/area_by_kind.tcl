@@ -6,8 +6,8 @@
 #        AREA_MASTERS="clock placement" \
 #        openroad -no_init -exit runs/area_by_kind.tcl
 # AREA_MASTERS, which may be empty, names the kinds whose cells are also
-# counted by master. Banks, partitions, taps and fill are left out. A cell's kind is read from
-# the instance name that the step which added it gives.
+# counted by master. Banks, partitions, taps and fill are left out. A cell's
+# kind is read from the instance name that the step which added it gives.
 
 set kinds {
     clkbuf_*            clock
@@ -29,6 +29,7 @@ foreach stage $::env(AREA_STAGES) {
     set db [odb::dbDatabase_create]
     odb::read_db $db $::env(AREA_RESULTS)/$stage.odb
     set block [[$db getChip] getBlock]
+    set dbu   [$block getDbUnitsPerMicron]
     set counts  [dict create]
     set areas   [dict create]
     set masters [dict create]
@@ -57,7 +58,7 @@ foreach stage $::env(AREA_STAGES) {
         if {$kind in $::env(AREA_MASTERS)} {
             dict incr masters "$kind $cell"
         }
-        dict set areas $kind [expr {[dict get $areas $kind] + [$master getWidth] * [$master getHeight] / 1e6}]
+        dict set areas $kind [expr {[dict get $areas $kind] + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     }
 
     set total 0.0

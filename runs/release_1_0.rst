@@ -38,9 +38,9 @@ own checks and views                           184        191
 Through routing the partition repeats run 20. The earlier clean build of
 commit 4bd3888 gave the same 3_place.odb, 5_route.odb and 6_final.odb files
 as run 20, and this build gives the same slack at every round. Its repair
-rounds differ from run 20's, because the repair script has changed since run 20's first round (a buffer
-beside a clock gate's enable driver, no delay cells in repair_design). The
-first round now meets both checks on its own::
+rounds differ from run 20's, because the repair script has changed since run
+20's first round (a buffer beside a clock gate's enable driver, no delay
+cells in repair_design). The first round now meets both checks on its own::
 
     [INFO FLW-0985] Routed at sign-off's corners: setup -0.797 ns, hold -0.043 ns, setup TNS -6.57 ns
     [INFO FLW-0985] Routed at sign-off's corners: setup 0.055 ns, hold 0.005 ns, setup TNS 0.00 ns
