@@ -128,9 +128,12 @@ The stream follows these rules.
    inactive, when its group takes no part in the line, and when the lane has
    an error.
 6. The error bit of a beat is the OR of its lanes' error flags. A lane has an
-   error when its sample fails the parity or lap check, or when the row is an
-   error row. In an error row every lane of the groups that take part carries
-   0 with error set, and the beat's error bit is 1.
+   error when its sample fails the parity or lap check, or when a line error
+   turns its group's lanes. An overrun or a group that goes down turns the
+   lanes of its own group. From its first error row on they carry 0 with
+   error set, the other groups' lanes keep carrying their data, and the
+   beat's error bit is 1. An abort or a refusal turns the lanes of every group
+   that takes part.
 7. A line starts only after a shot has started on every group of the line
    that is up. The line latency, from the arrival of the earliest first sample
    that the line reads to the acceptance of its last beat with bf_ready held
@@ -142,8 +145,8 @@ The stream follows these rules.
    with age bound A (specification, section 6.3) stays free of error rows for
    about 3 x (220 - A) core cycles of low bf_ready in total, so none at
    A = 220. A longer stall lets an element fall more than 224 samples behind
-   the newest sample of its group, and the line is overrun and its remaining
-   rows are error rows (specification, section 8).
+   the newest sample of its group. The group is then overrun, and its lanes
+   carry 0 with error set in the remaining rows (specification, section 8).
 
 6 Register ring
 ===============
@@ -252,7 +255,7 @@ Bit  Name                 Set when
 ===  ===================  =================================================================
 0    out-of-range line    a loaded line fails the acceptance rule (specification,
                           section 6.3), with the reason in STATUS bits 14:12
-1    overrun line         an overrun turns the active line to error rows
+1    overrun line         an overrun turns the lanes of a group of the active line
 2    group-down line      a group of the active line is down at its start or goes down
                           while it runs
 3    lane parity error    a sample read for the active line fails the parity check
@@ -313,10 +316,11 @@ given below.
    * - element ring
      - a read at the overrun limit
      - A pair 112 pairs behind the pointer is read normally, and one 113 pairs
-       behind overruns the element. Which row is the first error row depends
-       on the schedule. Rows before it carry data, and every row from it to
-       the end of the line is an error row, with the row count unchanged and
-       ERRORS bit 1 set.
+       behind overruns the element and its group. Which row is the first
+       error row depends on the schedule. Rows before it carry data. From it
+       to the end of the line the lanes of that group carry 0 with error set
+       and the other groups' lanes keep their data. The row count is unchanged
+       and ERRORS bit 1 is set.
    * - ring node
      - a request to node 5 while the node is busy
      - The request is dropped with no response and no effect.

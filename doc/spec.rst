@@ -828,8 +828,8 @@ Each reset can be asserted alone in mid-traffic. Its effects are given below.
      - Word capture, pairing, queues, g, wp, status and the shot request of
        partition N are cleared. The core side sees the status fall, so
        the group is down, its pointer fault is cleared, and a line that reads
-       it ends as error rows. When the status rises again the reference is
-       loaded at the restarted pointer.
+       it ends as error rows for the group's lanes. When the status rises
+       again the reference is loaded at the restarted pointer.
      - Beats on the group's bus are ignored until edge S + 1. Other groups and
        the ring are not affected. The first line bound to a shot after the
        restart is intact.
@@ -845,10 +845,13 @@ Each reset can be asserted alone in mid-traffic. Its effects are given below.
 =============
 
 A line can end as error rows for any of the reasons below. The state is sticky
-for the line. The partition makes no further reads for it, and every remaining
-row, from the first row not yet sent, goes out with every lane's error flag at
-1 and data 0, inactive lanes included. The row count of the line does not
-change.
+for the line. An overrun or a group that goes down turns only the partition of
+that group, and an abort or an out-of-range line turns every participating
+partition. A turned partition makes no further reads for the line, and every
+remaining row, from the first row not yet sent, goes out with every lane's
+error flag at 1 and data 0, inactive lanes included. The other partitions'
+lanes keep carrying their data, and the row's error bit is 1 (section 6.4).
+The row count of the line does not change.
 
 .. list-table::
    :header-rows: 1
