@@ -312,7 +312,9 @@ given below.
      - The command is accepted. The line does not wait for that group's shot,
        the group's lanes carry 0, every beat of the line has the error bit set,
        and ERRORS bit 2 is set. A group that comes up before the line starts is
-       waited for like any other.
+       waited for like any other. A group that goes down before the line
+       starts is no longer waited for, and its lanes are sent as for a group
+       that is down.
    * - element ring
      - a read at the overrun limit
      - A pair 112 pairs behind the pointer is read normally, and one 113 pairs
