@@ -125,10 +125,12 @@ reset its whole block during shift.
 Counting the first rising edge after a reset port is released as edge 1, the
 flops of the domain leave reset after edge S, or after edge S + 2 in the core
 domain. The first transfer that a port takes is the one sampled at edge S + 1
-(S + 3 for the core). Every reset port is held asserted for the minimum time
-given in the interface specification, section 3, so that the far side of every
-handshake sees the reset side idle before it can restart. SRAM contents and
-the held registers of section 2.5 keep their values through any reset.
+(S + 3 for the core). At the partition's core_rst_n, which is already
+synchronized, the first transfer is sampled at edge 3. Every reset port is
+held asserted for the minimum time given in the interface specification,
+section 3, so that the far side of every handshake sees the reset side idle
+before it can restart. SRAM contents and the held registers of section 2.5
+keep their values through any reset.
 
 2.3 Word clock stop and restart
 -------------------------------
