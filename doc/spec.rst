@@ -597,9 +597,10 @@ line_end clears every descriptor.
 
 Line control also reports the error causes of the running line to the top.
 line_overrun is pulsed when an overrun turns the line to error rows. An abort
-or a group that goes down is not reported as an overrun. line_parity_error
-and line_lap_error are pulsed when a sample read for the line fails its check
-while the line still sends data rows.
+or a group that goes down is not reported as an overrun. A line that is
+started at once and aborted in the next cycle reports no overrun.
+line_parity_error and line_lap_error are pulsed when a sample read for the
+line fails its check while the line still sends data rows.
 
 6 Top
 =====
