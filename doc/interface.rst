@@ -173,10 +173,12 @@ for each response. The node follows these rules.
    STATUS or ID), for a length error (a flit marked first before the last
    flit of the request), and for an access that the core side refused (an
    invalid LINE_CMD, a full line queue, or a request that was waiting when the
-   core reset was asserted or arrived during it). Apart from the case in
-   rule 7, an access answered with error 1 has no effect. An error response to
-   a read carries data 0. The message that cuts a request short is treated as
-   arriving while the node is busy.
+   core reset was asserted or arrived during it). A request arrives with its
+   last flit. For a request whose last flit comes within one ring cycle of the
+   release of core_rst_n, either outcome can occur, and the response tells
+   which. Apart from the case in rule 7, an access answered with error 1 has
+   no effect. An error response to a read carries data 0. The message that
+   cuts a request short is treated as arriving while the node is busy.
 6. The node is busy from the first flit of a request to node 5 until the
    last flit of its response. A request to node 5 whose first flit arrives
    while the node is busy is dropped whole, with no response and no effect.
