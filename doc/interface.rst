@@ -167,7 +167,8 @@ for each response. The node follows these rules.
    the error bit, then the request's address, and for a read four data flits.
    Its flits leave on consecutive cycles, the first within 10 ring cycles of
    the request's last flit. A request held up by a core reset is answered
-   within 10 ring cycles of the end of that reset.
+   within 10 ring cycles of the end of that reset. A request cut short before
+   its address flit is answered with address 0.
 5. The response has error 1 for an address outside the register map, for a
    bad command (a request header with any of bits 9:0 set, or a write to
    STATUS or ID), for a length error (a flit marked first before the last
