@@ -339,8 +339,9 @@ given below.
    * - active line
      - ABORT while the last row is being taken
      - Either the line ends normally or its rows not yet taken from the
-       partitions are error rows. Which one is free. The next line is never
-       affected.
+       partitions are error rows. Which one is free. An ABORT that the core
+       takes after the packetizer has taken the last row ends the next line if
+       its load has begun, and otherwise has no effect.
    * - no active line
      - ABORT
      - No effect. The response has error 0.
