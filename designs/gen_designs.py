@@ -17,7 +17,8 @@ part = listed("rtl/part")
 top = ["rtl/common/rdg_sram_1p.sv"] + listed("rtl/top")
 bench = ["tb/rdg_tb_pkg.sv", "tb/rdg_tb.sv"]
 runs = ["+test=workload", "+test=stop_restart", "+test=core_reset", "+test=word_reset",
-        "+test=ring_reset", "+test=scan_reset", "+test=backpressure", "+test=conflict", "+test=errors"]
+        "+test=ring_reset", "+test=scan_reset", "+test=backpressure", "+test=conflict", "+test=errors",
+        "+test=shot_binding", "+test=abort_race"]
 word_clocks = [f"g{group}_word_clk" for group in range(4)]
 
 # Sources and bench of each level

@@ -111,7 +111,9 @@
       "+test=scan_reset",
       "+test=backpressure",
       "+test=conflict",
-      "+test=errors"
+      "+test=errors",
+      "+test=shot_binding",
+      "+test=abort_race"
     ],
     "timescale": "1ns/1ps"
   },
