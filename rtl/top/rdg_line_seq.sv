@@ -112,6 +112,8 @@ module rdg_line_seq (
   logic [3:0]        part_mask_q;
   logic [3:0]        shot_seen_q;
   logic [4:0]        shot_age_q;
+  logic              shot_fresh_q;
+  logic [3:0]        down_at_start_q;
   logic              abort_pending_q;
   logic              abort_after_start_q;
   logic              aborted_q;
@@ -141,7 +143,7 @@ module rdg_line_seq (
   logic              start_ready;
   logic              starting;
   logic              group_down_now;
-  logic [3:0]        shot_new;
+  logic              shot_open;
   logic              shot_expired;
   logic [19:0]       rate_a;
   logic [19:0]       rate_b;
@@ -210,7 +212,8 @@ module rdg_line_seq (
   // --------------------------------------------------------------------------
 
   assign line_live      = (state_q == STATE_LOAD) | (state_q == STATE_WAIT) | (state_q == STATE_RUN);
-  assign start_ready    = out_of_range | abort_pending_q | (&(~part_mask_q | ~group_up | shot_seen_q));
+  assign start_ready    = out_of_range | abort_pending_q | ~|(part_mask_q & group_up) |
+                          (shot_fresh_q & (&(~part_mask_q | ~group_up | shot_seen_q)));
   assign starting       = (state_q == STATE_WAIT) & start_ready;
   assign group_down_now = |(part_mask_q & ~group_up);
 
@@ -254,25 +257,26 @@ module rdg_line_seq (
   end
 
   // Shot set
-  // Shots count only once the descriptors are in. A set whose pulses do not
-  // all arrive within SHOT_WINDOW cycles of its first is dropped, so that a
-  // line never binds its partitions to different shots when the load ends
-  // between their pulses.
-  assign shot_new     = line_shot & part_mask_q;
+  // Sets are formed from the pulses of all four groups in every state, so that
+  // a set that opened before the load ended keeps its late pulses and its
+  // phase. A set holds every pulse of SHOT_WINDOW cycles after its first, and a
+  // line takes only a set that opened while it waited.
+  assign shot_open    = (shot_seen_q != 4'd0);
   assign shot_expired = (shot_age_q == SHOT_WINDOW);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      shot_seen_q <= '0;
-      shot_age_q  <= '0;
-    end else if ((state_q == STATE_LOAD) | shot_expired) begin
-      shot_seen_q <= (state_q == STATE_LOAD) ? 4'd0 : shot_new;
-      shot_age_q  <= '0;
+      shot_seen_q  <= '0;
+      shot_age_q   <= '0;
+      shot_fresh_q <= 1'b0;
+    end else if (~shot_open | shot_expired) begin
+      shot_seen_q  <= line_shot;
+      shot_age_q   <= '0;
+      shot_fresh_q <= (state_q == STATE_WAIT);
     end else begin
-      shot_seen_q <= shot_seen_q | shot_new;
-      if (shot_seen_q != 4'd0) begin
-        shot_age_q <= shot_age_q + 5'd1;
-      end
+      shot_seen_q  <= shot_seen_q | line_shot;
+      shot_age_q   <= shot_age_q + 5'd1;
+      shot_fresh_q <= shot_fresh_q & ~starting;
     end
   end
 
@@ -299,7 +303,7 @@ module rdg_line_seq (
           group_down_q <= 1'b1;
         end
       end
-      abort_after_start_q <= starting & (out_of_range | abort_pending_q);
+      abort_after_start_q <= starting & (out_of_range | abort_pending_q | abort_request);
     end
   end
 
@@ -312,15 +316,27 @@ module rdg_line_seq (
   // Partition commands
   // --------------------------------------------------------------------------
 
+  // A partition whose group was down at the start is aborted in the next cycle.
+  // Its own status may rise before line_start reaches it, and its shot base is
+  // then still the one from before its word reset.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      line_start_q <= '0;
-      line_abort_q <= '0;
-      line_end_q   <= '0;
+      line_start_q    <= '0;
+      line_abort_q    <= '0;
+      line_end_q      <= '0;
+      down_at_start_q <= '0;
     end else begin
-      line_start_q <= starting ? part_mask_q : 4'd0;
-      line_abort_q <= ((state_q == STATE_RUN) & (abort_after_start_q | abort_request)) ? part_mask_q : 4'd0;
-      line_end_q   <= (state_q == STATE_END) ? part_mask_q : 4'd0;
+      line_start_q    <= starting ? part_mask_q : 4'd0;
+      down_at_start_q <= starting ? (part_mask_q & ~group_up) : 4'd0;
+      line_end_q      <= (state_q == STATE_END) ? part_mask_q : 4'd0;
+
+      if (state_q != STATE_RUN) begin
+        line_abort_q <= 4'd0;
+      end else if (abort_after_start_q | abort_request) begin
+        line_abort_q <= part_mask_q;
+      end else begin
+        line_abort_q <= down_at_start_q;
+      end
     end
   end
 
