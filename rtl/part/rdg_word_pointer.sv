@@ -77,11 +77,10 @@ module rdg_word_pointer
     end
   end
 
-  // Held steady for the core side while the request is up
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shot_base_hold <= '0;
-    end else if (shot_accept) begin
+  // Held steady for the core side while the request is up. Left out of the
+  // word reset, which may assert while the core half samples it.
+  always_ff @(posedge clk) begin
+    if (shot_accept) begin
       shot_base_hold <= shot_base;
     end
   end
