@@ -42,15 +42,20 @@ set_load 0.010 [all_outputs]
 # ----------------------------------------------------------------------------
 # Word domains
 # ----------------------------------------------------------------------------
-# Partition N shifts its word chain through scan_in and scan_out bit 5N
+# Partition N shifts its word chain through scan_in and scan_out bit 5N. The
+# tester may change the word bus and the chain's input 0 ns after the group
+# clock at the pin, so these count from the pin, as in the functional mode,
+# and not from the partitions' word registers that a flat netlist shows.
 foreach group $groups {
     set chain       [expr {5 * $group}]
     set word_edge   [at_mean_arrival g${group}_word_clk]
     set word_inputs [get_ports "g${group}_word_data\[*\] g${group}_word_valid g${group}_word_sof
-                                g${group}_word_rst_n scan_in\[$chain\]"]
+                                scan_in\[$chain\]"]
 
-    set_input_delay  {*}$word_edge -max 16.0 $word_inputs
-    set_input_delay  {*}$word_edge -min  0.0 $word_inputs
+    set_input_delay  -clock g${group}_word_clk -max 16.0 $word_inputs
+    set_input_delay  -clock g${group}_word_clk -min  0.0 $word_inputs
+    set_input_delay  {*}$word_edge -max 16.0 [get_ports g${group}_word_rst_n]
+    set_input_delay  {*}$word_edge -min  0.0 [get_ports g${group}_word_rst_n]
     set_output_delay {*}$word_edge -max 16.0 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$word_edge -min  0.0 [get_ports "scan_out\[$chain\]"]
 }
