@@ -18,7 +18,7 @@ PART_TOP_SYNTH = $(TOP_WORK)/results/ihp-sg13g2/rdg_top/base/1_2_yosys.v
 # ----------------------------------------------------------------------------
 # Run with make -j so that the bench, the mutants and the flow share the machine
 test: model-test function-part function-top early-part early-top part-check part-check-fails \
-      checks-xprop checks-xprop-fails checks-scan-fails stop-restart-full-fails
+      checks-xprop checks-xprop-fails checks-held checks-held-fails checks-scan-fails stop-restart-full-fails
 
 model-test:
 	python3 -m unittest discover -s model

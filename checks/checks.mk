@@ -35,8 +35,8 @@ FLAT_RUN     = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PART_NETLIST=$(CHECK_P
                FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" FLOW_HOME=$(FLOW_HOME) $(STA_RUN)
 OPENROAD_RUN = timeout $(CHECK_TIMEOUT) openroad -no_init -threads $(CHECK_THREADS) -exit
 
-.PHONY: checks checks-inputs checks-part-inputs checks-scan checks-xprop checks-flat checks-targets
-.PHONY: checks-fails checks-scan-fails checks-xprop-fails checks-flat-fails checks-targets-fails
+.PHONY: checks checks-inputs checks-part-inputs checks-scan checks-xprop checks-flat checks-targets checks-held
+.PHONY: checks-fails checks-scan-fails checks-xprop-fails checks-flat-fails checks-targets-fails checks-held-fails
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -56,7 +56,7 @@ checks-part-inputs:
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-checks: checks-scan checks-xprop checks-flat checks-targets
+checks: checks-scan checks-xprop checks-held checks-flat checks-targets
 
 # Partition alone, top over stand-in partitions, then the whole top
 checks-scan: checks-inputs
@@ -67,6 +67,19 @@ checks-scan: checks-inputs
 	        --timeout $(CHECK_TIMEOUT) > $(CHECKS_WORK)/scan_$$level.log 2>&1 || status=1; \
 	    cat $(CHECKS_WORK)/scan_$$level.log; \
 	    grep -q "^scan_shift $$level: all passed" $(CHECKS_WORK)/scan_$$level.log || status=1; \
+	done; \
+	exit $$status
+
+# Registers that a handshake holds for the far side must keep their value
+# through their own side's reset
+checks-held:
+	mkdir -p $(CHECKS_WORK)
+	status=0; \
+	for level in rdg_part rdg_top; do \
+	    python3 $(CHECKS_ROOT)/checks/held_registers.py $$level --work $(CHECKS_WORK)/held_$$level \
+	        > $(CHECKS_WORK)/held_$$level.log 2>&1 || status=1; \
+	    cat $(CHECKS_WORK)/held_$$level.log; \
+	    grep -q "^held_registers $$level: all passed" $(CHECKS_WORK)/held_$$level.log || status=1; \
 	done; \
 	exit $$status
 
@@ -102,7 +115,7 @@ checks-targets: checks-inputs
 # ----------------------------------------------------------------------------
 # Each check must fail on its bad input in tests/cases, and for the reason
 # that the case was written for
-checks-fails: checks-scan-fails checks-xprop-fails checks-flat-fails checks-targets-fails
+checks-fails: checks-scan-fails checks-xprop-fails checks-flat-fails checks-targets-fails checks-held-fails
 
 checks-scan-fails:
 	mkdir -p $(CHECKS_WORK)
@@ -110,6 +123,14 @@ checks-scan-fails:
 	    --work $(CHECKS_WORK)/scan_fails > $(CHECKS_WORK)/scan_fails.log 2>&1
 	grep -q "^FAIL  chain 3 on clock 0: length 1" $(CHECKS_WORK)/scan_fails.log
 	grep -q "^PASS  chain 4 on clock 0: length 2, 256 of 256" $(CHECKS_WORK)/scan_fails.log
+
+checks-held-fails:
+	mkdir -p $(CHECKS_WORK)/held_fails
+	patch -s -o $(CHECKS_WORK)/held_fails/rdg_word_pointer.sv $(CHECKS_ROOT)/rtl/part/rdg_word_pointer.sv \
+	    $(CHECKS_ROOT)/tests/cases/rdg_word_pointer_held_reset.patch
+	! python3 $(CHECKS_ROOT)/checks/held_registers.py rdg_part --replace $(CHECKS_WORK)/held_fails/rdg_word_pointer.sv \
+	    --work $(CHECKS_WORK)/held_fails > $(CHECKS_WORK)/held_fails.log 2>&1
+	grep -q "^FAIL  u_word_pointer.shot_base_hold: no reset on its registers" $(CHECKS_WORK)/held_fails.log
 
 checks-xprop-fails:
 	mkdir -p $(CHECKS_WORK)
