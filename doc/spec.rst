@@ -660,30 +660,45 @@ A command leaves the queue when its load starts. For each line the sequencer:
 2. Finds the participating partitions, those with at least one active lane,
    and checks the line against the acceptance rule below. A line that fails
    it is out of range (section 8).
-3. Waits for a shot set. Every participating partition that is up must
-   pulse line_shot after the load has finished, each pulse at most 16 core
-   cycles after the first pulse of the set. A set that is not complete by
-   then is dropped, and the next pulse starts a new one. With no
-   participating partition up, or for an out-of-range line, it does not
-   wait.
+3. Waits for a shot set. The sequencer forms sets from the line_shot
+   pulses of all four partitions in every state. A pulse that finds no set
+   open opens one, and the set holds every pulse of the 16 core cycles that
+   follow. The line takes the first set that opens after the load has
+   finished and holds a pulse of every participating partition that is up.
+   With no participating partition up, or for an out-of-range line, it does
+   not wait.
 4. Sends line_start with the rows to every participating partition, and
-   collects the rows through the crossbar.
+   collects the rows through the crossbar. A participating partition whose
+   group was down when the line started gets line_abort in the next cycle,
+   so its lanes are error rows even if its group comes up before line_start
+   reaches it.
 5. Sends line_end to the participating partitions after the packetizer has
    taken the last row, and starts the next line.
 
 An ABORT while the line is loading or waiting for its shot lets the load
 finish, then starts the line at once and aborts it in the next cycle, as for
-an out-of-range line. An ABORT while it runs is passed on as line_abort.
+an out-of-range line. An ABORT in the cycle in which the shot set starts the
+line aborts it in the next cycle in the same way. An ABORT while the line
+runs is passed on as line_abort.
 
 Each partition binds the line to its latest shot base at line_start
-(section 5.10). The shot set keeps these bases on one shot. Without the
-window, a load that ends between two groups' pulses drops the first group's
-pulse and counts the second, so the first group is bound to the next shot and
-the second to the previous one. The window and the cycles that line_start
-takes to reach a partition add up to less than the 200 ns between shot
-starts (interface specification, section 4), so no partition takes a second
-shot base between its pulse and line_start. A group that starts its shots more than the window after
-the others never completes a set, and the line waits until it is aborted.
+(section 5.10). The shot set keeps these bases on one shot. At the core the
+pulses of one shot lie at most 100 ns plus 2 core cycles (117 ns) apart, and
+the first pulse of a group's next shot comes at least 200 ns less 2 core
+cycles (183 ns) after the first pulse of this one (interface specification,
+section 4, rules 5 and 8). A set of 16 cycles (133 ns) therefore holds the
+whole of one shot and ends before the next shot begins, so the sets stay in
+step with the shots. A load that ends inside a shot's set leaves that set
+behind and binds the line to the next shot on every group. Sets formed only
+after the load could not do this. There, a load that ends between two
+groups' pulses lets the later group's pulse open a set that the other
+group's next shot completes, because at 200 ns between shots a shot 100 ns
+late on one group is also 100 ns early for the other group's next shot. The
+window and the cycles that line_start takes to reach a partition add up to
+less than the 200 ns between shot starts, so no partition takes a second
+shot base between its pulse and line_start. Groups that start a shot more
+than the window apart split it into two sets, and a line that reads them
+waits until it is aborted.
 
 The pulses of a set are at most 16 core cycles apart, and the delay from a
 group's word_sof to its pulse varies by up to 2 core cycles with the phase
@@ -868,7 +883,8 @@ The row count of the line does not change.
        2,047 pairs behind wp
      - 1
    * - group down
-     - the group goes down while the line runs, or is down at line_start
+     - the group goes down while the line runs, or is down when the
+       sequencer starts the line
      - 2
    * - abort
      - ABORT is written while the line is loading, waiting or running

@@ -523,6 +523,14 @@ class TestShotSet(unittest.TestCase):
     def test_partitions_waited_for(self):
         self.assertEqual(rdg.shot_set({0: [100], 2: [101]}, [2], 50), {2: 0})
 
+    def test_shot_train(self):
+        # Shots 24 cycles (200 ns) apart, group 1 10 cycles behind, and a load
+        # that ends between the two pulses of the first shot: the set of that
+        # shot opened during the load, so both groups take the second shot
+        pulses = {0: [100, 124, 148], 1: [110, 134, 158]}
+        self.assertEqual(rdg.shot_set(pulses, [0, 1], 105), {0: 1, 1: 1})
+        self.assertEqual(rdg.shot_set(pulses, [0, 1], 99), {0: 0, 1: 0})
+
 
 if __name__ == "__main__":
     unittest.main()
