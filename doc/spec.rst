@@ -1314,7 +1314,15 @@ Run                    Content
                        reasons, gathered and cleared, a line at the age
                        limit with one group 90 ns late, invalid and rejected
                        commands, ring errors
++test=shot_binding     a shot train at 200 ns with group 1 80 ns behind and
+                       short lines back to back, and group 0's shot swept
+                       across the release of group 1's word reset while a
+                       line waits
++test=abort_race       ABORT written while the waiting line's shot set
+                       completes in the core
 =====================  =====================================================
 
-Besides the testbench, a scan shift simulation runs through every chain, and a
-four-state simulation checks that no control output is unknown after reset.
+Besides the testbench, a scan shift simulation runs through every chain, a
+four-state simulation checks that no control output is unknown after reset,
+and a check of the elaborated RTL finds every held crossing register of
+section 2.5 free of any reset.
