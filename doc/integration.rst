@@ -280,11 +280,11 @@ chip must keep the same relation.
   its register tree towards the middle of the partitions' registers
   (``flow/scripts/clock_balance_top.tcl``).
 * The ring ports are budgeted at the mean ring register clock in the same way.
-* The front end must start each shot on every group that sends it within
-  100 ns of the others, and start a group's shots at least 200 ns apart
-  (interface specification, section 4). The line sequencer binds a line
-  only to shots whose pulses reach the core within 16 core cycles of each
-  other, and a line whose groups are further apart waits until it is
+* The front end must start each shot on the groups that one line reads
+  within 100 ns of each other, and start a group's shots at least 300 ns
+  apart (interface specification, section 4). The line sequencer binds a
+  line only to shots whose pulses reach the core within 16 core cycles of
+  each other, and a line whose groups are further apart waits until it is
   aborted.
 
 Reset ports are asynchronous and bounded to 6.0 ns from the pin to their

@@ -90,8 +90,9 @@ A group sends its samples on its word bus as follows.
    low for at least two cycles. A bus that breaks this rule after a shot with
    an odd number of samples can lose samples of the new shot.
 4. gN_word_sof after a beat 0 drops that half sample and starts the new shot.
-5. Shot starts are at least 200 ns apart. A shot that starts sooner after the
-   previous one may not be reported, and then no line is bound to it.
+5. Shot starts are at least 300 ns apart. A shot that starts sooner after the
+   previous one may not be reported, or may leave a line bound to different
+   shots on different groups.
 6. gN_word_clk may stop only while gN_word_rst_n is asserted, and restarts at
    any phase. Beats before the first gN_word_sof after a reset are stored but
    belong to no shot.
@@ -99,12 +100,10 @@ A group sends its samples on its word bus as follows.
    down. A line that reads it then sends error rows for it (section 5), so the
    reset should wait until the last line that reads the group has ended. The
    first line bound to a shot after the restart is intact.
-8. Every group that sends a shot starts it within 100 ns of the other groups
-   that send it. The line sequencer gathers the shot pulses of all four
-   groups into sets of 16 core cycles (133 ns) from the first pulse, and a
-   line takes a set only when it holds a pulse of every group of the line
-   that is up (section 8). Groups further apart split a shot into two sets,
-   and a line that reads them waits.
+8. The groups that one line reads start each shot within 100 ns of each
+   other. The line sequencer takes a shot for a line only when the shot
+   pulses of all its groups reach the core within 16 core cycles (133 ns) of
+   the first, so a line whose groups are further apart waits (section 8).
 9. The shot that a line is bound to lasts, on every group, at least to the
    last sample that the line reads from the group and that sample's odd
    partner. A shorter shot is not detected, and the line reads the next
@@ -306,13 +305,12 @@ given below.
        reset ends.
    * - line
      - shots on the line's groups while its load ends
-     - The shot pulses of all groups form sets at all times, each holding the
-       pulses of 16 core cycles from its first. The line takes the first set
-       that opens after its load and holds a pulse of every participating
-       group that is up. A set that opened before the end of the load is
-       not taken, even when its later pulses arrive after it. Every group of
-       the line is then bound to one shot, either the shot that arrives
-       across the end of the load or the next.
+     - The line takes a shot only when every participating group that is up
+       has pulsed its shot after the load, each pulse at most 16 core cycles
+       after the first. A pulse that comes during the load, or a set that is
+       not complete within 16 cycles, is dropped, and the line waits for the
+       next set. Every group of the line is then bound to one shot, either
+       the shot that arrives across the end of the load or the next.
    * - line
      - a line command for a group that is down
      - The command is accepted. The line does not wait for that group's shot,

@@ -660,13 +660,12 @@ A command leaves the queue when its load starts. For each line the sequencer:
 2. Finds the participating partitions, those with at least one active lane,
    and checks the line against the acceptance rule below. A line that fails
    it is out of range (section 8).
-3. Waits for a shot set. The sequencer forms sets from the line_shot
-   pulses of all four partitions in every state. A pulse that finds no set
-   open opens one, and the set holds every pulse of the 16 core cycles that
-   follow. The line takes the first set that opens after the load has
-   finished and holds a pulse of every participating partition that is up.
-   With no participating partition up, or for an out-of-range line, it does
-   not wait.
+3. Waits for a shot set. Every participating partition that is up must
+   pulse line_shot after the load has finished, each pulse at most 16 core
+   cycles after the first pulse of the set. A set that is not complete by
+   then is dropped, and the next pulse starts a new one. With no
+   participating partition up, or for an out-of-range line, it does not
+   wait.
 4. Sends line_start with the rows to every participating partition, and
    collects the rows through the crossbar. A participating partition whose
    group was down when the line started gets line_abort in the next cycle,
@@ -683,22 +682,18 @@ runs is passed on as line_abort.
 
 Each partition binds the line to its latest shot base at line_start
 (section 5.10). The shot set keeps these bases on one shot. At the core the
-pulses of one shot lie at most 100 ns plus 2 core cycles (117 ns) apart, and
-the first pulse of a group's next shot comes at least 200 ns less 2 core
-cycles (183 ns) after the first pulse of this one (interface specification,
-section 4, rules 5 and 8). A set of 16 cycles (133 ns) therefore holds the
-whole of one shot and ends before the next shot begins, so the sets stay in
-step with the shots. A load that ends inside a shot's set leaves that set
-behind and binds the line to the next shot on every group. Sets formed only
-after the load could not do this. There, a load that ends between two
-groups' pulses lets the later group's pulse open a set that the other
-group's next shot completes, because at 200 ns between shots a shot 100 ns
-late on one group is also 100 ns early for the other group's next shot. The
-window and the cycles that line_start takes to reach a partition add up to
-less than the 200 ns between shot starts, so no partition takes a second
-shot base between its pulse and line_start. Groups that start a shot more
-than the window apart split it into two sets, and a line that reads them
-waits until it is aborted.
+pulses of one shot lie at most 100 ns plus 2 core cycles (117 ns, 14 cycles)
+apart, inside the window. A pulse of any group's next shot comes at least
+300 ns less 100 ns less 2 core cycles (183 ns, 22 cycles) after every pulse
+of this shot (interface specification, section 4, rules 5 and 8), outside
+the window. A set therefore never holds pulses of two shots, whichever pulse
+opens it. A load that ends between two groups' pulses lets the later pulse
+open a set that expires incomplete, and the line takes the next shot on
+every group. The window and the cycles that line_start takes to reach a
+partition add up to less than the 300 ns between shot starts, so no
+partition takes a second shot base between its pulse and line_start. A
+group that starts its shots more than the window after the others never
+completes a set, and the line waits until it is aborted.
 
 The pulses of a set are at most 16 core cycles apart, and the delay from a
 group's word_sof to its pulse varies by up to 2 core cycles with the phase
@@ -1314,7 +1309,7 @@ Run                    Content
                        reasons, gathered and cleared, a line at the age
                        limit with one group 90 ns late, invalid and rejected
                        commands, ring errors
-+test=shot_binding     a shot train at 200 ns with group 1 80 ns behind and
++test=shot_binding     a shot train at 300 ns with group 1 up to 99 ns behind and
                        short lines back to back, and group 0's shot swept
                        across the release of group 1's word reset while a
                        line waits

@@ -541,22 +541,25 @@ class Gather:
 # Shot set
 # ----------------------------------------------------------------------------
 
-# Pulses are the core cycles of each partition's line_shot pulses. Sets are
-# formed from the pulses of every partition at all times: a pulse that finds no
-# set open opens one, which holds the pulses of the next SHOT_WINDOW cycles. A
-# line takes the first set that opens after the load and holds a pulse of every
-# partition that it waits for. The result gives each of those partitions the
-# position of its pulse, or None when no set completes.
+# Pulses are the core cycles of each partition's line_shot pulses. A line
+# takes the first set in which every partition that it waits for has pulsed
+# after the load, each at most SHOT_WINDOW cycles after the set's first pulse.
+# The result gives each partition the position of its pulse, or None when no
+# set completes.
 def shot_set(pulses, partitions, load_end, window=SHOT_WINDOW):
-    events = sorted((cycle, p, n) for p, cycles in pulses.items() for n, cycle in enumerate(cycles))
-    sets = []
+    events = sorted((cycle, p, n) for p in partitions for n, cycle in enumerate(pulses.get(p, []))
+                    if cycle > load_end)
+    chosen = {}
+    first = None
     for cycle, p, n in events:
-        if not sets or cycle - sets[-1][0] > window:
-            sets.append((cycle, {}))
-        sets[-1][1].setdefault(p, n)
-    for first, members in sets:
-        if first > load_end and all(p in members for p in partitions):
-            return {p: members[p] for p in partitions}
+        if first is not None and cycle - first > window:
+            chosen = {}
+            first = None
+        if first is None:
+            first = cycle
+        chosen[p] = n
+        if len(chosen) == len(partitions):
+            return chosen
     return None
 
 

@@ -524,10 +524,10 @@ class TestShotSet(unittest.TestCase):
         self.assertEqual(rdg.shot_set({0: [100], 2: [101]}, [2], 50), {2: 0})
 
     def test_shot_train(self):
-        # Shots 24 cycles (200 ns) apart, group 1 10 cycles behind, and a load
-        # that ends between the two pulses of the first shot: the set of that
-        # shot opened during the load, so both groups take the second shot
-        pulses = {0: [100, 124, 148], 1: [110, 134, 158]}
+        # Shots 36 cycles (300 ns) apart, group 1 12 cycles (100 ns) behind,
+        # and a load that ends between the two pulses of the first shot: group
+        # 1's pulse opens a set that expires, and both groups take the second
+        pulses = {0: [100, 136, 172], 1: [112, 148, 184]}
         self.assertEqual(rdg.shot_set(pulses, [0, 1], 105), {0: 1, 1: 1})
         self.assertEqual(rdg.shot_set(pulses, [0, 1], 99), {0: 0, 1: 0})
 

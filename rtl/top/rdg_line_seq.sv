@@ -112,7 +112,6 @@ module rdg_line_seq (
   logic [3:0]        part_mask_q;
   logic [3:0]        shot_seen_q;
   logic [4:0]        shot_age_q;
-  logic              shot_fresh_q;
   logic [3:0]        down_at_start_q;
   logic              abort_pending_q;
   logic              abort_after_start_q;
@@ -143,7 +142,7 @@ module rdg_line_seq (
   logic              start_ready;
   logic              starting;
   logic              group_down_now;
-  logic              shot_open;
+  logic [3:0]        shot_new;
   logic              shot_expired;
   logic [19:0]       rate_a;
   logic [19:0]       rate_b;
@@ -212,8 +211,7 @@ module rdg_line_seq (
   // --------------------------------------------------------------------------
 
   assign line_live      = (state_q == STATE_LOAD) | (state_q == STATE_WAIT) | (state_q == STATE_RUN);
-  assign start_ready    = out_of_range | abort_pending_q | ~|(part_mask_q & group_up) |
-                          (shot_fresh_q & (&(~part_mask_q | ~group_up | shot_seen_q)));
+  assign start_ready    = out_of_range | abort_pending_q | (&(~part_mask_q | ~group_up | shot_seen_q));
   assign starting       = (state_q == STATE_WAIT) & start_ready;
   assign group_down_now = |(part_mask_q & ~group_up);
 
@@ -257,26 +255,25 @@ module rdg_line_seq (
   end
 
   // Shot set
-  // Sets are formed from the pulses of all four groups in every state, so that
-  // a set that opened before the load ended keeps its late pulses and its
-  // phase. A set holds every pulse of SHOT_WINDOW cycles after its first, and a
-  // line takes only a set that opened while it waited.
-  assign shot_open    = (shot_seen_q != 4'd0);
+  // Shots count only once the descriptors are in. A set whose pulses do not
+  // all arrive within SHOT_WINDOW cycles of its first is dropped, so that a
+  // line never binds its partitions to different shots when the load ends
+  // between their pulses.
+  assign shot_new     = line_shot & part_mask_q;
   assign shot_expired = (shot_age_q == SHOT_WINDOW);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      shot_seen_q  <= '0;
-      shot_age_q   <= '0;
-      shot_fresh_q <= 1'b0;
-    end else if (~shot_open | shot_expired) begin
-      shot_seen_q  <= line_shot;
-      shot_age_q   <= '0;
-      shot_fresh_q <= (state_q == STATE_WAIT);
+      shot_seen_q <= '0;
+      shot_age_q  <= '0;
+    end else if ((state_q == STATE_LOAD) | shot_expired) begin
+      shot_seen_q <= (state_q == STATE_LOAD) ? 4'd0 : shot_new;
+      shot_age_q  <= '0;
     end else begin
-      shot_seen_q  <= shot_seen_q | line_shot;
-      shot_age_q   <= shot_age_q + 5'd1;
-      shot_fresh_q <= shot_fresh_q & ~starting;
+      shot_seen_q <= shot_seen_q | shot_new;
+      if (shot_seen_q != 4'd0) begin
+        shot_age_q <= shot_age_q + 5'd1;
+      end
     end
   end
 
