@@ -138,9 +138,13 @@ signoff: signoff-part signoff-top signoff-checks stop-restart-full stop-restart-
 	test "$$(cat build/signoff/rdg_part.status build/signoff/rdg_top.status)" = "$$(printf '0\n0')"
 	$(MAKE) views
 
+# A build after a change that moves the recorded figures renews them with
+# make signoff SIGNOFF_RUN_FLAGS=--record, and runs/signoff.csv is committed
+SIGNOFF_RUN_FLAGS ?=
+
 signoff-part: part-eco
 	mkdir -p build/signoff
-	status=0; $(SIGNOFF) run signoff/rdg_part.toml -j 8 --out build/signoff/rdg_part || status=$$?; \
+	status=0; $(SIGNOFF) run signoff/rdg_part.toml -j 8 $(SIGNOFF_RUN_FLAGS) --out build/signoff/rdg_part || status=$$?; \
 	echo $$status > build/signoff/rdg_part.status
 
 # The top's flow runs on views of the partition after its two repair rounds
@@ -164,7 +168,7 @@ top-built: top-on-base part-eco
 signoff-top: top-built signoff-part
 	mkdir -p build/signoff
 	$(MAKE) top-feeds-check
-	status=0; $(SIGNOFF) run signoff/rdg_top.toml -j 8 --out build/signoff/rdg_top || status=$$?; \
+	status=0; $(SIGNOFF) run signoff/rdg_top.toml -j 8 $(SIGNOFF_RUN_FLAGS) --out build/signoff/rdg_top || status=$$?; \
 	echo $$status > build/signoff/rdg_top.status
 
 # The own checks read both levels' final netlists and sign-off's parasitics,
