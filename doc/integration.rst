@@ -284,8 +284,8 @@ chip must keep the same relation.
   within 100 ns of each other, and start a group's shots at least 300 ns
   apart (interface specification, section 4). The line sequencer binds a
   line only to shots whose pulses reach the core within 16 core cycles of
-  each other, and a line whose groups are further apart waits until it is
-  aborted.
+  each other. Groups further apart can leave a line waiting until it is
+  aborted, or bound to different shots.
 
 Reset ports are asynchronous and bounded to 6.0 ns from the pin to their
 synchronizer. Paths between two clocks are bounded to 8.0 ns, below one core

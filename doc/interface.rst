@@ -103,7 +103,8 @@ A group sends its samples on its word bus as follows.
 8. The groups that one line reads start each shot within 100 ns of each
    other. The line sequencer takes a shot for a line only when the shot
    pulses of all its groups reach the core within 16 core cycles (133 ns) of
-   the first, so a line whose groups are further apart waits (section 8).
+   the first (section 8). Groups further apart can leave a line waiting
+   until it is aborted, or bound to different shots.
 9. The shot that a line is bound to lasts, on every group, at least to the
    last sample that the line reads from the group and that sample's odd
    partner. A shorter shot is not detected, and the line reads the next

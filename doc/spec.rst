@@ -692,8 +692,9 @@ open a set that expires incomplete, and the line takes the next shot on
 every group. The window and the cycles that line_start takes to reach a
 partition add up to less than the 300 ns between shot starts, so no
 partition takes a second shot base between its pulse and line_start. A
-group that starts its shots more than the window after the others never
-completes a set, and the line waits until it is aborted.
+group that starts its shots more than the window after the others either
+never completes a set, and the line waits until it is aborted, or, when it is
+later still, completes a set with the others' next shot.
 
 The pulses of a set are at most 16 core cycles apart, and the delay from a
 group's word_sof to its pulse varies by up to 2 core cycles with the phase
