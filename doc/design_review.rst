@@ -370,3 +370,84 @@ interface specification is named.
      - The example of section 6.3 is a linear convergence (rate 1 - 0.1w),
        which the RTL delivers and the rule refuses.
      - worked case only, with the reference model's figures
+
+4 Review of the shot binding repairs
+====================================
+
+Three repairs of release 1.0 change the line sequencer's behaviour, and two
+reviews worked cases through them, by hand, with the reference model and in
+simulations of the RTL. The first review read a line sequencer that formed
+shot sets from the pulses of all four groups in every state (commit 0545be5),
+which was withdrawn on its first finding. The second read the repairs as they
+stand (commit a75050e). Each finding was settled as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 25 8 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Sets formed in every state keep their phase but never set it. At
+       200 ns between shots with group 1 80 ns late, a set opened by group
+       1's pulse also took group 0's next shot, and every later set did the
+       same. Group 0 idle and then joining, a restart of group 0, and a
+       core reset released 100 to 160 ns after a trigger each misbound
+       every line with no error bit.
+     - medium
+     - The fault is one of the bus rules, since at 200 ns and 100 ns a late
+       pulse lies as near the next shot as its own. Rule 5 of the interface
+       specification, section 4, now puts a group's shots 300 ns apart, so no
+       16-cycle set holds two shots, whichever pulse opens it (section 6.3).
+       The sets formed in every state were withdrawn. The set formed after
+       the load, as in release 1.0, binds every line to one shot under
+       that rule.
+     - +test=shot_binding, shot train at 300 ns with group 1 87 to 99 ns
+       behind, reference model TestShotSet.test_shot_train
+   * - 2
+     - The documents said that groups further apart than the window make
+       the line wait. With group 1 142 ns late and shots 200 ns apart,
+       group 1's pulse completed a set with group 0's next shot.
+     - low
+     - Section 6.3, rule 8 of the interface specification and the
+       integration guide say that such groups can leave the line waiting
+       or bound to different shots.
+     - worked case only, outside the bus rules
+   * - 3
+     - The withdrawn text gave sets of "16 core cycles from the first
+       pulse", which reads as cycles 0 to 15, while the RTL holds the first
+       pulse and every pulse of the 16 cycles after it.
+     - low
+     - The text went with finding 1. Section 6.3 and the interface
+       specification, section 8, say "at most 16 core cycles after the
+       first".
+     - none needed
+   * - 4
+     - An ABORT decoded in the sequencer's one END cycle, after the last row
+       was issued and before line_end, sets no ERRORS bit 5, while the
+       interface specification gave bit 5 for an ABORT "while a line is
+       active" and STATUS shows the line active in that cycle. The RTL is
+       that of release 1.0.
+     - low
+     - Interface specification, section 7: bit 5 is set when ABORT is
+       written while a line loads, waits or runs, as section 8 of the
+       specification gives. Section 8 of the interface specification says
+       that such an ABORT has no effect.
+     - found by reading, not run
+
+The second review also ran the eleven testbench runs and its own randomized
+bench of the word pointers, core receivers, line sequencer and line control,
+with three groups on drifting word clocks and a random resolve delay at every
+crossing. At 300 ns between shots, 14 seeds of about 2,000 lines each, with
+and without word resets at random points, bound no line to two shots and
+reported every shot. At 200 ns the same bench bound 2 to 4 lines a seed to
+two shots. By hand and in a simulation of the sequencer alone, the line_abort
+to a partition that was down at the start and the abort in the starting cycle
+gave error rows on the partitions named in section 6.3, set ERRORS bits 2
+and 5 as given, and left bit 1 clear. The review did not run lines on four
+groups, an out-of-range line with an ABORT in its starting cycle, or the data
+path of the rows, and did not weigh differences of word clock insertion
+between groups against the shot skew Q.

@@ -267,7 +267,7 @@ Bit  Name                 Set when
                           while the line still sends data rows
 4    lane lap error       a sample read for the active line fails the lap check while
                           the line still sends data rows
-5    line aborted         ABORT is written while a line is active
+5    line aborted         ABORT is written while a line loads, waits or runs
 6    rejected command     a LINE_CMD write is invalid or finds the queue full
 ===  ===================  =================================================================
 
