@@ -99,9 +99,11 @@ Nothing is pending at sign-off. What remains open, or was not judged:
 
 ## RTL freeze
 
-The RTL is frozen since commit 28caed7. It has changed twice since, for the reasons that its commits name: the line
-sequencer's acceptance rule and shot set (a failing test and the review's finding 3), and the line sequencer's
-multiply in two cycles (top run 12's sign-off, setup -0.390 ns into half_q). The partition's outline is
+The RTL is frozen since commit 28caed7. It has changed three times since, for the reasons that its commits name: the
+line sequencer's acceptance rule and shot set (a failing test and the review's finding 3), the line sequencer's
+multiply in two cycles (top run 12's sign-off, setup -0.390 ns into half_q), and the repairs of release 1.0 (a
+partition whose group was down at the line start, an ABORT in the starting cycle, and the word reset of the held shot
+base; runs/repairs_1_0_1.rst). The partition's outline is
 set by the floorplan step from the scan netlist's cell area, a growth factor of 1.18 and 52% utilization (section
 9.8 of the specification): core 1,155.4 x 1,965.6 um, die 1,175.4 x 1,985.6 um (2.334 mm2). The top's core is
 5,213.8 x 2,389.0 um (die 12.61 mm2) with the four partitions in a row, 29.9 um channels, a 450 um stem and a
