@@ -207,7 +207,9 @@ top-feeds-check:
 # $(1) level, $(2) source variant, $(3) target variant, $(4) setup margin in
 # ns, $(5) further stock steps, $(6) load slew in ns above which a block's
 # output gets a buffer at its pin, $(7) the partition's slow view for the
-# clock balance, $(8) the register windows of a clock round
+# clock balance, $(8) the register windows of a clock round, $(9) register
+# clock slew in ns at the slow corner above which a clock leaf gets a copy of
+# its buffer
 define ECO_ROUND
 $$(ECO_RESULTS_$(1))/$(3)/6_final.odb: $$(ECO_RESULTS_$(1))/$(2)/6_final.odb $$(ROOT)/flow/scripts/eco.tcl \
                                        $$(ROOT)/flow/scripts/eco_clock_top.tcl $$(ROOT)/flow/scripts/clock_view.tcl \
@@ -216,7 +218,8 @@ $$(ECO_RESULTS_$(1))/$(3)/6_final.odb: $$(ECO_RESULTS_$(1))/$(2)/6_final.odb $$(
 	    --out $$(ROOT)/build/signoff/rdg_$(1).$(2)
 	$$(ORFS_$(1)) FLOW_VARIANT=$(3) run RUN_SCRIPT=$$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_SOURCE=$$(ECO_RESULTS_$(1))/$(2) ECO_SPEF_DIR=$$(ROOT)/build/signoff/rdg_$(1).$(2)/parasitics \
-	    ECO_SETUP_MARGIN=$(4) ECO_BLOCK_SLEW=$(6) ECO_PART_VIEW=$(7) ECO_CLOCK_SPREAD="$(8)"
+	    ECO_SETUP_MARGIN=$(4) ECO_BLOCK_SLEW=$(6) ECO_PART_VIEW=$(7) ECO_CLOCK_SPREAD="$(8)" \
+	    ECO_CLOCK_LEAF_SLEW=$(9)
 	$$(ORFS_$(1)) FLOW_VARIANT=$(3) do-6_report $(5)
 	$$(ORFS_$(1)) FLOW_VARIANT=$(3) $$(CORNER_REPORT)
 	cp $$(ECO_RESULTS_$(1))/$(3)/6_1_fill.sdc $$(ECO_RESULTS_$(1))/$(3)/6_final.sdc
@@ -236,7 +239,7 @@ TOP_ECO          = $(ECO_RESULTS_top)/eco
 $(eval $(call ECO_ROUND,part,base,eco1,0.10,,,,))
 $(eval $(call ECO_ROUND,part,eco1,eco2,0.10,,,,))
 $(eval $(call ECO_ROUND,part,eco2,eco_clock,0.10,,,,$(PART_CLOCK_SPREAD)))
-$(eval $(call ECO_ROUND,part,eco_clock,eco,0.10,do-gds,,,))
+$(eval $(call ECO_ROUND,part,eco_clock,eco,0.10,do-gds,,,,0.20))
 $(eval $(call ECO_ROUND,top,$(TOP_VARIANT),eco,0.10,do-gds,2.0,$(TOP_VIEWS)/rdg_part_slow.lib))
 
 $(PART_ECO)/6_final.gds: $(PART_ECO)/6_final.odb

@@ -221,6 +221,67 @@ if {$repair} {
         }
     }
     eco_gate_enables
+
+    # A clock leaf whose far registers see too slow an edge gets a copy of its
+    # buffer at their middle, fed from the same net, so that their clock keeps
+    # its number of stages. The tree left a buf_8 between two pairs of
+    # descriptor registers about 475 um apart, and sign-off read 160 ps at the
+    # far pair at the typical corner, where 150 ps is the limit (release build
+    # of commit 79b3e2f). ECO_CLOCK_LEAF_SLEW is the slew in ns at the slow
+    # corner above which a register qualifies: 0.224 ns at that pair, and
+    # 0.189 ns at the next register, which read 119 ps at the typical corner.
+    proc eco_clock_leaves {limit} {
+        set block [ord::get_db_block]
+        set far {}
+        foreach inst [$block getInsts] {
+            set clock [$inst findITerm CLK]
+            if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set slew [get_property [sta::find_pin "[$inst getName]/CLK"] slew_max]
+            if {$slew ne "" && $slew > $limit} {
+                dict lappend far [[$clock getNet] getId] $clock
+                utl::info FLW 997 [format "%s/CLK: clock slew %.3f ns" [$inst getName] $slew]
+            }
+        }
+        set count 0
+        dict for {id loads} $far {
+            set net    [odb::dbNet_getNet $block $id]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+                continue
+            }
+            set source [[$driver getInst] findITerm A]
+            if {$source eq "NULL" || [$source getNet] eq "NULL"} {
+                continue
+            }
+            set x 0
+            set y 0
+            foreach load $loads {
+                lassign [[$load getInst] getLocation] load_x load_y
+                incr x $load_x
+                incr y $load_y
+            }
+            set copy [odb::dbInst_create $block [[$driver getInst] getMaster] eco_leaf_$count]
+            $copy setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+            $copy setPlacementStatus PLACED
+            set leaf [odb::dbNet_create $block eco_leaf_${count}_net]
+            $leaf setSigType CLOCK
+            [$copy findITerm A] connect [$source getNet]
+            [$copy findITerm X] connect $leaf
+            foreach load $loads {
+                $load disconnect
+                $load connect $leaf
+            }
+            lappend ::clock_nets $net
+            utl::info FLW 998 "[[$driver getInst] getName]: copy eco_leaf_$count for [llength $loads] far registers"
+            incr count
+        }
+    }
+    if {[env_var_exists_and_non_empty ECO_CLOCK_LEAF_SLEW]} {
+        eco_clock_leaves $::env(ECO_CLOCK_LEAF_SLEW)
+    }
+
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
     # Slew and capacitance that the extraction still puts over the library's
