@@ -226,7 +226,7 @@ if {$repair} {
     # buffer at their middle, fed from the same net, so that their clock keeps
     # its number of stages. The tree left a buf_8 between two pairs of
     # descriptor registers about 475 um apart, and sign-off read 160 ps at the
-    # far pair at the typical corner, where 150 ps is the limit (release build
+    # far pair at the typical corner, where 150 ps is the limit (build
     # of commit 79b3e2f). ECO_CLOCK_LEAF_SLEW is the slew in ns at the slow
     # corner above which a register qualifies: 0.224 ns at that pair, and
     # 0.189 ns at the next register, which read 119 ps at the typical corner.

@@ -13,9 +13,48 @@ doc/mtbf.rst, the design review table doc/design_review.rst, and the integration
 pins, supply, clocks, resets, scan and hand-off views of both levels) doc/integration.rst. Implementation runs are
 recorded in runs/, the release build in runs/release_1_0.rst and the stop-restart run in runs/stop_restart.rst.
 
+## Repairs since release 1.0
+
+**Neither level of the repaired design is signed off yet.** Five faults of release 1.0 are repaired in the RTL of
+both levels, one bus rule and the top's shift-mode constraints (runs/repairs_1_0_1.rst):
+
+- A partition whose group was down when its line started gets line_abort in the next cycle. It used to run data
+  rows on its shot base from before its word reset when its group came up before line_start reached it.
+- An ABORT in the cycle in which the shot set starts the line now aborts it. It used to be lost.
+- A group's shot starts must be at least 300 ns apart (interface specification, section 4, rule 5, was 200 ns).
+  At 200 ns and 100 ns of group skew a 16-cycle shot set could hold one group's shot and the other group's next
+  shot. The line sequencer's shot set is that of release 1.0, and the window and the shot skew Q are unchanged.
+  A first repair that formed sets in every state was withdrawn after a design review (doc/design_review.rst,
+  section 4).
+- The held shot base no longer takes the word reset. No port shows this fault, and checks/held_registers.py
+  (make checks-held) fails any held crossing register with a reset.
+- In shift mode the word bus and the word chain inputs count from the group clock at the top's pin.
+
+Each fault has a run that fails on the RTL of release 1.0: test=shot_binding (restart race) and test=abort_race
+in the testbench, the shot train of test=shot_binding at the former 200 ns, and the held-register check's failing
+case. The flat check reads the shift-mode word ports from the pin (runs/build_79b3e2f.rst).
+
+One `make -j2 -k signoff SIGNOFF_RUN_FLAGS=--record` of commit 79b3e2f laid out both levels once more
+(runs/build_79b3e2f.rst, excerpts in runs/excerpts/build_79b3e2f_*.txt). Both levels passed the bench, coverage,
+mutants, equivalence, DRC, LVS, antennas and IR drop, and the stop-restart run on 2,048-row lines passed. Two faults
+stop sign-off:
+
+- **Partition: clock-pin slew 159.5 ps at the typical corner (limit 150) at 2 of 4,626 registers**, the far pair of
+  a descriptor clock leaf. Commit 783bcc6 copies such a leaf buffer beside its far registers in the last repair
+  round. Run as that round on the build's own database, it passed clocks, slack and parasitics (107 ps, setup
+  +0.108 ns, hold +0.051 ns), but no whole build has run with it.
+- **Top: setup -0.098 ns at the slow corner** on 2 of 11,203 endpoints, from u_part0's row_valid (171 fF at 1.07 ns
+  of slew) through a buf_1 chain to the crossbar's data enables. The top's one repair round read +0.142 ns before
+  routing and -0.098 ns after. No repair was tried. The top's feed points also moved with the 0.44 um wider
+  partition, and commit f258e2e holds them.
+
+The next build is a whole `make -j2 -k signoff SIGNOFF_RUN_FLAGS=--record` with both fixes. No ECO script or patch
+of an earlier layout stands outside the build: every repair on the routed databases is a stage of `make signoff`.
+
 ## Release 1.0
 
-**Both levels are signed off.** Release 1.0 is commit 3b934b5. One `make -j2 -k signoff` ran from a clean clone
+**Both levels of commit 3b934b5 are signed off.** Release 1.0 is commit 3b934b5, whose RTL, bus rules and
+figures this section gives. One `make -j2 -k signoff` ran from a clean clone
 of it with an empty build folder and passed end to end in 191 minutes. It gave SIGNOFF PASS at both levels (partition
 30 checks, top 31, the locked limits compared at both), the project's own checks passed on it (scan shift, four-state
 reset, flat timing in both modes at both corners, flat clock trees, floorplan targets), the stop-restart run on
@@ -61,7 +100,8 @@ release build of 3b934b5 (runs/release_1_0.rst, excerpts in runs/excerpts/releas
 
 ## Open
 
-Nothing is pending at sign-off. What remains open, or was not judged:
+signoff/pending is empty. The repaired design's partition clock slew and top setup, above, keep it from sign-off.
+The items below were found on release 1.0 and were not judged again on the build of 79b3e2f:
 
 - **The top's DRC ran the kit's main rules only.** signoff/rdg_top.toml sets decks.extra_rules = false, as sign-off
   itself does at a release of over 10,000 cells, because the latch-up part of the extra rules (LU.c and LU.c1) had not
