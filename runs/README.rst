@@ -334,3 +334,21 @@ its record (release_1_0.rst, section 3).
      - 0
      - 0
      - 661,057
+   * - build_79b3e2f (repairs of release 1.0)
+     - rdg_part
+     - make signoff from an empty build, four rounds on the routed layout, whole sign-off: FAIL (clock-pin slew 159.5 ps at 2 registers, typical corner)
+     - +0.103
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 563,723
+   * - build_79b3e2f (repairs of release 1.0)
+     - rdg_top
+     - make signoff from an empty build, one repair round, whole sign-off run after the feed point check: FAIL (setup, and the partition's verdict)
+     - -0.098
+     - -0.10
+     - +0.072
+     - 0
+     - 0
+     - 692,856
