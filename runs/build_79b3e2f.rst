@@ -103,13 +103,33 @@ of 873 lines and 425 branches, mutants 30 of 30 and 18 of 20.
 
 The full-length stop-restart run passed (12 restarts, 12 first lines of
 2,048 rows intact), and its failing case failed as it must. The own checks
-were run after the top's sign-off (section 4 of this record is filled from
-their log, build/checks_run.log).
+ran after the top's sign-off, as ``make -f checks/checks.mk checks``
+(runs/excerpts/build_79b3e2f_checks.txt). Scan shift at all three levels,
+the four-state reset check and the held-register check passed. Flat timing
+passed in shift mode at both corners and in the functional mode at the fast
+corner, and failed in the functional mode at the slow corner::
+
+    FAIL  core_clk     setup worst slack   -0.316 ns at u_xbar.g_gather[0].u_gather.data_q[0][64]$_DFFE_PP_/D
+    FAIL  core_clk     skew 0.745 ns, sinks 3.720 to 4.465 (target at most 0.6)
+
+The setup miss is the top's row_valid path of section 2. The core clock's
+sinks spread to 0.745 ns (0.572 ns in release 1.0), with the partitions'
+registers at 3.930 to 4.465 ns and the top's at 3.720 to 4.047 ns, so the
+top's clock step and the partitions' clock round no longer keep the spread
+inside 0.6 ns. The word clock sinks lie at 2.109 to 2.474 ns (window 2.0 to
+2.5) with a skew of 0.350 ns. The floorplan targets were not checked,
+because make stops the checks at the failing flat check.
+
+With the shift-mode word ports now counted from the group clock at the
+top's pin, the flat hold on them passes at the fast corner by 33 ps::
+
+    PASS  g0_word_clk  hold  worst slack    0.033 ns at u_part0/u_word_capture.beat_data[94]$_DFF_P_/D
 
 4 Not run
 ---------
 
-The hand-off views, ``signoff run --release``, the strict antenna reading and
-the kit's extra DRC rules at the top were not run on this build. The recorded
+The hand-off views, ``signoff run --release``, the floorplan targets, the
+strict antenna reading and the kit's extra DRC rules at the top were not run
+on this build. The recorded
 figures that ``--record`` wrote to runs/signoff.csv in the build's clone were
 not committed, because neither level signed off.

@@ -32,12 +32,12 @@ both levels, one bus rule and the top's shift-mode constraints (runs/repairs_1_0
 
 Each fault has a run that fails on the RTL of release 1.0: test=shot_binding (restart race) and test=abort_race
 in the testbench, the shot train of test=shot_binding at the former 200 ns, and the held-register check's failing
-case. The flat check reads the shift-mode word ports from the pin (runs/build_79b3e2f.rst).
+case. The flat check reads the shift-mode word ports from the pin and meets their hold (runs/build_79b3e2f.rst).
 
 One `make -j2 -k signoff SIGNOFF_RUN_FLAGS=--record` of commit 79b3e2f laid out both levels once more
 (runs/build_79b3e2f.rst, excerpts in runs/excerpts/build_79b3e2f_*.txt). Both levels passed the bench, coverage,
 mutants, equivalence, DRC, LVS, antennas and IR drop, and the stop-restart run on 2,048-row lines passed. Two faults
-stop sign-off:
+stop sign-off, and the flat check fails:
 
 - **Partition: clock-pin slew 159.5 ps at the typical corner (limit 150) at 2 of 4,626 registers**, the far pair of
   a descriptor clock leaf. Commit 783bcc6 copies such a leaf buffer beside its far registers in the last repair
@@ -47,6 +47,8 @@ stop sign-off:
   of slew) through a buf_1 chain to the crossbar's data enables. The top's one repair round read +0.142 ns before
   routing and -0.098 ns after. No repair was tried. The top's feed points also moved with the 0.44 um wider
   partition, and commit f258e2e holds them.
+- **Flat check: setup -0.316 ns on the same path and core clock skew 0.745 ns** (limit 0.6) in the functional mode
+  at the slow corner. Shift mode passes at both corners, the word ports' hold from the top's pin by 33 ps.
 
 The next build is a whole `make -j2 -k signoff SIGNOFF_RUN_FLAGS=--record` with both fixes. No ECO script or patch
 of an earlier layout stands outside the build: every repair on the routed databases is a stage of `make signoff`.
