@@ -193,10 +193,13 @@ top-feeds-check:
 # second meets both (runs/part_09_leaf_regroup.rst, run 20).
 #
 # The top's round also puts a strong buffer at each partition output whose net
-# reaches more than 2.0 ns of slew at a load (the release build's routed top
-# left ten row_data nets of 720 to 1,000 um at 2.58 to 2.86 ns), and balances
-# its core clock on the extracted layout (flow/scripts/eco_clock_top.tcl),
-# from the partition's slow view.
+# reaches more than 0.8 ns of slew at a load. A partition's output drivers are
+# small: row_valid's view gives 3.85 ns at 1 fF and 4.81 ns at its routed load
+# of 171 fF (1.07 ns of slew), the resizer can't rebuffer a block's output
+# (RSZ-0075), and the build of commit 79b3e2f, with the threshold at 2.0 ns,
+# missed setup by 0.098 ns on that net. The round then balances its core
+# clock on the extracted layout (flow/scripts/eco_clock_top.tcl), from the
+# partition's slow view.
 #
 # The partition's third round only evens out its register clock arrivals on
 # the extracted tree (flow/scripts/eco_clock_part.tcl), within the window of
@@ -240,7 +243,7 @@ $(eval $(call ECO_ROUND,part,base,eco1,0.10,,,,))
 $(eval $(call ECO_ROUND,part,eco1,eco2,0.10,,,,))
 $(eval $(call ECO_ROUND,part,eco2,eco_clock,0.10,,,,$(PART_CLOCK_SPREAD)))
 $(eval $(call ECO_ROUND,part,eco_clock,eco,0.10,do-gds,,,,0.20))
-$(eval $(call ECO_ROUND,top,$(TOP_VARIANT),eco,0.10,do-gds,2.0,$(TOP_VIEWS)/rdg_part_slow.lib))
+$(eval $(call ECO_ROUND,top,$(TOP_VARIANT),eco,0.10,do-gds,0.8,$(TOP_VIEWS)/rdg_part_slow.lib))
 
 $(PART_ECO)/6_final.gds: $(PART_ECO)/6_final.odb
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb
