@@ -35,9 +35,29 @@ proc eco_delay_pin {block pin target step} {
     utl::info FLW 981 [format "%s: %d cells, arrival %.3f ns, target %.3f ns" $pin $added [eco_arrival $pin] $target]
 }
 
+# Arrivals are compared without the OCV derate, as the flat check reads them.
+# The view's shortest path was written under the early derate and its longest
+# under the late one (the view's constraints, views.sdc beside it), so both
+# are taken back to nominal. With the late derate on the top's registers and
+# not on the view's middle, the build of commit 79b3e2f put the top's
+# registers about 0.2 ns ahead of the middle of the partitions' (flat: top
+# 3.720 to 4.047 ns, partitions 3.930 to 4.465 ns, skew 0.745 ns).
+set_timing_derate -early 1.0
+set_timing_derate -late  1.0
+set derates {early 1.0 late 1.0}
+set stream [open [file join [file dirname $::env(ECO_PART_VIEW)] views.sdc]]
+foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s*$} $line -> kind value]} {
+        dict set derates $kind $value
+    }
+}
+close $stream
+
 # Partition registers behind the pin, from the slow view
 source [file join [file dirname [info script]] clock_view.tcl]
 lassign [view_tree_latency $::env(ECO_PART_VIEW) core_clk] shortest longest
+set shortest [expr {$shortest / [dict get $derates early]}]
+set longest  [expr {$longest / [dict get $derates late]}]
 set middle [expr {($shortest + $longest) / 2.0}]
 
 set pins {}
@@ -50,7 +70,7 @@ foreach inst [$block getInsts] {
 set latest [tcl::mathfunc::max {*}[lmap pin $pins {eco_arrival $pin}]]
 set median [top_register_median]
 set target [expr {max($latest, $median - $middle)}]
-utl::info FLW 980 [format "Partition pins latest %.3f ns, top registers' median %.3f ns, registers %.3f to %.3f ns behind the pin" \
+utl::info FLW 980 [format "Partition pins latest %.3f ns, top registers' median %.3f ns, registers %.3f to %.3f ns behind the pin, nominal" \
     $latest $median $shortest $longest]
 
 foreach pin $pins {
@@ -64,6 +84,9 @@ if {[$block findITerm $head] eq "NULL"} {
 } elseif {$shortfall > $step} {
     eco_delay_pin $block $head [expr {[eco_arrival $head] + $shortfall}] $step
 }
-utl::info FLW 982 [format "Top registers' median %.3f ns, partition registers %.3f to %.3f ns" \
+utl::info FLW 982 [format "Top registers' median %.3f ns, partition registers %.3f to %.3f ns, nominal" \
     [top_register_median] [expr {$target + $shortest}] [expr {$target + $longest}]]
 global_connect
+# The constraints set the derate again
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]

@@ -33,8 +33,20 @@ if {$dropped == 0} {
 
 load_design $stem.odb views.sdc
 
-if {[file exists $::env(RESULTS_DIR)/$stem.spef]} {
-    read_spef $::env(RESULTS_DIR)/$stem.spef
+# The slow and fast views read the copies of the extraction that the corner
+# report scales to sign-off's capacitance at that corner (corner_report.tcl):
+# from the nominal extraction, the slow view of the build of commit 79b3e2f
+# gave the core registers 2.155 to 2.728 ns behind the pin, where the flat
+# check, on sign-off's extraction, read about 0.2 ns more.
+set spef $::env(RESULTS_DIR)/$stem.spef
+if {[file exists $spef] && [env_var_exists_and_non_empty CORNERS]} {
+    set spef $::env(RESULTS_DIR)/${stem}_$::env(CORNERS).spef
+    if {![file exists $spef]} {
+        utl::error FLW 972 "[file tail $spef] is missing: run the corner report of this variant first"
+    }
+}
+if {[file exists $spef]} {
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
