@@ -9,8 +9,8 @@ banks, so the chip sees one rectangle with its pins on the north and south
 edges and its supply on TopMetal2. Both levels are rebuilt from this
 repository by the same make targets, and both are signed off by ``signoff``.
 
-The figures in this guide come from the release build of commit 3b934b5,
-one ``make signoff`` from a clean checkout in which both levels signed off,
+The figures in this guide come from the build of commit 28d3e03, one
+``make signoff`` from a clean checkout in which both levels signed off,
 and each table names the run that gave it. The outline and pin tables are
 generated from the databases (section 7.3), and the other per-run figures
 stand in tables of their own, so that a new build replaces the tables and
@@ -23,23 +23,22 @@ leaves the text.
 --------
 
 The runs that this guide is taken from are listed below. Both levels come
-from the release build, one ``make -j2 -k signoff`` of commit 3b934b5 from a
+from the build of commit 28d3e03, one ``make -j2 -k signoff`` from a
 clean checkout with an empty build folder, on 15 cores (section 7.1). Each
 level was signed off whole by ``signoff run``.
 
 ========  =============  =======  ===========================================
 Level     Run            Commit   Verdict
 ========  =============  =======  ===========================================
-rdg_part  release build  3b934b5  SIGNOFF PASS, 30 checks
-rdg_top   release build  3b934b5  SIGNOFF PASS, 31 checks
+rdg_part  build          28d3e03  SIGNOFF PASS, 29 checks
+rdg_top   build          28d3e03  SIGNOFF PASS, 30 checks
 ========  =============  =======  ===========================================
 
 Both runs compared the locked limits. ``signoff run --release`` on the same
 build passed all 30 checks of the partition and all 31 of the top.
 
-The partition's flow repeats the routed database of partition run 20, and
-an earlier clean build of commit 4bd3888 gave the same figures in every
-sign-off check. The repair rounds on the routed layout of both levels are
+The partition's flow repeats the routed database of the build of commit
+79b3e2f up to its clock round. The repair rounds on the routed layout of both levels are
 given below with the worst slack of both modes at sign-off's corners after
 each step. Every
 round works on sign-off's parasitics of the step before.
@@ -48,26 +47,27 @@ round works on sign-off's parasitics of the step before.
 Level      Step        Cells added or     Setup (ns)  Hold (ns)
                        resized
 =========  ==========  =================  ==========  =========
-rdg_part   routed      none               -0.797      -0.043
-rdg_part   eco1        145                +0.055      +0.005
-rdg_part   eco2        21                 +0.052      +0.049
-rdg_part   eco_clock   48                 +0.005      -0.001
-rdg_part   eco         36                 +0.080      +0.047
-rdg_top    routed      none               +0.160      +0.039
-rdg_top    eco         94 (on 182 nets)   +0.223      +0.107
+rdg_part   routed      none               -0.761      +0.039
+rdg_part   eco1        97                 -0.300      +0.044
+rdg_part   eco2        11                 -0.037      +0.051
+rdg_part   eco_clock   22                 -0.035      +0.022
+rdg_part   eco         18                 +0.108      +0.051
+rdg_top    routed      none               -0.022      +0.083
+rdg_top    eco         267 (on 525 nets)  +0.120      +0.102
 =========  ==========  =================  ==========  =========
 
-The clock round read the partition's core registers at 2.358 to 3.304 ns on
-sign-off's extraction and set a window of 2.582 to 2.982 ns. It moved one
-branch buffer 694 um to its loads, whose registers it does not read again
-until the next round's extraction, and delayed 28 groups of early registers
-with 44 cells. The top was
+The clock round read the partition's core registers at 2.640 to 3.281 ns on
+sign-off's extraction and set a window of 2.695 to 3.095 ns. It moved one
+branch buffer 658 um to its loads, whose registers it does not read again
+until the next round's extraction, and delayed 19 groups of early registers
+with 19 cells. The last round copied one clock leaf buffer beside two far
+registers whose clock slew read 0.224 ns at the slow corner. The top was
 placed and routed on the views of the partition's round eco2, and its global
-route ended with no overflow at a worst slack of -0.008 ns.
+route ended with no overflow at a worst slack of +0.016 ns. Its repair round
+put a buf_8 at 206 partition outputs whose nets reached 0.8 ns of slew.
 
-The project's own checks did not start within the build, because the target
-lacked an order that commit 28c89eb added. They were run afterwards on the
-same build by ``make -f checks/checks.mk checks`` and all passed.
+The project's own checks ran within the build after both sign-offs and all
+passed.
 
 1.2 Partition outline and pins
 ------------------------------
@@ -124,11 +124,11 @@ from the project's targets check on the runs of section 1.1.
 ===================================  =====================================  ========================
 Figure                               Value                                  Run
 ===================================  =====================================  ========================
-channel u_part0 to u_part1           29.9 um, plain                         release build
-channel u_part2 to u_part3           29.9 um, plain                         release build
-stem, u_part1 to u_part2             449.9 um                               release build
-partition utilization                51.4% signed (target 52% within 2)     release build
-partition placed cells               31,661                                 release build
+channel u_part0 to u_part1           29.9 um, plain                         build 28d3e03
+channel u_part2 to u_part3           29.9 um, plain                         build 28d3e03
+stem, u_part1 to u_part2             449.9 um                               build 28d3e03
+partition utilization                51.5% signed (target 52% within 2)     build 28d3e03
+partition placed cells               32,016                                 build 28d3e03
 ===================================  =====================================  ========================
 
 2 Layers and supply
@@ -138,7 +138,7 @@ partition placed cells               31,661                                 rele
 ----------
 
 The layers that each level takes and leaves are given below. The partition's
-abstract of the release build blocks every layer from Metal1 to TopMetal1 over
+abstract of the build blocks every layer from Metal1 to TopMetal1 over
 the block, except its pins and two empty strips inside the core margin
 (6.6 um at the west edge and 10.4 um at the east edge), so the top routes
 nothing across a partition below TopMetal2.
@@ -192,20 +192,19 @@ are given below. Sign-off solves each level statically with ideal supplies,
 the partition fed over its TopMetal1 pins and the top at the feed points of
 section 2.2. All of them are estimates. Their currents come from the power of
 section 2.4, which rests on the typical corner and the SRAMs' typical views,
-and the top counts each partition as one instance of 33.47 mW on its
+and the top counts each partition as one instance of 33.83 mW on its
 abstract's pins.
 
 =========  ====  ===================  =====  ===========================================  =====================================  ================
 Level      Rail  Drop                 Limit  Worst place                                  Fed at                                 Run
 =========  ====  ===================  =====  ===========================================  =====================================  ================
-rdg_part   VDD   0.051% (0.61 mV)     2.0%   clkbuf_5_2_0_core_clk_regs (709.40, 543.87)  15 TopMetal1 pins                      release build
-rdg_part   VSS   0.050% (0.59 mV)     2.0%   clkbuf_4_0_0_core_clk_regs (317.24, 797.88)  15 TopMetal1 pins                      release build
-rdg_top    VDD   0.626% (7.51 mV)     1.0%   clkload10 (2617.20, 2343.09)                 80 points on 40 straps                 release build
-rdg_top    VSS   0.616% (7.39 mV)     1.0%   clkbuf_7_107__f_core_clk_regs (2869.20,      82 points on 41 straps                 release build
-                                             2377.23)
+rdg_part   VDD   0.042% (0.51 mV)     2.0%   rebuffer8714 (707.97, 891.91)                15 TopMetal1 pins                      build 28d3e03
+rdg_part   VSS   0.050% (0.60 mV)     2.0%   clkbuf_2_0_1_core_clk_regs (393.56, 797.28)  15 TopMetal1 pins                      build 28d3e03
+rdg_top    VDD   0.619% (7.43 mV)     1.0%   delaybuf_0_core_clk (2626.32, 2282.61)       80 points on 40 straps                 build 28d3e03
+rdg_top    VSS   0.614% (7.37 mV)     1.0%   eco_clock_buf22864 (2653.20, 2279.73)        82 points on 41 straps                 build 28d3e03
 =========  ====  ===================  =====  ===========================================  =====================================  ================
 
-Added, the worst drops are 0.68% on VDD and 0.67% on VSS, against 3%.
+Added, the worst drops are 0.66% on VDD and 0.66% on VSS, against 3%.
 
 2.4 Power
 ---------
@@ -214,14 +213,14 @@ Power is taken on the testbench run test=workload in the functional mode at
 the typical corner (1.2 V, 25 C), with the activity of a simulation without
 cell delays, so glitch power is left out. The SRAMs' share comes from their
 typical views. The figures are therefore estimates. They are given below in
-mW. The top's macro share holds the four partitions at the 33.47 mW of their
+mW. The top's macro share holds the four partitions at the 33.83 mW of their
 own run and the two descriptor banks at 0.004 mW together.
 
 ========  =====  ========  =========  =======  =====  ==========  =============  ======  ==========================  ================
 Level     Total  Internal  Switching  Leakage  Clock  Sequential  Combinational  Macros  Energy over 290.0 us (nJ)   Run
 ========  =====  ========  =========  =======  =====  ==========  =============  ======  ==========================  ================
-rdg_part  33.47  26.64     6.83       0.009    8.53   8.81        3.79           12.34   9,707                       release build
-rdg_top   198.9  47.18     17.82      0.010    31.09  25.13       8.79           133.90  57,680                      release build
+rdg_part  33.83  26.84     6.98       0.009    8.92   8.78        3.79           12.34   9,810                       build 28d3e03
+rdg_top   199.1  46.14     17.60      0.010    29.55  25.08       9.12           135.32  57,729                      build 28d3e03
 ========  =====  ========  =========  =======  =====  ==========  =============  ======  ==========================  ================
 
 3 Clocks
@@ -242,22 +241,25 @@ the slow corner.
 Clock        Level     Slow      Typ      Fast     Port skew, slow             Run
              port      (ns)      (ns)     (ns)
 ===========  ========  ========  =======  =======  ==========================  ================
-core_clk     rdg_part  2.741     1.698    1.125    0.220 ns, 225 registers     release build
-word_clk     rdg_part  1.260     0.777    0.506    0.272 ns, 114 registers     release build
-core_clk     rdg_top   3.930     2.507    1.729    0.128 ns, 936 registers     release build
-ring_clk     rdg_top   0.629     0.396    0.265    0.012 ns, 114 registers     release build
-gN_word_clk  rdg_top   none      none     none     no register at the top      release build
+core_clk     rdg_part  2.849     1.759    1.163    0.168 ns, 225 registers     build 28d3e03
+word_clk     rdg_part  1.246     0.769    0.501    0.251 ns, 114 registers     build 28d3e03
+core_clk     rdg_top   4.114     2.626    1.816    0.200 ns, 936 registers     build 28d3e03
+ring_clk     rdg_top   0.584     0.367    0.241    0.008 ns, 114 registers     build 28d3e03
+gN_word_clk  rdg_top   none      none     none     no register at the top      build 28d3e03
 ===========  ========  ========  =======  =======  ==========================  ================
 
 The top sees each partition through its timing views, which give the
-earliest and latest register clock behind each clock pin. The partition's
-views of the release build give the ranges below in ns.
+earliest and latest register clock behind each clock pin, the earliest under
+the early OCV derate and the latest under the late one. The views are
+written from the flow's extraction, scaled at the slow and fast corners to
+sign-off's capacitance. The partition's views of the build give the ranges
+below in ns.
 
 ========  =====================  =====================  =====================
 Pin       Slow                   Typ                    Fast
 ========  =====================  =====================  =====================
-core_clk  2.263 to 2.622         1.456 to 1.706         1.005 to 1.205
-word_clk  0.938 to 1.271         0.610 to 0.794         0.421 to 0.524
+core_clk  2.210 to 2.813         1.377 to 1.752         0.930 to 1.165
+word_clk  0.942 to 1.290         0.598 to 0.779         0.402 to 0.499
 ========  =====================  =====================  =====================
 
 3.2 Relations at the ports
@@ -301,45 +303,46 @@ through both levels (specification, section 9.10). The partition's own word
 tree is short, because its word logic sits under its pins. The top therefore
 delays each word clock ahead of its partition until the middle of the
 partition's tree meets the middle of the window, and delays each partition's
-core_clk pin to the latest of the four. The clock step of the release build
+core_clk pin to the latest of the four. The clock step of the build
 logged the arrivals below, on parasitics estimated from placement and the
 views of the partition's round eco2.
 
 ==================  ============  ============  =======
 Pin                 Arrival (ns)  Target (ns)   Cells
 ==================  ============  ============  =======
-u_part0/core_clk    1.590         1.607         0
-u_part1/core_clk    1.629         1.607         4
-u_part2/core_clk    1.639         1.607         4
-u_part3/core_clk    1.607         1.607         0
-u_partN/word_clk    1.206         1.197         4 each
+u_part0/core_clk    1.621         1.637         0
+u_part1/core_clk    1.656         1.637         4
+u_part2/core_clk    1.666         1.637         4
+u_part3/core_clk    1.637         1.637         0
+u_partN/word_clk    1.208         1.156         4 each
 ==================  ============  ============  =======
 
 The repair round balances the core clock again on sign-off's parasitics and
-the slow view of the partition's last round (``flow/scripts/eco_clock_top.tcl``).
-It brought u_part0 and u_part3 to 1.637 and 1.645 ns, against 1.611 and
-1.612 ns at u_part1 and u_part2, and delayed the top's register tree so that
-its median register moved from 3.821 to 4.113 ns, inside the partitions'
-3.875 to 4.234 ns.
+the slow view of the partition's last round (``flow/scripts/eco_clock_top.tcl``),
+with every arrival and the view's range taken without the OCV derate. It
+brought u_part0 and u_part3 to 1.536 and 1.569 ns, against 1.532 and
+1.535 ns at u_part1 and u_part2, and delayed the top's register tree so that
+its median register moved from 3.821 to 4.099 ns, inside the partitions'
+3.862 to 4.214 ns.
 
 The flat insertion over both levels is given below from the project's flat
 timing check, which reads both levels' netlists with sign-off's slow
-parasitics of each, without derate, on the release build of both levels.
+parasitics of each, without derate, on the build of both levels.
 
 =============  ==============  ==========  ==========================  ==========
 Clock          Insertion (ns)  Skew (ns)   Sinks (ns)                  Limits
 =============  ==============  ==========  ==========================  ==========
-core_clk       4.321           0.572       3.749 to 4.321              5.1 / 0.6
-g0_word_clk    2.497           0.359       2.138 to 2.497              4.6 / 0.5
-g1_word_clk    2.491           0.359       2.132 to 2.491              4.6 / 0.5
-g2_word_clk    2.490           0.359       2.131 to 2.490              4.6 / 0.5
-g3_word_clk    2.499           0.359       2.139 to 2.499              4.6 / 0.5
+core_clk       4.425           0.511       3.914 to 4.425              5.1 / 0.6
+g0_word_clk    2.464           0.350       2.115 to 2.464              4.6 / 0.5
+g1_word_clk    2.459           0.350       2.109 to 2.459              4.6 / 0.5
+g2_word_clk    2.459           0.350       2.109 to 2.459              4.6 / 0.5
+g3_word_clk    2.474           0.350       2.124 to 2.474              4.6 / 0.5
 =============  ==============  ==========  ==========================  ==========
 
-The top's registers lie at 3.749 to 3.998 ns and each partition's at most
-0.381 ns apart (3.884 to 4.321 ns over all four). Every word sink lies in the
-2.0 to 2.5 ns window, but the latest (2.499 ns in g3_word_clk) only 1 ps
-inside it, and the core skew is 0.028 ns short of its limit (section 8).
+The top's registers lie at 3.914 to 4.190 ns and each partition's at most
+0.460 ns apart (3.914 to 4.425 ns over all four). Every word sink lies in the
+2.0 to 2.5 ns window, the latest (2.474 ns in g3_word_clk) 26 ps inside it,
+and the core skew is 0.089 ns short of its limit.
 
 3.4 Stopping and restarting a word clock
 ----------------------------------------
@@ -417,18 +420,18 @@ alone, of the top over stand-in partitions and of the whole top.
 ==================  ==========  ===========  ======  ======  ================
 scan_in, scan_out   Block       Clock        Domain  Flops   Run
 ==================  ==========  ===========  ======  ======  ================
-5N                  u_partN     gN_word_clk  word    873     release build
-5N+1                u_partN     core_clk     core    934     release build
-5N+2                u_partN     core_clk     core    934     release build
-5N+3                u_partN     core_clk     core    934     release build
-5N+4                u_partN     core_clk     core    933     release build
-20, 21, 22          top         core_clk     core    1,246   release build
-23                  top         core_clk     core    1,244   release build
-24                  top         ring_clk     ring    118     release build
+5N                  u_partN     gN_word_clk  word    873     build 28d3e03
+5N+1                u_partN     core_clk     core    934     build 28d3e03
+5N+2                u_partN     core_clk     core    934     build 28d3e03
+5N+3                u_partN     core_clk     core    934     build 28d3e03
+5N+4                u_partN     core_clk     core    933     build 28d3e03
+20, 21, 22          top         core_clk     core    1,247   build 28d3e03
+23                  top         core_clk     core    1,245   build 28d3e03
+24                  top         ring_clk     ring    118     build 28d3e03
 ==================  ==========  ===========  ======  ======  ================
 
-The chains hold 23,532 scan flops in all. A partition keeps 18 flops plain
-and the top 6. The longest chain shifts in 1,246 x 40 ns = 49.8 us.
+The chains hold 23,536 scan flops in all. A partition keeps 18 flops plain
+and the top 6. The longest chain shifts in 1,247 x 40 ns = 49.9 us.
 
 5.2 Modes and tester set-up
 ---------------------------
@@ -513,10 +516,10 @@ each word clock by about 1.2 ns ahead of its partition.
 ------------------------
 
 ``make -j2 -k signoff`` builds both levels from a clean checkout and signs
-them off. The release build took 191 minutes on 15 cores. The partition
-took 84 minutes up to its last round and 65 more for its sign-off, while the
-top's flow ran beside it, the top's sign-off took 23 minutes, and the own
-checks and views 7. The steps are these.
+them off. The build of commit 28d3e03 took 199 minutes on 15 cores. The
+partition took 93 minutes up to its last round and 64 more for its sign-off,
+while the top's flow ran beside it, the top's sign-off took 23 minutes, and
+the own checks and views 10. The steps are these.
 
 1. The partition is built to GDS (flow variant base) and repaired on its
    routed database in two rounds, each on sign-off's parasitics of the
@@ -562,7 +565,7 @@ SPEF         sign-off's extraction at each of its corners, slow with maximum
 SDC          one file for each mode, functional and shift
 ===========  ====================================================================
 
-The views of the release build were built by ``make views`` and read back
+The views of the build were built by ``make views`` and read back
 against sign-off's timing with no miss at either level.
 
 7.3 Refreshing this guide
@@ -573,8 +576,8 @@ databases by ``doc/gen_pin_maps.tcl``, which finds every macro, port and
 supply pin by query. After a new release ``make pin-maps`` rewrites them,
 with the run of each level named on the command line::
 
-    make pin-maps PART_RUN="the release build (commit HASH)" \
-        TOP_RUN="the release build (commit HASH)"
+    make pin-maps PART_RUN="the build of commit HASH" \
+        TOP_RUN="the build of commit HASH"
 
 The other per-run tables are read from each level's
 build/signoff/NAME/report.json (IR drop with its worst place, power,
@@ -592,25 +595,24 @@ little margin.
 * The top's DRC ran the kit's main rules only. The kit's extra rules were
   left out (``decks.extra_rules = false`` in signoff/rdg_top.toml), as
   sign-off does for a design of over 10,000 cells, and the partition's own
-  run keeps and passes them. On top run 15's layout, whose floorplan is the
-  release build's, the whole deck with the extra rules found nothing. The
+  run keeps and passes them. On top run 15's layout, an earlier layout of
+  the same floorplan, the whole deck with the extra rules found nothing. The
   top's DRC and LVS took each partition and each descriptor bank as a black
   box, because the partition's own run passed on the same GDS.
 * The kit's antenna deck, changed to count no diode that only a higher
-  metal joins, marks three gates of the release build's top GDS above a
-  ratio of 220: the first gates of u_part1's desc_data[4] (383.7) and
-  desc_data[27] (264.4) inputs, both on Metal2, and the buf_8 wire22813 at
-  the top (261.0, Metal4). The top's diode beside each of the two partition
-  pins joins the net only through a higher metal. Sign-off's antenna check
-  and the kit's own deck pass them.
+  metal joins, was run on release 1.0's top GDS and not on this build's. It
+  marked three gates above a ratio of 220: the first gates of u_part1's desc_data[4] (383.7) and
+  desc_data[27] (264.4) inputs, both on Metal2, and a buf_8 on a crossbar
+  net at the top (261.0, Metal4). The top's diode beside each of the two
+  partition pins joins the net only through a higher metal. Sign-off's
+  antenna check and the kit's own deck pass them.
 * Neither level draws metal fill, and the kit's density rules were run at
   neither level. Fill and its density check belong to the chip.
 * Both levels meet their own timing sign-off, and flat timing of the whole
   top on the partitions' netlists meets setup and hold in both modes (setup
-  +0.090 ns, hold +0.045 ns), with the flat clock targets of section 3.3.
-  Two of those targets pass narrowly. The latest flat word clock sink
-  reaches 2.499 ns against the 2.5 ns window, 1 ps inside it, and the flat
-  core skew is 0.572 ns against 0.6 ns.
+  +0.108 ns, hold +0.039 ns), with the flat clock targets of section 3.3.
+  The flat hold of the word bus in shift mode, counted from the group clock
+  at the top's pin, is met by 39 ps at the fast corner.
 * Power is taken at the typical corner only, from a simulation without cell
   delays and the SRAMs' typical views, and the descriptor banks' share is
   very small. Power and IR drop are estimates, and the top's drop rests on
@@ -618,7 +620,8 @@ little margin.
 * IR drop is static only. Neither dynamic drop nor electromigration was
   judged.
 * The extraction rules of the kit are nominal only. The slow and fast
-  corners scale their capacitance by 1.12 and 0.88.
+  corners scale their capacitance by 1.12 and 0.88, and the partition's
+  views are written from the flow's extraction scaled so.
 * The kit's fast SRAM views are characterized at -55 C, the cells at -40 C,
   and both are read for the fast corner.
 * The clock round moved the partition's registers by buffers ahead of

@@ -352,3 +352,21 @@ its record (release_1_0.rst, section 3).
      - 0
      - 0
      - 692,856
+   * - build_28d3e03 (repairs of release 1.0)
+     - rdg_part
+     - make signoff from an empty build, four rounds on the routed layout with a clock leaf copy in the last, whole sign-off and --release: PASS
+     - +0.108
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 563,796
+   * - build_28d3e03 (repairs of release 1.0)
+     - rdg_top
+     - make signoff from an empty build, one repair round with 206 partition outputs buffered, whole sign-off and --release: PASS (main DRC rules)
+     - +0.121
+     - 0.00
+     - +0.091
+     - 0
+     - 0
+     - 684,350

@@ -3,8 +3,8 @@ Repairs of release 1.0: shot binding, abort and word reset
 
 Five faults of release 1.0 (commit 3b934b5) were repaired together in the
 RTL of both levels, in one bus rule and in the top's shift-mode constraints.
-Each level was then laid out once more, and neither signed off yet
-(build_79b3e2f.rst). This record gives
+Each level was then laid out once more (build_79b3e2f.rst), and after three
+flow changes both signed off (build_28d3e03.rst). This record gives
 each fault, the run that shows it and the run after the repair. Runs are the
 testbench's, built with Verilator 5.046 as the testbench document gives,
 unless the line says otherwise.
@@ -119,5 +119,5 @@ flat timing check, over the partitions' netlists, took a partition word
 register's clock pin 2.1 to 2.5 ns behind the top's pin, so its shift-mode
 hold on these ports started about 2.3 ns later than the tester may change
 them. They now count from the clock at the pin, as in the functional mode
-(commit 552fba1). The flat check of the build of commit 79b3e2f reads them
-so (build_79b3e2f.rst, section 3).
+(commit 552fba1). The flat check of the build of commit 28d3e03 reads them
+so and meets their hold by 39 ps (build_28d3e03.rst, section 5).

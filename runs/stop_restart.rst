@@ -13,7 +13,10 @@ one: its RECORD and CHECK lines are those of the tables below, unchanged, and
 it simulated 456 us in 22.6 s. The release build of commit 3b934b5 ran it
 again inside ``make signoff``, with the same lines, in 34.4 s beside the
 partition's flow, and its failing case (a core receiver that takes no new
-pointer reference after a restart) failed there as it must.
+pointer reference after a restart) failed there as it must. The build of commit
+28d3e03, with the repairs of release 1.0, ran it again inside ``make
+signoff`` in 27.6 s with every CHECK line passing, and its failing case failed
+again.
 
 Eight lines are gathered one after another, each from one aperture of 32
 lanes on two groups. The word sources send without a break, and the

@@ -6,17 +6,26 @@ front-end group each into per-element sample rings and read them back at per-ele
 (rdg_top, two 512x64 single-port descriptor SRAMs) steers the samples into 32 aperture lanes and sends one depth row
 per beat to the beamformer on a 466-bit valid/ready stream. Descriptors and control arrive over a register ring.
 
-![Top level after detailed route and its repair round (release build of commit 3b934b5)](runs/pictures/top_release_small.png)
+![Top level after detailed route and its repair round (build of commit 28d3e03)](runs/pictures/top_build_28d3e03_small.png)
 
 The specification is doc/spec.rst, the port and register view doc/interface.rst, the synchronizer MTBF table
 doc/mtbf.rst, the design review table doc/design_review.rst, and the integration guide for the chip (outline,
 pins, supply, clocks, resets, scan and hand-off views of both levels) doc/integration.rst. Implementation runs are
-recorded in runs/, the release build in runs/release_1_0.rst and the stop-restart run in runs/stop_restart.rst.
+recorded in runs/: the signed-off build in runs/build_28d3e03.rst, the repairs of release 1.0 in
+runs/repairs_1_0_1.rst, release 1.0 in runs/release_1_0.rst and the stop-restart run in runs/stop_restart.rst.
 
-## Repairs since release 1.0
+## Status
 
-**Neither level of the repaired design is signed off yet.** Five faults of release 1.0 are repaired in the RTL of
-both levels, one bus rule and the top's shift-mode constraints (runs/repairs_1_0_1.rst):
+**Both levels of commit 28d3e03 are signed off.** One `make -j2 -k signoff SIGNOFF_RUN_FLAGS=--record` ran from a
+clean clone of it with an empty build folder and passed end to end in 199 minutes (runs/build_28d3e03.rst). It
+gave SIGNOFF PASS at both levels (partition 29 checks, top 30, the locked limits compared at both), the project's own
+checks passed (scan shift, four-state reset, held registers, flat timing in both modes at both corners, flat clock
+trees, floorplan targets), the stop-restart run on 2,048-row lines passed with its failing case failing, and the
+hand-off views were built and read back with no miss. `signoff run signoff/NAME.toml --release` then passed at both
+levels on the same build. signoff/pending is empty, and runs/signoff.csv holds this build's figures.
+
+Commit 28d3e03 holds the repairs of five faults of release 1.0 (commit 3b934b5) in the RTL of both levels, in one
+bus rule and in the top's shift-mode constraints (runs/repairs_1_0_1.rst):
 
 - A partition whose group was down when its line started gets line_abort in the next cycle. It used to run data
   rows on its shot base from before its word reset when its group came up before line_start reached it.
@@ -32,44 +41,19 @@ both levels, one bus rule and the top's shift-mode constraints (runs/repairs_1_0
 
 Each fault has a run that fails on the RTL of release 1.0: test=shot_binding (restart race) and test=abort_race
 in the testbench, the shot train of test=shot_binding at the former 200 ns, and the held-register check's failing
-case. The flat check reads the shift-mode word ports from the pin and meets their hold (runs/build_79b3e2f.rst).
+case. The flat check reads the shift-mode word ports from the pin and meets their hold by 39 ps.
 
-One `make -j2 -k signoff SIGNOFF_RUN_FLAGS=--record` of commit 79b3e2f laid out both levels once more
-(runs/build_79b3e2f.rst, excerpts in runs/excerpts/build_79b3e2f_*.txt). Both levels passed the bench, coverage,
-mutants, equivalence, DRC, LVS, antennas and IR drop, and the stop-restart run on 2,048-row lines passed. Two faults
-stop sign-off, and the flat check fails:
+The first layout of the repairs (commit 79b3e2f, runs/build_79b3e2f.rst) failed one clock slew at the partition,
+setup by 0.098 ns at the top and the flat core skew. Three flow changes closed them: a copy of a slow clock leaf's
+buffer beside its far registers in the partition's last round (783bcc6), a buf_8 at every partition output whose
+net reaches 0.8 ns of slew in the top's round (fc3b8a5), and partition views written from the extraction scaled to
+each corner with a top clock balance on nominal arrivals (28d3e03). No ECO script or patch of an earlier layout
+stands outside the build: every repair on the routed databases is a stage of `make signoff`.
 
-- **Partition: clock-pin slew 159.5 ps at the typical corner (limit 150) at 2 of 4,626 registers**, the far pair of
-  a descriptor clock leaf. Commit 783bcc6 copies such a leaf buffer beside its far registers in the last repair
-  round. Run as that round on the build's own database, it passed clocks, slack and parasitics (107 ps, setup
-  +0.108 ns, hold +0.051 ns), but no whole build has run with it.
-- **Top: setup -0.098 ns at the slow corner** on 2 of 11,203 endpoints, from u_part0's row_valid (171 fF at 1.07 ns
-  of slew) through a buf_1 chain to the crossbar's data enables. The top's one repair round read +0.142 ns before
-  routing and -0.098 ns after. No repair was tried. The top's feed points also moved with the 0.44 um wider
-  partition, and commit f258e2e holds them.
-- **Flat check: setup -0.316 ns on the same path and core clock skew 0.745 ns** (limit 0.6) in the functional mode
-  at the slow corner. Shift mode passes at both corners, the word ports' hold from the top's pin by 33 ps.
-
-The next build is a whole `make -j2 -k signoff SIGNOFF_RUN_FLAGS=--record` with both fixes. No ECO script or patch
-of an earlier layout stands outside the build: every repair on the routed databases is a stage of `make signoff`.
-
-## Release 1.0
-
-**Both levels of commit 3b934b5 are signed off.** Release 1.0 is commit 3b934b5, whose RTL, bus rules and
-figures this section gives. One `make -j2 -k signoff` ran from a clean clone
-of it with an empty build folder and passed end to end in 191 minutes. It gave SIGNOFF PASS at both levels (partition
-30 checks, top 31, the locked limits compared at both), the project's own checks passed on it (scan shift, four-state
-reset, flat timing in both modes at both corners, flat clock trees, floorplan targets), the stop-restart run on
-2,048-row lines passed with its failing case failing, and the hand-off views were built and read back with no miss.
-`signoff run signoff/NAME.toml --release` then passed at both levels on the same build. signoff/pending is empty.
-
-An earlier clean build of commit 4bd3888 gave the same sign-off figures, but under `make -j2` its own checks started
-before the partition's final database existed, so that target failed at its end. Commit 28c89eb runs the checks in a
-make of their own after both sign-offs, and the build of 3b934b5 repeats every figure of both sign-off reports and
-of the own checks exactly (runs/release_1_0.rst).
+## Targets
 
 The table gives each target with its measured figure. Unless the row says otherwise, the figure comes from the
-release build of 3b934b5 (runs/release_1_0.rst, excerpts in runs/excerpts/release_*.txt).
+build of 28d3e03 (runs/build_28d3e03.rst, excerpts in runs/excerpts/build_28d3e03_*.txt).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -78,66 +62,68 @@ release build of 3b934b5 (runs/release_1_0.rst, excerpts in runs/excerpts/releas
 | Line and branch coverage | 90% | 100% and 100% at both levels | both sign-offs |
 | Mutants caught | the locked bars | top 30 of 30 and 18 of 20, partition 27 of 30 and 20 of 20 | both sign-offs |
 | Stop-restart, full 2,048-sample lines | no sample lost | 12 restarts, 12 first lines intact | make stop-restart-full |
-| Partition sign-off, whole run | SIGNOFF PASS | **PASS**, 30 checks; --release PASS, 30 checks | signoff run |
-| Partition setup / hold, both modes | 0 ns | +0.080 / +0.047 ns | signoff run |
-| Partition clock slew, typical | 150 ps | 95 ps | signoff run |
-| Partition static IR drop | 2.0% | 0.051% | signoff run |
+| Partition sign-off, whole run | SIGNOFF PASS | **PASS**, 29 checks; --release PASS, 30 checks | signoff run |
+| Partition setup / hold, both modes | 0 ns | +0.108 / +0.051 ns | signoff run |
+| Partition clock slew, typical | 150 ps | 107 ps | signoff run |
+| Partition static IR drop | 2.0% | 0.050% | signoff run |
 | Partition DRC / LVS / antenna | clean | clean, with the kit's extra DRC rules | signoff run |
-| Partition power, test=workload | | 33.47 mW | signoff run |
-| Partition outline | 1:1.7, at most 2.45 mm2 | 1,175.4 x 1,985.6 um die (1:1.689, 2.334 mm2) | make checks-targets |
-| Partition utilization | 52% within 2 points | 51.4% at sign-off | make checks-targets |
+| Partition power, test=workload | | 33.83 mW | signoff run |
+| Partition outline | 1:1.7, at most 2.45 mm2 | 1,175.8 x 1,985.6 um die (1:1.689, 2.335 mm2) | make checks-targets |
+| Partition utilization | 52% within 2 points | 51.5% at sign-off | make checks-targets |
 | Partition repair rounds on the routed layout | at most one | three, and a clock round (see Open) | flow logs |
-| Top sign-off, whole run | SIGNOFF PASS | **PASS**, 31 checks; --release PASS | signoff run |
-| Top setup / hold, both modes | 0 ns | +0.223 / +0.107 ns | signoff run |
-| Top static IR drop | 1.0% | 0.626% | signoff run |
-| Top power, test=workload, with the partitions | | 198.9 mW | signoff run |
+| Top sign-off, whole run | SIGNOFF PASS | **PASS**, 30 checks; --release PASS, 31 checks | signoff run |
+| Top setup / hold, both modes | 0 ns | +0.121 / +0.091 ns | signoff run |
+| Top clock slew, typical | 150 ps | 98 ps | signoff run |
+| Top static IR drop | 1.0% | 0.619% | signoff run |
+| Top power, test=workload, with the partitions | | 199.1 mW | signoff run |
 | Top DRC / LVS / antenna | clean | clean; DRC with the kit's main rules only (see Open) | signoff run |
-| Top outline | at most 13.0 mm2 | 5,233.8 x 2,409.0 um die (12.61 mm2) | signoff run |
+| Top outline | at most 13.0 mm2 | 5,235.7 x 2,409.0 um die (12.61 mm2) | signoff run |
 | Top plain channels | 30 um | 29.9 um and 29.9 um | make checks-targets |
-| Core clock insertion / skew, flat | 5.1 / 0.6 ns | 4.321 / 0.572 ns | make checks-flat |
-| Word clock skew and window, flat | 0.5 ns, 2.0 to 2.5 ns | 0.359 ns, 2.131 to 2.499 ns | make checks-flat |
-| Flat setup / hold, both modes | 0 ns | +0.090 / +0.045 ns | make checks-flat |
-| Scan shift through every chain | all chains | all 25 pass (23,532 flops) | make checks-scan |
+| Core clock insertion / skew, flat | 5.1 / 0.6 ns | 4.425 / 0.511 ns | make checks-flat |
+| Word clock skew and window, flat | 0.5 ns, 2.0 to 2.5 ns | 0.350 ns, 2.109 to 2.474 ns | make checks-flat |
+| Flat setup / hold, both modes | 0 ns | +0.108 / +0.039 ns | make checks-flat |
+| Scan shift through every chain | all chains | all 25 pass (23,536 flops) | make checks-scan |
 | No control output unknown after reset | none | none | make checks-xprop |
 
 ## Open
 
-signoff/pending is empty. The repaired design's partition clock slew and top setup, above, keep it from sign-off.
-The items below were found on release 1.0 and were not judged again on the build of 79b3e2f:
+signoff/pending is empty. These items stand on the build of 28d3e03, or were found earlier and not judged again:
 
 - **The top's DRC ran the kit's main rules only.** signoff/rdg_top.toml sets decks.extra_rules = false, as sign-off
   itself does at a release of over 10,000 cells, because the latch-up part of the extra rules (LU.c and LU.c1) had not
   finished after 180 minutes on top run 15's die. Run again on top run 15's GDS at low priority with the extra
   rules (`signoff run --only drc`, flow of commit 7fa4e76), the whole deck found nothing, the latch-up part after
-  229 minutes. They were not run on the release build's top, whose layout differs from run 15's, and the
-  partition's own run keeps and passes all of them. The top's DRC and LVS take each partition as a black box, because
-  its own run passed on the same GDS. The kit's density rules were run at neither level, since no metal fill is drawn.
-- **Antenna ratios over 220 under the kit's strict antenna rules.** The kit's antenna deck, with no diode counted
-  that only a higher metal joins, was run on the release build's top GDS (partitions included), outside `make
-  signoff`. It marks the gates of 7 cells over the ratio of 200: four up to 204.2, and three above the 220 that may stand,
-  namely the first gates of u_part1's desc_data[4] (383.7) and desc_data[27] (264.4) inputs, both on Metal2, and the
-  buf_8 wire22813 on u_xbar.g_gather[0].u_gather.row_data[67] at the top (261.0, Metal4). The top's diode beside each
-  of the two partition pins is joined to the net only through a higher metal. Sign-off's antenna check and the kit's
-  own deck pass them, because they count a driver or diode joined by a higher metal. No repair was made in this
-  release.
-- **Thin margins in the flat clock targets.** The word clock sinks end at 2.499 ns against the 2.5 ns window, and the
-  flat core skew is 0.572 ns against 0.6 ns (top run 15 over partition run 21 had 2.482 and 0.555 ns).
-- **Repair rounds at the partition: three, and a clock round.** In the release build the first round already met
-  setup and hold at sign-off's corners (+0.055 / +0.005 ns), where run 20's had not, but the flow still runs the
-  second one. The aim of one round is not met. The top's standard-cell area grew by 23.2% from its scan netlist
-  to sign-off, above the 15 to 20% that the tree and repairs usually take on this kit; the partition's grew by 10.9%.
-  Most of the top's growth is its clock tree, built of sg13g2_buf_16 alone (the flow's default buffer list; 9.7% of
-  the scan area), and the buffers that timing-driven global placement keeps, mostly buf_1 on long nets (9.9%). Top
-  run 16 built the tree of buf_8 on the same placement and took 23,912 um2 off (growth 18.9%), but widened the top
-  registers' spread from 0.249 to 0.355 ns, so the flat core skew (0.648 ns) and flat setup (-0.059 ns) failed. It was
-  not adopted (runs/top_12_buf8_tree.rst).
+  229 minutes. They were run neither on release 1.0's top nor on this build's, whose layouts differ from run 15's,
+  and the partition's own run keeps and passes all of them. The top's DRC and LVS take each partition as a black
+  box, because its own run passed on the same GDS. The kit's density rules were run at neither level, since no metal
+  fill is drawn.
+- **Antenna ratios over 220 under the kit's strict antenna rules, found on release 1.0.** The kit's antenna deck,
+  with no diode counted that only a higher metal joins, was run on release 1.0's top GDS (partitions included),
+  outside `make signoff`, and not on this build's. It marked the gates of 7 cells over the ratio of 200: four up to
+  204.2, and three above the 220 that may stand, namely the first gates of u_part1's desc_data[4] (383.7) and
+  desc_data[27] (264.4) inputs, both on Metal2, and a buf_8 on a crossbar row_data net at the top (261.0, Metal4).
+  The top's diode beside each of the two partition pins is joined to the net only through a higher metal.
+  Sign-off's antenna check and the kit's own deck pass them, because they count a driver or diode joined by a higher
+  metal. No repair has been made.
+- **Thin margins.** The flat word hold in shift mode, counted from the group clock at the top's pin, is met by 39 ps,
+  and the partition's hold by 51 ps at the fast corner.
+- **Repair rounds at the partition: three, and a clock round.** The flow still runs two repair rounds, the clock round
+  and a last round, where the aim is one. The top's standard-cell area grew by about 23% from its scan netlist to
+  sign-off in release 1.0, above the 15 to 20% that the tree and repairs usually take on this kit, mostly in its
+  clock tree of sg13g2_buf_16 and the buf_1 that timing-driven global placement keeps on long nets. A tree of buf_8
+  widened the top registers' spread and was not adopted (runs/top_12_buf8_tree.rst).
 - **The clock round's causes stay in the tree step**, which still stands a branch buffer at its H-tree tap and
-  balances gated subtrees on placement estimates only.
+  balances gated subtrees on placement estimates only. The top's tree step (flow/scripts/clock_balance_top.tcl) compares the
+  view's range with its own arrivals as the repair round did before commit 28d3e03, and only the repair round's
+  balance compares nominal arrivals.
 - Mutant survivors: the partition's three lost resets and two top survivors stand with their arguments in the
   testbench document, section 6; two of the partition's (refill, and shot_valid in scan mode) are read before their
   first load but reach no port of rdg_top, so no test could be written.
 - Acceptance rule: a shot shorter than its line is a stated condition that no logic detects, and the age bound of
   220 rests on measurement with no margin (design review, third review).
+- Fault 3 of the repairs is mended by a bus rule and not by logic, so its test, the shot train at the rules' least
+  interval, passes on the RTL of release 1.0 at 300 ns. Fault 4 cannot show at the ports, and its test is the own
+  held-register check. Fault 5 has no testbench test, and the flat check reads the fixed constraints.
 
 ## RTL freeze
 
@@ -147,9 +133,8 @@ multiply in two cycles (top run 12's sign-off, setup -0.390 ns into half_q), and
 partition whose group was down at the line start, an ABORT in the starting cycle, and the word reset of the held shot
 base; runs/repairs_1_0_1.rst). The partition's outline is
 set by the floorplan step from the scan netlist's cell area, a growth factor of 1.18 and 52% utilization (section
-9.8 of the specification): core 1,155.4 x 1,965.6 um, die 1,175.4 x 1,985.6 um (2.334 mm2). The top's core is
-5,213.8 x 2,389.0 um (die 12.61 mm2) with the four partitions in a row, 29.9 um channels, a 450 um stem and a
-380 um band.
+9.8 of the specification), with a 10 um margin: die 1,175.8 x 1,985.6 um (2.335 mm2). The top's die is 5,235.7 x
+2,409.0 um (12.61 mm2) with the four partitions in a row, 29.9 um channels, a 450 um stem and a 380 um band.
 
 ## Tools
 
@@ -166,10 +151,10 @@ partition's flow through placement with its floorplan and scan check, `signoff r
 failing cases of the project's own checks (about 12 minutes). `make -j2 -k signoff` rebuilds both levels to GDS,
 with the timing repair rounds on each routed database, runs `signoff run` at each level, then the project's own
 checks on the final netlists (`make -f checks/checks.mk checks` runs them alone on a finished build), and the bench's
-stop-restart run on lines of 2,048 rows (`make stop-restart-full`, 25 to 35 s). The release build took 191 minutes on
-15 cores: the partition's flow to its last round 84 minutes and its sign-off 65, the top's flow 99 minutes from
+stop-restart run on lines of 2,048 rows (`make stop-restart-full`, 25 to 35 s). The build of 28d3e03 took 199 minutes
+on 15 cores: the partition's flow to its last round 93 minutes and its sign-off 64, the top's flow 96 minutes from
 synthesis (started on the partition's second round, beside its last rounds and sign-off), the top's sign-off 23,
-and the own checks and views 7. Each level's verdict is kept in
+and the own checks and views 10. Each level's verdict is kept in
 build/signoff/NAME.status, and the target fails if either failed or the stop-restart run failed. Once both levels
 have passed, it builds the hand-off views below. `make mtbf` repeats the synchronizer measurement (about two minutes). `make pin-maps
 PART_RUN=... TOP_RUN=...` rewrites the integration guide's outline and pin tables from the signed-off databases.
@@ -196,7 +181,7 @@ The table lists the views of a level NAME.
 
 The top's timing views are written one corner a session from the flow's final constraints without set_driving_cell,
 as the partition's are, but from sign-off's parasitics of each corner where the partition's use the flow's own
-extraction. The committed constraints source sign-off's helper and count port budgets from the register nearest the
+extraction, scaled at the slow and fast corners to sign-off's capacitance. The committed constraints source sign-off's helper and count port budgets from the register nearest the
 mean clock arrival. The hand-off SDC is plain SDC instead, with that register's clock pin as -reference_pin. The
 pin is chosen with all three corners loaded, so one register serves every corner, and the header lists it with the
 mean arrival that it stands for. Clock names, periods, uncertainties, derates and budgets are those of
@@ -219,24 +204,24 @@ runs the read-back on a LEF wider than the layout (tests/cases/rdg_part_wide.lef
 missing port (tests/cases/rdg_part_func_missing_port.sdc) and on the committed constraints, which are no plain
 SDC, and expects each to fail for its reason.
 
-On the release build of 3b934b5 the views read back with no miss at either level (182 items at the top, 175 at
-the partition), and each of the twelve worst slacks of a level (two modes, three corners, setup and hold) agrees with
-sign-off's within 3 ps at the partition and exactly at the top. The next table sets the top, timed on the
-partition's Liberty, beside the top's sign-off and the flat check on the same build. Slacks are in ns.
+On the build of 28d3e03 the views read back with no miss at either level (182 items at the top, 175 at the
+partition), and each of the twelve worst slacks of a level (two modes, three corners, setup and hold) agrees with
+sign-off's within 4 ps at the partition and 1 ps at the top. The next table sets the top, timed on the partition's
+Liberty, beside the top's sign-off and the flat check on the same build. Slacks are in ns.
 
 | Mode, corner | Check | Top on the partition's Liberty | Top sign-off | Flat |
 |---|---|---|---|---|
-| func, slow | setup | +0.223 | +0.223 | +0.090 |
-| func, slow | hold | +0.370 | +0.370 | +0.108 |
-| func, fast | setup | +2.424 | +2.424 | +2.418 |
-| func, fast | hold | +0.107 | +0.107 | +0.045 |
-| shift, slow | setup | +5.901 | +5.901 | +5.830 |
-| shift, slow | hold | +0.296 | +0.296 | +0.108 |
-| shift, fast | setup | +7.248 | +7.248 | +7.246 |
-| shift, fast | hold | +0.107 | +0.107 | +0.045 |
+| func, slow | setup | +0.120 | +0.121 | +0.108 |
+| func, slow | hold | +0.340 | +0.340 | +0.090 |
+| func, fast | setup | +2.384 | +2.384 | +2.432 |
+| func, fast | hold | +0.102 | +0.102 | +0.051 |
+| shift, slow | setup | +5.844 | +5.844 | +5.282 |
+| shift, slow | hold | +0.207 | +0.207 | +0.053 |
+| shift, fast | setup | +7.239 | +7.239 | +7.085 |
+| shift, fast | hold | +0.091 | +0.091 | +0.039 |
 
 The partition's Liberty hides its inner paths, which flat timing counts under the same clocks, so the flat column
-is the lower one wherever the worst path lies inside a partition (hold at the partitions' row output registers,
-setup in a bank's read return). At the fast corner the flat worst setup path ends in the top's own
-u_packetizer.bf_data[443], 6 ps below the top's figure, because flat timing counts the port budgets from the mean
-arrival of every core register, the partitions' included.
+is the lower one wherever the worst path lies inside a partition (hold at the partitions' row output registers and
+on the word bus, setup in a bank's read return). At the fast corner the worst setup path of both runs from bf_ready
+to the top's own u_packetizer.spare_q[323], and the flat figure is 48 ps above the top's, because flat timing counts
+the port budgets from the mean arrival of every core register, the partitions' included.
