@@ -600,12 +600,12 @@ little margin.
   top's DRC and LVS took each partition and each descriptor bank as a black
   box, because the partition's own run passed on the same GDS.
 * The kit's antenna deck, changed to count no diode that only a higher
-  metal joins, was run on release 1.0's top GDS and not on this build's. It
-  marked three gates above a ratio of 220: the first gates of u_part1's desc_data[4] (383.7) and
-  desc_data[27] (264.4) inputs, both on Metal2, and a buf_8 on a crossbar
-  net at the top (261.0, Metal4). The top's diode beside each of the two
-  partition pins joins the net only through a higher metal. Sign-off's
-  antenna check and the kit's own deck pass them.
+  metal joins, marks ten gates of the build's top GDS above a ratio of 220:
+  one gate inside u_part1 near its north edge (339.9, Metal2) and the inputs
+  of nine buf_8 that the top's repair round put at partition pins (220.9 to
+  250.9, Metal4). Each of those nets is the partition's output wire, whose
+  driver joins it only through a higher metal. Sign-off's antenna check and
+  the kit's own deck pass them.
 * Neither level draws metal fill, and the kit's density rules were run at
   neither level. Fill and its density check belong to the chip.
 * Both levels meet their own timing sign-off, and flat timing of the whole

@@ -151,6 +151,14 @@ reset and held-register checks passed.
 6 Not run
 ---------
 
-The top's DRC ran the kit's main rules only, and the strict antenna reading
-of the top's GDS was not repeated on this build. Both are described in the
-README's open items.
+The top's DRC ran the kit's main rules only. The kit's antenna deck, with
+no diode counted that only a higher metal joins, was run on the top's GDS
+after the build, outside ``make signoff``, in 31 minutes
+(runs/excerpts/build_28d3e03_strict_antenna.txt). It marks 14 gates over
+the ratio of 200 and 10 above 220: one inside u_part1 (339.9, Metal2, as on
+release 1.0) and the inputs of nine of the 206 buf_8 that the top's round
+put at partition pins (220.9 to 250.9, Metal4). The input net of such a
+buffer is the partition's output wire, whose driver joins it only through a
+higher metal, so the 0.8 ns threshold that closed setup brought these
+markers with it. Sign-off's antenna check and the kit's own deck pass them,
+and no repair was made.

@@ -97,14 +97,15 @@ signoff/pending is empty. These items stand on the build of 28d3e03, or were fou
   and the partition's own run keeps and passes all of them. The top's DRC and LVS take each partition as a black
   box, because its own run passed on the same GDS. The kit's density rules were run at neither level, since no metal
   fill is drawn.
-- **Antenna ratios over 220 under the kit's strict antenna rules, found on release 1.0.** The kit's antenna deck,
-  with no diode counted that only a higher metal joins, was run on release 1.0's top GDS (partitions included),
-  outside `make signoff`, and not on this build's. It marked the gates of 7 cells over the ratio of 200: four up to
-  204.2, and three above the 220 that may stand, namely the first gates of u_part1's desc_data[4] (383.7) and
-  desc_data[27] (264.4) inputs, both on Metal2, and a buf_8 on a crossbar row_data net at the top (261.0, Metal4).
-  The top's diode beside each of the two partition pins is joined to the net only through a higher metal.
-  Sign-off's antenna check and the kit's own deck pass them, because they count a driver or diode joined by a higher
-  metal. No repair has been made.
+- **Antenna ratios over 220 under the kit's strict antenna rules.** The kit's antenna deck, with no diode counted
+  that only a higher metal joins, was run on this build's top GDS (partitions merged) outside `make signoff`, in 31
+  minutes (runs/excerpts/build_28d3e03_strict_antenna.txt). It marks 14 gates over the ratio of 200, and 10 of them
+  above the 220 that may stand: one gate inside u_part1, 18 um below its north edge (339.9, Metal2, as on release
+  1.0), and the inputs of 9 of the top repair round's buf_8 at partition pins (220.9 to 250.9, Metal4), on
+  row_data[2] and row_data[8] of each partition and on group_up[1]. Such a buf_8's input net is the partition's own
+  output wire, whose driver joins it only through a higher metal. Release 1.0, with 36 of these buffers, had three
+  gates above 220. Sign-off's antenna check and the kit's own deck pass them, because they count a driver or diode
+  joined by a higher metal. No repair has been made.
 - **Thin margins.** The flat word hold in shift mode, counted from the group clock at the top's pin, is met by 39 ps,
   and the partition's hold by 51 ps at the fast corner.
 - **Repair rounds at the partition: three, and a clock round.** The flow still runs two repair rounds, the clock round
