@@ -50,8 +50,8 @@ on the same layout), and the balance takes every figure back to nominal.
 
 Both changes were tried first on the top's routed database of the build of
 commit 79b3e2f (runs/excerpts/build_79b3e2f_top_trials.txt). With the
-threshold alone, sign-off's slack read +0.388 / +0.072 ns. With all three
-changes it read +0.401 / +0.072 ns, clocks passed, and the flat check
+threshold alone, sign-off's slack read +0.388 / +0.072 ns. With the
+threshold, the scaled views and the nominal balance together it read +0.401 / +0.072 ns, clocks passed, and the flat check
 passed in both modes at both corners with a core skew of 0.540 ns.
 
 2 Timeline

@@ -41,7 +41,7 @@ bus rule and in the top's shift-mode constraints (runs/repairs_1_0_1.rst):
 
 Each fault has a run that fails on the RTL of release 1.0: test=shot_binding (restart race) and test=abort_race
 in the testbench, the shot train of test=shot_binding at the former 200 ns, and the held-register check's failing
-case. The flat check reads the shift-mode word ports from the pin and meets their hold by 39 ps.
+case. The flat check reads the shift-mode word ports from the pin and meets their hold (see Open).
 
 The first layout of the repairs (commit 79b3e2f, runs/build_79b3e2f.rst) failed one clock slew at the partition,
 setup by 0.098 ns at the top and the flat core skew. Three flow changes closed them: a copy of a slow clock leaf's
